@@ -1,0 +1,454 @@
+Quelea-AGG interface
+====================
+
+Quelea-AGG (``quelea_agg``) groups a stream of rows by up to eight grouping
+sets and keeps, for every group, the sum, the count and the maximum of the
+rows' measures. Rows come in on a 128-bit AXI4-Stream in ``clk_core``.
+Results (partial aggregates, flushed table entries and one trailer per bank
+at the end of a flush) leave on a 256-bit AXI4-Stream in ``clk_noc``. This
+document says what is seen at the ports and is complete enough to verify the
+unit from. The reference model (``model/agg_model.py``) follows it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 900 MHz
+   * - ``rst_core_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``clk_noc``
+     - in
+     -
+     - NoC clock, 750 MHz, asynchronous to ``clk_core``
+   * - ``rst_noc_n``
+     - in
+     - async
+     - NoC reset, active low
+   * - ``row_tdata[127:0]``
+     - in
+     - clk_core
+     - row or configuration beat
+   * - ``row_tuser[0:0]``
+     - in
+     - clk_core
+     - 1 for a configuration beat
+   * - ``row_tvalid``
+     - in
+     - clk_core
+     - beat offered
+   * - ``row_tready``
+     - out
+     - clk_core
+     - beat taken when ``row_tvalid`` and ``row_tready`` are both high
+   * - ``res_tdata[255:0]``
+     - out
+     - clk_noc
+     - result beat
+   * - ``res_tlast``
+     - out
+     - clk_noc
+     - last trailer of a flush
+   * - ``res_tvalid``
+     - out
+     - clk_noc
+     - result beat offered
+   * - ``res_tready``
+     - in
+     - clk_noc
+     - result beat taken
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable; 0 in functional mode
+   * - ``scan_mode``
+     - in
+     -
+     - test mode, bypasses the reset synchronizers; 0 in functional mode
+   * - ``scan_in[23:0]``
+     - in
+     -
+     - scan chain inputs
+   * - ``scan_out[23:0]``
+     - out
+     -
+     - scan chain outputs
+
+Both streams follow the AXI4-Stream handshake: a source that raises
+``tvalid`` holds the beat until it is taken, and ``tready`` may depend on
+nothing that the source drives in the same cycle. ``row_tready`` comes
+straight from a register (gated low by the core reset, see Resets), so it
+never depends on the beat on offer.
+
+Scan chains 0 to 15 run through the banks (bank *b*, chain *c* is chain
+2\ *b* + *c*). Chains 16 to 22 hold the top's ``clk_core`` registers and chain
+23 its ``clk_noc`` registers. No chain holds more than 2,000 flops.
+
+Row beats
+---------
+
+A beat with ``row_tuser[0] = 0`` is a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[11:0]``
+     - dimension code d0
+   * - ``[23:12]``
+     - dimension code d1
+   * - ``[35:24]``
+     - dimension code d2
+   * - ``[47:36]``
+     - dimension code d3
+   * - ``[79:48]``
+     - measure, unsigned
+   * - ``[127:80]``
+     - ignored
+
+Every row updates one group in each active set. For set *s* (0 to S-1) the
+masked key is the row's bits ``[47:0]`` with each dimension whose mask bit is
+0 replaced by zeros. The tagged key is the 51-bit value
+``{s[2:0], masked_key[47:0]}``.
+
+Configuration beats
+-------------------
+
+A beat with ``row_tuser[0] = 1`` is a configuration beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[4s+3:4s]``, s = 0 to 7
+     - mask of set *s*: bit *j* keeps dimension d\ *j*
+   * - ``[34:32]``
+     - number of active sets S, less one (0 means one set, 7 means eight)
+   * - ``[35]``
+     - flush: empty the table
+   * - ``[36]``
+     - load: take the masks and S from this beat
+   * - ``[127:37]``
+     - ignored
+
+After a core reset, S is 1 and the mask of every set is ``4'hF``.
+
+A configuration beat is taken like a row. The unit then accepts nothing more
+until every row taken before it has been written into the table, every
+partial of those rows has been written into the output FIFO, and the beat has
+taken effect. The beat flushes the table when its flush bit is set, or when
+its load bit is set and its masks or S differ from the ones in use (a table
+never holds entries made under two configurations). The flush runs under the
+old configuration. Then, with load set, the new masks and S take effect.
+A configuration beat with neither bit set only waits for the pipeline to
+drain.
+
+Hash
+----
+
+The tagged key T is hashed by a fixed XOR matrix into ten bits:
+H[k] = XOR of the bits of (T AND M\ :sub:`k`), for k = 0 to 9. The bank is
+H[2:0] and the index H[9:3].
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - M\ :sub:`k` (51 bits, hexadecimal)
+   * - 0
+     - ``05e66feb65b81``
+   * - 1
+     - ``71609c5cdb59a``
+   * - 2
+     - ``3053775268543``
+   * - 3
+     - ``0410f5824fa57``
+   * - 4
+     - ``5ac15fa0a41c2``
+   * - 5
+     - ``5607668e6f885``
+   * - 6
+     - ``00b5ca53f54f4``
+   * - 7
+     - ``2fc75f9508423``
+   * - 8
+     - ``4afd16454d6e0``
+   * - 9
+     - ``0cb448dd1dc70``
+
+Examples, with the row's bits ``[47:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row[47:0]
+     - mask
+     - set
+     - tagged key
+     - bank
+     - index
+   * - ``000000000001``
+     - F
+     - 0
+     - ``0000000000001``
+     - 5
+     - 21
+   * - ``123456789abc``
+     - F
+     - 0
+     - ``0123456789abc``
+     - 2
+     - 38
+   * - ``123456789abc``
+     - 3
+     - 5
+     - ``5000000789abc``
+     - 6
+     - 69
+   * - ``fff000fff000``
+     - A
+     - 7
+     - ``7fff000fff000``
+     - 0
+     - 88
+   * - ``000000000000``
+     - 0
+     - 1
+     - ``1000000000000``
+     - 6
+     - 6
+
+Table and aggregation
+---------------------
+
+Each bank holds 128 indexes of two ways, 256 entries, and the unit 2,048. An
+entry holds a tagged key, a 64-bit sum, a 32-bit count and a 32-bit maximum.
+An update of a key that is in the table adds its measure to the sum (modulo
+2\ :sup:`64`), adds one to the count (modulo 2\ :sup:`32`) and keeps the larger
+maximum (unsigned). An update of a key that is not in the table takes way 0
+of its index if that way is free, else way 1, and starts with sum, count and
+maximum of that update. An update that finds both ways of its index taken by
+other keys is not stored: it leaves at once as a partial aggregate.
+
+Updates of one key can be merged before they reach the bank (several lanes in
+one cycle) and can overtake each other across lanes. The order in which a
+key's updates are applied is free and has no effect on the result, because
+sum, count and maximum are order-independent. Which of two new keys on one
+index is placed in way 0 is likewise free.
+
+The count wraps after 2\ :sup:`32` updates of one key, about 4.8 s of a single
+key at one row per cycle. A flush at least every 4 s (3.6 x 10\ :sup:`9`
+core cycles) keeps every count exact. The 64-bit sum cannot wrap before the
+count does.
+
+Result beats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - partial (kind 0) and entry (kind 1)
+     - trailer (kind 2)
+   * - ``[1:0]``
+     - kind
+     - kind
+   * - ``[4:2]``
+     - bank
+     - bank
+   * - ``[7:5]``
+     - set
+     - 0
+   * - ``[55:8]``
+     - masked key
+     - ``[16:8]``: entries this bank sent in the flush (0 to 256); rest 0
+   * - ``[119:56]``
+     - sum
+     - ``[56]``: sum-overflow flag (always 0 in the base revision); rest 0
+   * - ``[151:120]``
+     - count
+     - 0
+   * - ``[183:152]``
+     - maximum
+     - 0
+   * - ``[255:184]``
+     - 0
+     - 0
+
+A partial carries one update as it reached the bank: the merged sum of up to
+eight measures (at most 35 bits), the number of rows merged (1 to 8) and
+their maximum. An entry carries a flushed table entry. The bank field of a
+partial or an entry is the bank that the key hashes to.
+
+In a flush, every bank sends each of its valid entries once and then one
+trailer; the trailer follows all of that bank's entries. The banks' beats
+interleave in any order. ``res_tlast`` is 1 on exactly one beat of a flush,
+the eighth trailer, and it is the last beat of the flush. ``res_tlast`` is 0
+on every other beat.
+
+For one configuration period (from a reset or a flush to the next flush),
+the totals per tagged key over all partials and entries equal the totals of
+the rows taken in that period: the sums add up (modulo 2\ :sup:`64`), the
+counts add up and the maximum is the largest. Every partial of a row taken
+before a configuration beat leaves before the first beat of the flush that
+the beat causes.
+
+Throughput and latency
+----------------------
+
+With eight active sets and eight hash lanes the unit takes one row per cycle
+while the rows' updates go to eight different banks (peak). With rows whose
+keys are uniformly hashed and resident in the table (eight sets of 64 keys,
+512 entries in 2,048) it sustains at least half of peak. With S active sets
+and L lanes, peak is min(1, L/S) rows per cycle.
+
+A row taken at core cycle t whose updates meet no conflict and no full FIFO
+is written into the accumulators by core cycle t + 10. A partial of such a
+row, with the output idle and ``res_tready`` high, is written into the output
+FIFO by core cycle t + 24 and is on ``res_`` within five ``clk_noc`` cycles
+after that.
+
+Bank interface
+--------------
+
+The bank (``agg_bank``) is a hardened partition placed eight times. Its ports
+are registered on both sides. Updates and spill beats use credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``clk_core``
+     - in
+     - clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, active low, from the top's synchronizer
+   * - ``upd_valid``
+     - in
+     - update
+   * - ``upd_key[50:0]``
+     - in
+     - tagged key (set in ``[50:48]``)
+   * - ``upd_index[6:0]``
+     - in
+     - index
+   * - ``upd_sum[34:0]``
+     - in
+     - merged sum
+   * - ``upd_count[3:0]``
+     - in
+     - rows merged, 1 to 8
+   * - ``upd_max[31:0]``
+     - in
+     - largest merged measure
+   * - ``upd_credit``
+     - out
+     - one update credit back
+   * - ``spl_valid``
+     - out
+     - spill beat
+   * - ``spl_data[180:0]``
+     - out
+     - spill beat
+   * - ``spl_credit``
+     - in
+     - one spill credit back
+   * - ``ctl_flush``
+     - in
+     - one-cycle pulse, starts the flush sweep
+   * - ``ctl_idle``
+     - out
+     - nothing in flight, no sweep or clear running, spill queue empty
+   * - ``scan_en``
+     - in
+     - scan shift enable
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - two scan chains
+
+``spl_data`` is the result beat without its bank field: ``[1:0]`` kind,
+``[4:2]`` set, ``[52:5]`` key (trailer: ``[13:5]`` entry count), ``[116:53]``
+sum (trailer: ``[53]`` flag), ``[148:117]`` count, ``[180:149]`` maximum.
+
+Update credits. The top holds eight credits for each bank after reset and
+sends an update only while it holds one. The bank returns a credit once the
+update is written into a way, or once its partial has left on ``spl_``.
+When two credits fall due in one cycle the bank counts what it owes and
+pulses ``upd_credit`` at most once a cycle until the count is zero. The bank's
+spill queue holds eight beats, so every update in flight can spill.
+
+Spill credits. The chain stage in front of each bank has a four-entry input
+buffer for it, so the bank holds four spill credits after reset and sends a
+beat on ``spl_`` only while it holds one. The stage pulses ``spl_credit`` when
+it forwards a beat of that buffer.
+
+Flush. ``ctl_flush`` is sent only while the bank holds no update in flight
+(all eight update credits are home at the top). The bank then reads both ways
+of indexes 0 to 127, sends each valid entry as a beat of kind 1 and clears it,
+and ends with a trailer. It takes no update until the trailer has left.
+
+Valid clear. After ``rst_n`` rises the bank writes invalid keys into all
+128 indexes of both ways; ``ctl_idle`` is low until it has finished.
+
+Resets
+------
+
+Each clock has its own reset. Both assert asynchronously and are released
+through a two-flop synchronizer in their own domain. ``scan_mode`` bypasses
+the synchronizers. Every other register has a synchronous reset.
+
+A core reset alone clears the intake, the lanes, the allocator, the crossbar,
+the banks (followed by the valid clear), the spill chains, the collector and
+the write side of the output FIFO. ``row_tready`` is low from the moment
+``rst_core_n`` falls (not one clock later) until the valid clear of every
+bank has ended, which takes at most 140 core cycles after ``rst_core_n``
+rises. Configuration returns to its reset values and the table is empty.
+
+A NoC reset alone clears the output register and the read side of the FIFO.
+``res_tvalid`` is low from the moment ``rst_noc_n`` falls until after the
+reset ends.
+
+Either reset also empties the output FIFO. The side that is reset tells the
+other through a two-flop synchronizer. The other side then blocks its port
+(the write side reports full, the read side empty) and answers through a
+second synchronizer, and only then are both pointers cleared. The port stays
+blocked until the reset has ended and the pointers agree again. While the
+write side is blocked, partials and flush beats wait in the spill chains and
+back up to ``row_tready``.
+
+What is lost. A core reset loses every row taken and not yet in the FIFO,
+the table, and the FIFO's words. A NoC reset loses the beat in the output
+register and the FIFO's words (at most eight beats); every beat that the
+collector has not yet written into the FIFO is kept and sent after the reset.
+A beat lost this way may be a trailer, so a flush cut by a NoC reset may end
+without a ``res_tlast``.
+
+Minimum length. Each reset must stay asserted for at least 16 cycles of
+``clk_core`` and 16 cycles of ``clk_noc``, with both clocks running. This
+covers the two synchronizers, the spine's reset pipeline and the FIFO's
+handshake in both directions. Both resets may be asserted together, in any
+order and overlap. The first beat may be offered in the first cycle after a
+reset ends; it is taken once ``row_tready`` rises.
+
+Scan
+----
+
+In functional mode ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode`` high
+the reset ports drive the registers' resets directly. With ``scan_en`` high
+every scan register shifts on its clock and the clock gates are open. The
+reset synchronizers' own flops are the only flops outside the chains.
