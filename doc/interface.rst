@@ -75,11 +75,11 @@ Ports
      - in
      -
      - test mode, bypasses the reset synchronizers; 0 in functional mode
-   * - ``scan_in[23:0]``
+   * - ``scan_in[31:0]``
      - in
      -
      - scan chain inputs
-   * - ``scan_out[23:0]``
+   * - ``scan_out[31:0]``
      - out
      -
      - scan chain outputs
@@ -91,8 +91,8 @@ straight from a register (gated low by the core reset, see Resets), so it
 never depends on the beat on offer.
 
 Scan chains 0 to 15 run through the banks (bank *b*, chain *c* is chain
-2\ *b* + *c*). Chains 16 to 22 hold the top's ``clk_core`` registers and chain
-23 its ``clk_noc`` registers. No chain holds more than 2,000 flops.
+2\ *b* + *c*). Chains 16 to 30 hold the top's ``clk_core`` registers and chain
+31 its ``clk_noc`` registers. No chain holds more than 2,000 flops.
 
 Row beats
 ---------

@@ -1,0 +1,639 @@
+Quelea-AGG plan
+===============
+
+Quelea-AGG groups a stream of rows by up to eight grouping sets. Each row
+carries four 12-bit dimension codes and a 32-bit measure. For every active set
+we mask the row's codes, tag the result with the set number and hash it to one
+of eight banks. Each bank is a two-way table that keeps the 64-bit sum, the
+count and the maximum of every group it holds. A group that finds both ways of
+its index taken by other groups is not stored. It leaves at once as a partial
+aggregate, and a flush sends the whole table out. Rows arrive on a 128-bit
+stream at 900 MHz (``clk_core``), and results leave on a 256-bit stream at
+750 MHz (``clk_noc``).
+
+The ports, beat formats, hash matrix, credits and resets are specified in the
+Quelea-AGG interface, and we refer to its sections by name instead of
+repeating them. This document explains how the unit is built and where its
+sizes and margins come from.
+
+The unit has two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - placed
+     - contains
+   * - bank
+     - ``agg_bank``
+     - 8 times
+     - six SRAMs, the read-modify-write pipeline, the spill queue, the flush
+       sweep and the valid clear
+   * - top
+     - ``quelea_agg``
+     - once
+     - intake, hash lanes, allocator, crossbar, spine registers, spill
+       chains, collector, output FIFO and output register
+
+Pipeline
+--------
+
+Cycles are counted in ``clk_core`` from the edge at which a beat is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - work
+   * - 0
+     - intake (top)
+     - the beat is captured in the intake register at the west edge
+   * - 1
+     - hash lanes (top)
+     - every active set masks and tags the key and hashes it to a bank and an
+       index, and the update is written into its lane FIFO
+   * - 2
+     - allocator (top)
+     - at most one update is granted per bank, and equal keys aimed at one
+       bank are merged
+   * - 3
+     - crossbar (top)
+     - each bank's update is selected, merged measures are added, and the
+       result goes into the launch register
+   * - 4
+     - spine (top)
+     - the update crosses the spine into the landing register in front of
+       its bank
+   * - 5
+     - bank B0
+     - port register, SRAM read address
+   * - 6
+     - bank B1
+     - key and accumulator words of both ways come out of the SRAMs, keys are
+       compared, the way is chosen and in-flight writes are forwarded
+   * - 7
+     - bank B2
+     - 64-bit add, count add and maximum, with the SRAM write at the end of
+       the cycle
+
+A conflict-free update is therefore in the table eight edges after its row was
+accepted. The Quelea-AGG requirements ("Known risks") allow ten, and we keep the two spare cycles for a
+stage that timing may still need.
+
+As an example, take the row whose bits ``[47:0]`` are ``123456789abc`` while
+set 5 has the mask ``3``. Lane hashing gives the tagged key ``5000000789abc``,
+which goes to bank 6 at index 69 (the worked examples in the interface's
+"Hash" section). With eight sets active the same row makes seven more updates
+in cycle 1, one on each lane.
+
+Hash lanes
+----------
+
+The lane count ``LANES`` sets the size of the top more than anything else. We
+plan 8 lanes, and builds of 6 or 7 are accepted. Peak throughput is
+min(1, LANES / S) rows a cycle for S active sets, because the intake takes one
+row a beat.
+
+The k-th active set of a row goes to lane (base + k) mod ``LANES``, and base
+advances by S after every row. Rotating the base keeps the lanes evenly loaded
+when fewer sets are active. With three sets, row 0 uses lanes 0 to 2, row 1
+lanes 3 to 5 and row 2 lanes 6, 7 and 0. With more sets than lanes (a 6-lane
+build at eight sets), the lanes take the next ``LANES`` updates in row order
+across the row boundary, and the intake holds two rows for this. Peak then
+stays at 6/8 of a row a cycle instead of falling to one row every two cycles.
+
+Each lane has a FIFO of six updates (DR-2). A row is accepted only when every
+lane that it needs has room for it and for every row already accepted but not
+yet written into the FIFOs. This lets ``row_tready`` come from a flop. The
+depth adds up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - needed for
+   * - 2
+     - the two oldest entries that the allocator looks at
+   * - 2
+     - the rows between acceptance and the FIFO (intake and hash stage)
+   * - 1
+     - the row accepted in the cycle in which the registered ``row_tready``
+       catches up
+   * - 1
+     - one lost arbitration without dropping ``row_tready``
+
+Five entries keep peak at one row a cycle. Four would lower it to
+0.8 rows a cycle, and the sixth raises the sustained rate under bank
+conflicts.
+
+Allocator
+---------
+
+Each bank takes one update a cycle. The allocator looks at the two oldest
+entries of every lane in two stages. First each lane's oldest entry competes
+for its bank, and the lowest lane wins. Then each lane whose oldest entry lost
+may send its second entry to a bank that nobody took, as long as that bank
+differs from the one its oldest entry wants. A lane sends at most one entry a
+cycle, so the crossbar has eight inputs.
+
+Oldest entries that aim at the same bank with the same tagged key merge into
+one update, which carries the sum of their measures, the number of rows merged
+and their maximum. With one active set all eight lanes can merge into one
+bank. Other losers stay in their FIFO and ask again in the next cycle.
+
+For example, suppose the oldest entries of lanes 0 and 3 carry the same key
+for bank 6, and lane 5's oldest entry carries another key for bank 6. Lanes 0
+and 3 merge and take bank 6. Lane 5 loses, and if its second entry aims at
+bank 2 and no lane took bank 2, that entry goes instead.
+
+Updates of one key can overtake each other across lanes. The order in which a
+key's updates are applied is free, as the interface's "Table and aggregation"
+section states.
+
+A queueing estimate for eight sets, uniform banks and six-entry FIFOs gives
+0.56 to 0.59 rows a cycle with the two-entry look, against about 0.48 if only
+the oldest entry could compete. The testbench's workload run measures the
+real figure.
+
+Both stages derive their order from one priority function, so reversing the
+priority (the first ECO) only swaps an input. We expect that patch to stay
+under 200 cells and count it at the first synthesis.
+
+Crossbar and update buses
+-------------------------
+
+The allocator and the crossbar sit together at the west end of the spine. The
+crossbar is laid out bit-sliced, because the eight lane outputs (about
+1,040 wires) cross every output slice. Each output has a masked eight-input
+sum for merged measures.
+
+Each bank has its own update bus of 130 wires, which is the valid bit, the
+51-bit tagged key, the 7-bit index, the 35-bit merged sum, the 4-bit merge
+count and the 32-bit maximum. A merged sum of eight 32-bit measures needs
+35 bits.
+
+Update ports use credits instead of a ready signal, because the path back to
+the allocator is several registers long. The allocator holds eight credits
+per bank. A credit comes back once its update is written without a spill, or
+once the update's partial has left the bank. The round trip is about seven
+cycles. The grant is made in cycle 2, the bank knows the outcome in B2
+(cycle 7), and the credit leaves the bank's output register, crosses the
+landing stage and the spine wire back, and is counted again from cycle 9.
+Seven credits would keep a bank busy every cycle, and the eighth covers the
+cycle in which two credits fall due at once. In that case the bank counts
+what it owes and returns at most one a cycle (DR-1). The bank's spill queue
+also holds eight beats, so every update in flight can spill.
+
+Bank
+----
+
+Each bank has two ways. A way has a key SRAM (48-bit masked key, 3-bit set
+and a valid bit) and two accumulator SRAMs (the 64-bit sum, and the 32-bit
+count with the 32-bit maximum). Every SRAM is the platform's two-port register
+file ``fakeregfile_128x64``, reached only through a wrapper, with both clock
+pins on ``clk_core``.
+
+A hit accumulates into its way. A miss inserts into the first free way, and a
+miss with both ways taken goes to the spill queue as a partial. The SRAMs read
+and write in the same cycle, and a read at the edge of a write to the same
+address returns the old word. B1 and B2 therefore forward from the last two
+writes. The update written in the cycle before is the one-cycle loop through
+the 64-bit adder and its forwarding select, and the update written at the same
+edge as the read comes from a history register. Key and valid bits are
+forwarded the same way, so two new keys on one index in consecutive cycles
+take different ways.
+
+After reset the bank clears the valid bits with 128 writes before it reports
+idle on ``ctl_idle``.
+
+Spill and drain
+---------------
+
+Each bank's spill port joins the spill chain of its bank row. A chain stage
+sits in the spine in front of every bank. It takes alternately from upstream
+and from its own bank, and it tags its bank's beats with its position. The two
+chains meet at the east end of the spine in a collector, which adds the chain
+bit, so every beat carries its bank number (DR-5).
+
+The spill port also uses credits (DR-7). The chain stage has a four-entry
+input buffer for its bank, and the bank holds four credits. A beat leaves the
+bank's output register, is written into the buffer one cycle later, can be
+forwarded the cycle after, and the credit is back in the bank's port register
+about four cycles after the beat left. Because the stage also serves upstream,
+a bank gets at most one beat every other cycle under load, and four credits
+are twice what that rate needs.
+
+The collector writes an asynchronous FIFO of eight words with Gray pointers
+and two-flop synchronizers behind a wrapper. Its read side drives the
+registered output stream. Eight words cover the pointer round trip at the
+full drain rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - reader sees a new word (pointer register, two flops and phase)
+     - 1 core + 3 NoC cycles, about 5.1 ns
+   * - writer sees a freed word (pointer register, two flops and phase)
+     - 1 NoC + 3 core cycles, about 4.7 ns
+   * - words drained meanwhile at one per NoC cycle
+     - 0.75 words/ns x 9.8 ns, about 7.4 words
+
+The drain takes one beat per NoC cycle, which is 0.83 beats per core cycle. It
+sets the pace of a flush, not the chains. A full table of 2,048 entries and
+eight trailers takes 2,056 NoC cycles, about 2.7 us.
+
+Flush and configuration
+-----------------------
+
+A configuration beat is captured like a row and held in the intake register
+with ``row_tready`` low until the pipeline is empty. Empty means the lanes are
+empty, every bank's credits are home (so every update is written or has left
+as a partial), and the spill chains and the collector are empty (DR-3). The
+top then pulses ``ctl_flush``. Each bank sweeps both ways of its 128 indexes,
+sends every valid entry and clears it, and ends with a trailer. The trailer's
+flag field sits on a bit that carries sum data in other beats, so synthesis
+keeps its path for the overflow ECO (DR-11). A beat that changes the masks or
+the number of active sets flushes first, because entries are tagged only with
+their set number (DR-4). Rows resume after the last trailer has entered the
+FIFO.
+
+The 32-bit count of a key wraps after 2\ :sup:`32` updates. A row updates a
+tagged key at most once, so at one row a cycle the wrap comes after
+2\ :sup:`32` / 900 MHz = 4.8 s. The interface asks for a flush at least every
+4 s, which leaves about 16% margin (DR-10). The sum cannot wrap first, because
+2\ :sup:`32` updates of at most 2\ :sup:`32` - 1 each stay below
+2\ :sup:`64`.
+
+Throughput workload
+-------------------
+
+Peak is one row a cycle at eight sets, when a row's eight updates go to eight
+different banks. The sustained target is half of peak on uniformly hashed
+keys. Those keys must be resident in the table. Otherwise nearly every update
+spills, and at half of peak with eight sets that would be four spill beats a
+cycle against the drain's 0.83.
+
+The workload is therefore eight sets of 64 keys each, 512 keys in the
+2,048 entries. The keys fall into 1,024 bank and index pairs of two ways, so a
+pair holds on average 0.5 keys (Poisson, mean 0.5). A key stays out of the
+table when it is the third or later key of its pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - keys in a pair (n)
+     - probability
+     - keys left out (n - 2)
+   * - 3
+     - 0.0126
+     - 1
+   * - 4
+     - 0.0016
+     - 2
+   * - 5 or more
+     - 0.0002
+     - 3 or more
+
+That is 0.0163 keys left out per pair, or 0.0163 / 0.5 = 3.3% of the keys.
+With updates spread evenly over the keys, about 3% of updates spill. At half
+of peak this is 0.5 x 8 x 0.033 = 0.13 spill beats a core cycle, well inside
+the drain.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional mode
+     - period, shift mode
+     - drives
+   * - ``clk_core``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - everything but the output side
+   * - ``clk_noc``
+     - 1.333 ns (750 MHz)
+     - 10 ns
+     - FIFO read side and output register
+
+The two clocks are asynchronous. They meet only in the output FIFO and in the
+reset handshake, both through two-flop synchronizers. In shift mode both
+clocks run from their own ports and keep their names.
+
+Each clock has its own active-low reset. It asserts asynchronously and is
+released through a two-flop synchronizer, which uses the kit's
+asynchronous-reset flop because the kit has no scan flop with a reset. Every
+other flop has a synchronous reset. The banks get the synchronized core reset
+through a register pipeline in the spine. What each reset clears, the FIFO
+handshake and what is lost are specified in the interface's "Resets" section.
+
+Each reset must last 16 cycles of both clocks. The longest thing it has to
+cover is the FIFO handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the reset must clear
+     - cycles
+   * - the side that is reset tells the other side (two flops and phase)
+     - 3 of the other clock
+   * - the other side blocks its port and answers (two flops and phase)
+     - 3 of the reset clock
+   * - both pointers are cleared
+     - 1 of the reset clock
+   * - the spine's reset pipeline reaches the bank registers (in parallel)
+     - 4 of ``clk_core``
+
+For a core reset this is 3 NoC and 4 core cycles, about 8.4 ns, and for a NoC
+reset 3 core and 4 NoC cycles, about 8.7 ns. Sixteen cycles of each clock
+(at least 21.3 ns, set by ``clk_noc``) is more than twice either. The valid
+clear of 128 writes runs after the reset has ended and is not part of it.
+
+Scan and clock gating
+---------------------
+
+The unit has full scan with 24 chains, each within one clock domain and at
+most 2,000 flops long. Each bank has two chains, the top has seven
+``clk_core`` chains and one ``clk_noc`` chain (see the interface's "Ports"
+section for their numbering). ``scan_mode`` bypasses the reset synchronizers,
+whose flops are the only ones outside the chains. No chain ends at the first
+stage of a data synchronizer.
+
+Clock gates are the kit's integrated clock gate behind a wrapper, with the
+test enable on ``scan_en``. They sit on the lane FIFO entries, the bank's
+pipeline stages and spill queue, and the FIFO words.
+
+Note that seven chains of 2,000 flops hold at most 14,000 flops, and our
+tally of the top's ``clk_core`` registers below comes to about 15,500. Most
+of the difference is the chain stages' buffers, which were added after the
+first size estimate. The flop count of the first synthesis decides whether
+the top needs more chains or narrower buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers of the top in ``clk_core``
+     - flops
+   * - lane FIFOs, 8 lanes x 6 entries x 93 bits
+     - 4,464
+   * - intake, two rows of 129 bits
+     - 258
+   * - launch registers, 8 x 130
+     - 1,040
+   * - landing registers, 8 x 130
+     - 1,040
+   * - chain stage buffers, 8 x 4 x 181
+     - 5,792
+   * - chain stage registers, 8 x 184
+     - 1,472
+   * - FIFO words, 8 x 184
+     - 1,472
+   * - in all
+     - about 15,500
+
+Floorplan
+---------
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+The bank is a 1.5:1 rectangle with its long edge horizontal, at 45% starting
+utilization. Utilization is standard-cell area over the core area less the
+SRAMs. For N cells of mean area a, the core area is
+
+   A = N a / 0.45 + 6 x 8.36 um x 33.6 um, height = sqrt(A / 1.5),
+   width = 1.5 x height.
+
+Before the first synthesis we take N = 24,000 and a = 0.134 um\ :sup:`2`
+(about 3,000 scan flops of 0.36 um\ :sup:`2` and 21,000 other cells of about
+0.10 um\ :sup:`2`). That gives 3,216 um\ :sup:`2` of cells, 7,147 um\ :sup:`2`
+of core for them and 1,685 um\ :sup:`2` of SRAMs, so A = 8,832 um\ :sup:`2`
+and an outline of about 115 x 77 um. The cell area of the first synthesis
+replaces the estimate.
+
+The six SRAMs sit in one row along the north edge, away from the ports. Way 0
+is in the west half and way 1 in the east half. Every SRAM pin is on M4 along
+one long edge, and M1 to M4 are blocked over the whole macro (DR-16). We
+therefore turn the SRAMs in pairs so that their pin edges face a shared logic
+channel of about 10 um, with room for hold buffers. Six SRAMs and three
+channels take 6 x 8.36 + 3 x 10 = 80 um of the 115 um edge. Only M5 and M6
+cross an SRAM.
+
+All ports are on the south edge. Update pins are toward the west end and spill
+pins toward the east end, so the order holds in the mirrored copies too. The
+bank routes on M1 to M6.
+
+A band of M6 along the port edge is kept free of the bank's signal wires and
+left to the top's buses, which run east over it. M6 is horizontal with a
+64 nm pitch, so a 77 um tall bank has 1,199 M6 tracks, and the band must leave
+a third of them (400) free. The bank's M6 supply straps run through the band
+at their normal pitch (DR-17). With a pair of 288 nm straps every 4.32 um,
+each pair takes about 12 of the 67.5 tracks in its pitch, a share f = 0.18.
+The band height is then
+
+   h = height / (3 (1 - f)) = 76.7 um / (3 x 0.82) = 31 um,
+
+which holds 486 tracks, 86 of them under straps and 400 free.
+
+::
+
+      <-------------------------- 115 um -------------------------->
+      +------------------------------------------------------------+   ^
+      |  +----+    +----++----+    +----++----+    +----+          |   |
+      |  | S0 |>  <| K0 || C0 |>  <| C1 || K1 |>  <| S1 |          |   |
+      |  +----+ ch +----++----+ ch +----++----+ ch +----+          |   |
+      |                                                            |   |
+      |      B0 to B2 pipeline, forwarding, spill queue            |  77 um
+      |............................................................|   |
+      |      M6 band, 31 um, kept free of bank signals on M6       |   |
+      |                                                            |   |
+      +---[ upd_* ]-------[ clk, rst, ctl, scan ]-------[ spl_* ]--+   v
+       west                    port edge (south)                east
+
+      K key SRAM, S sum SRAM, C count and maximum SRAM, 0 and 1 the way
+      > and < mark an SRAM's pin edge, ch is a 10 um logic channel
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top has two rows of four banks. The north row is placed as drawn, and the
+south row is mirrored about the x axis, so both rows face the spine between
+them with their port edges. Channels between banks and to the die edge are at
+most 12 um, and we plan 10 um to leave room for snapping the banks to the
+placement grid. The spine is sized by its wiring, with 50 um as the first
+plan. The outline is then
+
+   width = 4 x 115.1 + 5 x 10 = 510 um,
+   height = 2 x 76.7 + 50 + 2 x 10 = 223 um.
+
+The spine's 25,500 um\ :sup:`2` would hold 30,000 cells of about
+0.2 um\ :sup:`2` (the top is rich in flops) at about a quarter utilization,
+so cells do not set its height.
+
+West to east along the spine are the intake, the lanes, the allocator and the
+crossbar (under the first two bank columns), then the landing register and
+chain stage in front of each bank, and at the east end the collector, the
+FIFO and the output register. Rows enter on the west edge and results leave
+on the east edge, both within the spine's height.
+
+Update buses run east on the spine's M4 and M6 and over the banks' reserved M6
+bands, and drop into the banks on M7. The worst cut is at the east side of the
+first bank column. Six update buses (6 x 130 = 780 wires) and the two spill
+chains (2 x 185 = 370 wires) pass there, about 1,150 wires. The horizontal
+tracks at that cut add up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - tracks
+   * - spine M4, 50 um at 48 nm
+     - 1,040
+   * - spine M6, 50 um at 64 nm, less 18% under straps
+     - 640
+   * - the two banks' M6 bands, 400 each
+     - 800
+   * - in all
+     - about 2,480
+
+The buses take less than half of them, which leaves the rest to the spine's
+own cells. At 40 um the spine alone would have 1,458 tracks, too few for the
+crossbar region (DR-14). Global routing of the top decides the final height.
+
+::
+
+              <------------------------------ 510 um ------------------------------>
+              +--------------------------------------------------------------------+  ^
+              |  +-------------+  +-------------+  +-------------+  +-------------+ |  |
+              |  |   bank 0    |  |   bank 1    |  |   bank 2    |  |   bank 3    | |  |
+              |  +----ports----+  +----ports----+  +----ports----+  +----ports----+ |  |
+     rows --> |  intake, lanes, allocator,  | landing and chain | collector, FIFO, | --> results
+              |  crossbar                   | stages            | output register  |  223 um
+              |  +----ports----+  +----ports----+  +----ports----+  +----ports----+ |  |
+              |  |   bank 4    |  |   bank 5    |  |   bank 6    |  |   bank 7    | |  |
+              |  +-------------+  +-------------+  +-------------+  +-------------+ |  |
+              +--------------------------------------------------------------------+  v
+               west edge        north row as placed, south row mirrored     east edge
+
+The top routes on M1 to M7. Its supply pins are M7 straps, which cross the
+banks' M6 straps and feed them.
+
+Power grid
+----------
+
+Every SRAM is taken as 6 mW, which is 36 mW per bank and 288 mW for the 48.
+The static IR drop may be 2% of the supply on each rail. The bank's drop and
+the top's drop add, so we share the 2% out as 1.2% for the bank and 0.8% for
+the top. The bank gets the larger share because it carries the SRAM current
+and its cells under the M6 band are fed through the straps in the band. Fed by
+M5 alone from beside the band, those cells would drop about 1.8%. The top's
+drop runs from its M7 straps down to the banks' M6 straps over short, wide
+paths.
+
+Budgets
+-------
+
+Timing is closed at SS, 0.63 V, 100 C with 5% on-chip variation, and hold is
+also checked at FF. Setup uncertainty is 3% of the period and hold
+uncertainty 8 ps. The SRAM has only a typical timing view, so every SDC
+derates it by 10%, and timing through it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - any ``clk_core`` register to register
+     - 1,078 ps
+     - 1,111 ps less 33.4 ps uncertainty, with placed WNS no worse than
+       -55 ps before the clock tree
+   * - accumulate loop (B2)
+     - about 400 ps
+     - 64-bit add and forwarding select, leaving room for the saturating add
+       of the second ECO
+   * - SRAM read to compare (B1)
+     - 240 ps + about 200 ps
+     - 218 ps clock to data x 1.1, then key compare, way choice and
+       forwarding select
+   * - spine wire
+     - one cycle
+     - launch register to landing register, up to about 450 um
+   * - top to bank hold
+     - balanced
+     - the top's tree reaches the bank's clock pin early by the bank's
+       insertion delay (DR-13)
+   * - row input and ``row_tready``
+     - 468 ps inside
+     - 1,111 ps less 610 ps outside and 33.4 ps uncertainty
+   * - result output and ``res_tready``
+     - 758 ps inside
+     - 1,333 ps less 535 ps outside and 40 ps uncertainty
+
+The bank's clock tree adds about 220 ps at SS and 110 ps at FF. If the top
+treated the bank's clock pin as an ordinary leaf, every top-to-bank bit
+(about 1,090 of them) would miss hold by 70 to 120 ps. The top's tree is
+therefore balanced to the bank's internal leaves, using the insertion delay
+that the bank publishes with its views.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay of the top's tree is not part of the 468 ps (DR-22). The
+input registers and the ``row_tready`` flop sit at the west edge, and the
+output register at the east edge.
+
+Sizes and outlines are planned here and measured in the runs. Every planned
+cell count is an estimate until the first synthesis. The specification's
+limits plan twice the first estimates (48,000 cells for the bank and 36,000
+for the top), so each figure below leaves room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - measured
+   * - bank cells
+     - 24,000
+     - see runs/
+   * - top cells of its own
+     - 18,000 first estimated, about 25,000 expected with the merge sums
+       (DR-15), possibly nearer 30,000 with the chain stage buffers
+     - see runs/
+   * - all cells
+     - 210,000 (8 x 24,000 + 18,000), or 217,000 with a top of 25,000
+     - see runs/
+   * - bank outline
+     - 115 x 77 um
+     - see runs/
+   * - M6 band
+     - 31 um, 400 free tracks
+     - see runs/
+   * - top outline
+     - 510 x 223 um
+     - see runs/
+   * - worst setup slack at SS
+     - 0 ps or more
+     - see runs/
+   * - SLVT share of cells
+     - at most 28% per level
+     - see runs/
+   * - bank insertion delay, SS and FF
+     - 220 and 110 ps
+     - see runs/
+
+Late changes
+------------
+
+Both ECOs are planned from the start. The allocator keeps slack for a second
+arbitration order and one toggle flop, and the accumulate stage keeps slack
+for a saturating add. Each area keeps placement room for 250 new cells. The
+allocator ECO is a script on the base top's routed database and the bank ECO
+a script on the base bank's. Each is counted against its own level's limits
+and proved equal to its patched RTL. The ECO top is signed off with the ECO
+bank's views, so the pair that ships is the pair that is signed off (DR-20).
