@@ -373,7 +373,8 @@ are registered on both sides. Updates and spill beats use credits.
      - one-cycle pulse, starts the flush sweep
    * - ``ctl_idle``
      - out
-     - nothing in flight, no sweep or clear running, spill queue empty
+     - nothing in flight, no sweep or clear running, spill queue empty,
+       all four spill credits home
    * - ``scan_en``
      - in
      - scan shift enable
@@ -401,6 +402,15 @@ Flush. ``ctl_flush`` is sent only while the bank holds no update in flight
 (all eight update credits are home at the top). The bank then reads both ways
 of indexes 0 to 127, sends each valid entry as a beat of kind 1 and clears it,
 and ends with a trailer. It takes no update until the trailer has left.
+
+Drain. Before a flush, and before a configuration beat takes effect, the top
+waits until its lanes are empty, every bank's eight update credits are home,
+every bank shows ``ctl_idle``, and the spill chains and the collector are
+empty, and until all of this has held for eight consecutive cycles, which is
+longer than the longest registered status path from a bank. The spill-credit
+term matters: a partial's update credit comes home as soon as the partial has
+left the bank, while the partial itself may still be on its way to the chain
+stage. Only then is ``ctl_flush`` sent.
 
 Valid clear. After ``rst_n`` rises the bank writes invalid keys into all
 128 indexes of both ways; ``ctl_idle`` is low until it has finished.

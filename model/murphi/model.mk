@@ -1,0 +1,4 @@
+# Murphi models, run outside CI
+.PHONY: model
+model:
+	model/murphi/run.sh build/model
