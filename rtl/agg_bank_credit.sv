@@ -1,0 +1,42 @@
+// Update credit return of the bank
+//
+// A credit falls due when an update is written into a way and when a partial
+// leaves on the spill port, so two can fall due in one cycle. The bank counts
+// what it owes and sends at most one credit a cycle on upd_credit.
+module agg_bank_credit
+  import quelea_pkg::*;
+(
+  input  logic clk_core,
+  input  logic reset_n,
+  input  logic written,
+  input  logic partial_sent,
+  output logic upd_credit,
+  output logic credits_owed
+);
+
+  localparam int OWED_WIDTH = $clog2(UPD_CREDITS + 1);
+
+  logic [OWED_WIDTH-1:0] owed;
+  logic [OWED_WIDTH-1:0] due;
+  logic send;
+
+  // Owed never passes the eight credits that the top holds, so due fits in
+  // the same width.
+  assign due = owed + OWED_WIDTH'(written) + OWED_WIDTH'(partial_sent);
+  assign send = due != '0;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      owed <= '0;
+      upd_credit <= 1'b0;
+    end else begin
+      owed <= due - OWED_WIDTH'(send);
+      upd_credit <= send;
+    end
+  end
+
+  assign credits_owed = owed != '0;
+
+  assert property (@(posedge clk_core) disable iff (!reset_n) owed < OWED_WIDTH'(UPD_CREDITS));
+
+endmodule
