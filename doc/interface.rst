@@ -387,8 +387,10 @@ are registered on both sides. Updates and spill beats use credits.
 sum (trailer: ``[53]`` flag), ``[148:117]`` count, ``[180:149]`` maximum.
 
 Update credits. The top holds eight credits for each bank after reset and
-sends an update only while it holds one. The bank returns a credit once the
-update is written into a way, or once its partial has left on ``spl_``.
+sends an update only while it holds one. The bank returns a credit once B1
+has placed the update in a way (the write in B2 then cannot fail), or once
+its partial has left on ``spl_``. The credit loop is then eight cycles, so
+eight credits carry one update a cycle into every bank.
 When two credits fall due in one cycle the bank counts what it owes and
 pulses ``upd_credit`` at most once a cycle until the count is zero. The bank's
 spill queue holds eight beats, so every update in flight can spill.
@@ -420,7 +422,10 @@ Resets
 
 Each clock has its own reset. Both assert asynchronously and are released
 through a two-flop synchronizer in their own domain. ``scan_mode`` bypasses
-the synchronizers. Every other register has a synchronous reset.
+the synchronizers. Every other register that holds control state has a
+synchronous reset. Data registers (lane FIFO entries, spine buses, queue and
+FIFO words, output data) have none, since nothing reads them before a valid
+flag that is reset says that they hold a beat.
 
 A core reset alone clears the intake, the lanes, the allocator, the crossbar,
 the banks (followed by the valid clear), the spill chains, the collector and

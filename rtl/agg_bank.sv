@@ -100,7 +100,6 @@ module agg_bank
   logic [MAX_WIDTH-1:0] history_max;
   logic push;
   logic [SPILL_WIDTH-1:0] push_beat;
-  logic written;
   logic accumulate_busy;
 
   // spill queue and credits
@@ -316,7 +315,6 @@ module agg_bank
     .count_max_write_data(count_max_write_data),
     .push(push),
     .push_beat(push_beat),
-    .written(written),
     .busy(accumulate_busy)
   );
 
@@ -339,7 +337,7 @@ module agg_bank
   agg_bank_credit u_credit (
     .clk_core(clk_core),
     .reset_n(reset_n),
-    .written(written),
+    .placed(next_acc_write),
     .partial_sent(partial_sent),
     .upd_credit(upd_credit),
     .credits_owed(credits_owed)

@@ -52,7 +52,6 @@ module agg_bank_accumulate
   output logic [COUNT_WIDTH+MAX_WIDTH-1:0]       count_max_write_data,
   output logic                                   push,
   output logic [SPILL_WIDTH-1:0]                 push_beat,
-  output logic                                   written,
   output logic                                   busy
 );
 
@@ -142,7 +141,6 @@ module agg_bank_accumulate
   assign sum_write_data = sum_result;
   assign count_max_write_data = {max_result, count_result};
 
-  assign written = accumulate_acc_write;
   assign busy = accumulate_acc_write || accumulate_key_write || push;
 
   // history register

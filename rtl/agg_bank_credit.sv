@@ -1,14 +1,17 @@
 // Update credit return of the bank
 //
-// A credit falls due when an update is written into a way and when a partial
-// leaves on the spill port, so two can fall due in one cycle. The bank counts
-// what it owes and sends at most one credit a cycle on upd_credit.
+// A credit falls due when B1 places an update in a way, since from there it
+// needs no queue place and B2 never stalls, and when a partial leaves on the
+// spill port, so two can fall due in one cycle. The bank counts what it owes
+// and sends at most one credit a cycle on upd_credit. Returning it from B1
+// rather than after the write keeps the credit loop at eight cycles, so eight
+// credits carry one update every cycle.
 module agg_bank_credit
   import quelea_pkg::*;
 (
   input  logic clk_core,
   input  logic reset_n,
-  input  logic written,
+  input  logic placed,
   input  logic partial_sent,
   output logic upd_credit,
   output logic credits_owed
@@ -22,7 +25,7 @@ module agg_bank_credit
 
   // Owed never passes the eight credits that the top holds, so due fits in
   // the same width.
-  assign due = owed + OWED_WIDTH'(written) + OWED_WIDTH'(partial_sent);
+  assign due = owed + OWED_WIDTH'(placed) + OWED_WIDTH'(partial_sent);
   assign send = due != '0;
 
   always_ff @(posedge clk_core) begin
