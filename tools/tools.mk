@@ -1,0 +1,16 @@
+# Tool commands and options, included by the Makefile at the root
+
+# synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(PIN) $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+
+# place and route
+PNR = laypnr
+PNR_RUN = $(PIN) $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -1)
+
+# simulation and equivalence
+SIM = poppy
+EQUIV = eqcheck
