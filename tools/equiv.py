@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Prove a level's netlist equal to its RTL with eqcheck, scan held off."""
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stages", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--blackbox", action="append", default=[])
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--budget", type=int, default=900)
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("sources", nargs="+")
+    args = parser.parse_args()
+
+    # eqcheck refuses paths through links and inputs in its own folder
+    out = os.path.realpath(args.out)
+    inputs = os.path.join(out, "in")
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(inputs)
+
+    # reference, scan outputs taken off
+    reference = os.path.join(inputs, "ref.v")
+    command = ["gatesyn", "ref", "--top", args.top, "-o", reference,
+               "--findings", os.path.join(inputs, "findings.txt"),
+               "--remove-port", "scan_out", "--ignore-assertions"]
+    for lib in args.lib:
+        command += ["--lib", lib]
+    for box in args.blackbox:
+        command += ["--blackbox", box]
+    subprocess.run(command + [os.path.realpath(s) for s in args.sources], check=True)
+
+    # netlist copy without its scan outputs
+    with open(args.netlist) as handle:
+        text = handle.read()
+    header, body = text.split(";", 1)
+    header = re.sub(r",\s*scan_out\b", "", header)
+    body = re.sub(r"^\s*output\s+(\[[^]]*\]\s*)?scan_out\s*;", r" wire \1scan_out;", body, count=1, flags=re.M)
+    if "wire" not in body.split("scan_out", 1)[0][-40:]:
+        sys.exit("equiv: scan_out declaration not found in " + args.netlist)
+    with open(os.path.join(inputs, "net.v"), "w") as handle:
+        handle.write(header + ";" + body)
+    shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "st"))
+
+    # job
+    libs = ",".join("'%s'" % lib for lib in args.lib)
+    clocks = ",".join("'%s'" % clock for clock in args.clock)
+    job = f"""input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '{args.top}'
+verilog_design2_top: '{args.top}'
+liberty_files: [{libs}]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [{clocks}]
+constants: {{scan_en: 0}}
+hints: ['in/st']
+budget_wall_s: {args.budget}
+threads: {args.threads}
+"""
+    if len(args.clock) > 1:
+        job += "control_rule: off\n"
+    with open(os.path.join(out, "job.yaml"), "w") as handle:
+        handle.write(job)
+
+    # only exit 0 is a proof
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=out)
+    print("equiv: %s exit %d" % (args.top, result.returncode))
+    sys.exit(0 if result.returncode == 0 else 1)
+
+
+if __name__ == "__main__":
+    main()
