@@ -1,0 +1,47 @@
+# The project's own checks, beside sign-off
+
+CHECKS ?= build/checks
+PYTHON ?= python3
+
+include tools/checks.mk
+
+# Each check reads what the flow left and builds nothing, so run the flow's
+# stage first. A missing input fails the check.
+BANK_PLACED ?= $(BANK)/5_place
+TOP_PLACED ?= $(TOP)/5_place
+latest_netlist = $(or $(wildcard $(1)/final.v),$(lastword $(sort $(wildcard $(1)/[0-9]_*.v))),$(1)/1_synth.v)
+BANK_NETLIST ?= $(call latest_netlist,$(BANK))
+TOP_NETLIST ?= $(call latest_netlist,$(TOP))
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+
+.PHONY: check-floorplan-bank check-floorplan-top check-vt check-chains-bank check-chains-top scan-shift-bank reset-x
+
+check-floorplan-bank:
+	$(PYTHON) scripts/check_floorplan.py $(BANK_PLACED).def
+
+check-floorplan-top:
+	$(PYTHON) scripts/check_floorplan.py $(TOP_PLACED).def
+
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(BANK_NETLIST) $(TOP_NETLIST)
+
+check-chains-bank:
+	$(PYTHON) scripts/check_chains.py $(BANK_PLACED).def
+
+check-chains-top:
+	$(PYTHON) scripts/check_chains.py $(TOP_PLACED).def
+
+scan-shift-bank:
+	SIM_NETLIST_RUN='$(SCAN_SHIFT_RUN)' $(PYTHON) scripts/scan_shift.py $(BANK_PLACED).v --out $(CHECKS)/scan_shift_bank
+
+# four-state reset of the RTL
+# The RTL's clock gates are the kit's cell, so its model is read too.
+RESET_X_RTL ?= rtl/quelea_pkg.sv $(filter-out rtl/quelea_pkg.sv,$(TOP_RTL))
+RESET_X_FILES = $(RESET_X_RTL) rtl/macros/fakeregfile_128x64.sv $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/reset_x_tb.sv
+
+reset-x:
+	@mkdir -p $(CHECKS)/reset_x
+	@printf '%s\n' $(RESET_X_FILES) > $(CHECKS)/reset_x/files.f
+	@$(RESET_X_RUN) $(CHECKS)/reset_x/files.f > $(CHECKS)/reset_x/reset_x.log 2>&1; status=$$?; \
+	  grep -i "RESET X\|error" $(CHECKS)/reset_x/reset_x.log | head -20; \
+	  test $$status -eq 0 && grep -q "RESET X PASS" $(CHECKS)/reset_x/reset_x.log

@@ -1,0 +1,44 @@
+# Landing checks, run by .ci/run as `make ci`
+
+CI_STEPS = ci-model ci-function-top ci-function-bank ci-place-bank ci-sdc-match ci-equiv-bank reset-x \
+  ci-early-bank ci-early-top ci-floorplan-bank check-chains-bank check-vt scan-shift-bank
+
+.PHONY: ci $(CI_STEPS)
+
+# Each step runs even when an earlier one failed, and the closing line counts them.
+ci:
+	@pass=0; fail=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
+	done; \
+	test -z "$$failed" || echo "failed:$$failed"; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-function-top:
+	signoff run signoff/quelea_agg.toml --only lock,design,bench --out build/signoff/ci_quelea_agg
+
+ci-function-bank:
+	signoff run signoff/agg_bank.toml --only lock,design --out build/signoff/ci_agg_bank
+
+ci-place-bank: $(BANK)/5_place.odb
+
+# A constraint that matches nothing is only a warning in the flow's reads, so
+# the logs of every stage up to placement are searched for it.
+ci-sdc-match: $(BANK)/5_place.odb
+	@! grep -H "not found\|matches nothing\|SDC-002" $(BANK)/[1-5]_*.log
+
+ci-equiv-bank: equiv-bank
+
+ci-early-bank: $(BANK)/5_place.odb
+	signoff run signoff/agg_bank.toml --early $(BANK)/5_place.def --out build/signoff/ci_agg_bank_early
+
+ci-early-top: $(TOP)/1_synth.v
+	signoff run signoff/quelea_agg.toml --early $(TOP)/1_synth.v --out build/signoff/ci_quelea_agg_early
+
+ci-floorplan-bank: check-floorplan-bank

@@ -1,0 +1,25 @@
+# ASAP7 kit files and cell choices shared by both levels
+
+set platform $::env(PLATFORM_DIR)
+
+# views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set sram_lef $platform/lef/fakeregfile_128x64.lef
+
+# slow corner
+set slow_libs {}
+foreach vt {R L} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+  }
+}
+lappend slow_libs $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# cells
+# The platform's barred cells, and DFFHQx4, which has no scan twin.
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

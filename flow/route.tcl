@@ -1,0 +1,73 @@
+# Routing: global route, repair on its wires, detailed route
+
+source flow/asap7.tcl
+source flow/$::env(DESIGN).tcl
+set results $::env(RESULTS)
+
+read_db $results/6_cts.odb
+
+# corners
+define_corners ss ff
+foreach lib $slow_libs {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global route
+# Without a reserve the global router filled 13% of the die beyond what the
+# detailed router can use, mostly at the register files' pin edges, so a
+# quarter of every layer is held back, as the platform does.
+# Without -allow_congestion an overflow stops the step here.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $results/7_route.congestion -verbose
+
+# repair on global routes
+set setup_margin 10
+set hold_margin 10
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# detailed route
+detailed_route -output_drc $results/7_route.drc -verbose 1
+write_db $results/7_route.odb
+write_def $results/7_route.def
+
+# violations
+set violations 0
+if {[file exists $results/7_route.drc]} {
+  set report [open $results/7_route.drc]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "route: $violations violations left by the router"
+if {$violations} {
+  error "the router left $violations violations, listed in $results/7_route.drc"
+}
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 1 > $results/7_route.timing
+report_tns -max -digits 1 >> $results/7_route.timing
+report_worst_slack -min -digits 1 >> $results/7_route.timing
+report_tns -min -digits 1 >> $results/7_route.timing
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/7_route.timing
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/7_route.timing
+report_design_area >> $results/7_route.timing
+report_cell_usage > $results/7_route.cells
+

@@ -1,0 +1,39 @@
+# Pictures of the placed top: the layout and its routing congestion
+
+source flow/asap7.tcl
+source flow/quelea_agg.tcl
+set results $::env(RESULTS)
+set stage $::env(STAGE)
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $results/$bank_cell.lef
+read_def $results/$stage.def
+
+# layout
+# Rails and blockages would hide the cells, so only the straps of M5 to M7 stay.
+save_image -resolution 0.25 \
+  -display_option {Layers/M1 false} \
+  -display_option {Layers/M2 false} \
+  -display_option {Layers/V1 false} \
+  -display_option {Layers/V2 false} \
+  -display_option {Layers/V3 false} \
+  -display_option {Layers/V4 false} \
+  -display_option {Layers/V5 false} \
+  -display_option {Layers/V6 false} \
+  -display_option {Blockages/Routing false} \
+  -display_option {Instances/Physical/* false} \
+  $results/$stage.png
+
+# congestion
+# The placement stage's router keeps no map that this session can read, so
+# the map comes from a global route of its own on the same layers.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -allow_congestion
+gui::set_heatmap Routing ShowLegend 1
+save_image -resolution 0.25 \
+  -display_option {Layers/* false} \
+  -display_option {Nets/* false} \
+  -display_option {Instances/StdCells/* false} \
+  -display_option {{Heat Maps/Routing Congestion} true} \
+  $results/${stage}_congestion.png

@@ -1,0 +1,55 @@
+# Placement against the banks' timing view, repair and legal placement
+
+source flow/asap7.tcl
+source flow/quelea_agg.tcl
+set results $::env(RESULTS)
+
+read_db $results/3_pdn.odb
+foreach lib $slow_libs { read_liberty $lib }
+read_liberty $results/${bank_cell}_ss.lib
+read_sdc $flow_sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# bank input budget
+# The banks are closed with their inputs arriving 500 ps into the cycle, but
+# their timing views ask for far less. Held to that share, each landing
+# register stays at its bank and the long update buses stay in the cycle
+# before it.
+set_max_delay $bank_input_budget -to [get_pins -of_objects [get_cells -filter "ref_name == $bank_cell"] \
+  -filter "direction == input && name != clk_core && name != scan_en"]
+
+# global placement
+# Spreading for routes as well as timing clears the hot spots at the spine's
+# edges under the first bank column, next to the crossbar.
+global_placement -timing_driven -routability_driven \
+  -routability_target_rc_metric $place_routability_target -density $place_density
+
+# repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement
+
+write_db $results/5_place.odb
+write_def $results/5_place.def
+write_verilog $results/5_place.v
+
+# timing, functional mode
+# The flow leaves the test inputs free, and the report holds them low as the
+# functional mode does.
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_worst_slack -max -digits 1 > $results/5_place.timing
+report_tns -digits 1 >> $results/5_place.timing
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/5_place.timing
+report_design_area >> $results/5_place.timing
+
+# congestion
+global_route -allow_congestion -verbose -congestion_report_file $results/5_place.congestion
