@@ -190,9 +190,9 @@ should then start a new flush before it relies on the totals.
 Scan
 ----
 
-The unit has 24 scan chains of at most 2,000 flops, each in one clock domain.
-Chains 0 to 15 run through the banks, chains 16 to 22 through the top's
-``clk_core`` registers and chain 23 through its ``clk_noc`` registers. Shift
+The unit has 32 scan chains of at most 2,000 flops, each in one clock domain.
+Chains 0 to 15 run through the banks, chains 16 to 30 through the top's
+``clk_core`` registers and chain 31 through its ``clk_noc`` registers. Shift
 runs at 100 MHz on both clock ports.
 
 ``scan_mode`` must be high for the whole test. It bypasses the reset

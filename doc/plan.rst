@@ -358,8 +358,8 @@ clear of 128 writes runs after the reset has ended and is not part of it.
 Scan and clock gating
 ---------------------
 
-The unit has full scan with 24 chains, each within one clock domain and at
-most 2,000 flops long. Each bank has two chains, the top has seven
+The unit has full scan with 32 chains, each within one clock domain and at
+most 2,000 flops long. Each bank has two chains, the top has fifteen
 ``clk_core`` chains and one ``clk_noc`` chain (see the interface's "Ports"
 section for their numbering). ``scan_mode`` bypasses the reset synchronizers,
 whose flops are the only ones outside the chains. No chain ends at the first
@@ -369,11 +369,10 @@ Clock gates are the kit's integrated clock gate behind a wrapper, with the
 test enable on ``scan_en``. They sit on the lane FIFO entries, the bank's
 pipeline stages and spill queue, and the FIFO words.
 
-Note that seven chains of 2,000 flops hold at most 14,000 flops, and our
-tally of the top's ``clk_core`` registers below comes to about 15,500. Most
-of the difference is the chain stages' buffers, which were added after the
-first size estimate. The flop count of the first synthesis decides whether
-the top needs more chains or narrower buffers.
+The first plan had seven ``clk_core`` chains for the top, 14,000 flops at
+most. The chain stages' buffers, added after the first size estimate, bring
+the top's ``clk_core`` registers to about 16,800 at the first synthesis, so
+the top has fifteen, which leaves room for the ECO flops.
 
 .. list-table::
    :header-rows: 1

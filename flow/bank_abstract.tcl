@@ -45,21 +45,7 @@ if {$routed} {
 puts "abstract: $origin"
 
 # constraints
-# The views take the functional constraints without the input drivers, since
-# the model would count the driving cell of the clock port into every arc.
-set constraints [open $bank_sdc]
-set lines {}
-foreach line [split [read $constraints] "\n"] {
-  if {![string match set_driving_cell* [string trim $line]]} {
-    lappend lines $line
-  }
-}
-close $constraints
-set view_sdc $results/${bank_cell}_views.sdc
-set copy [open $view_sdc w]
-puts $copy [join $lines "\n"]
-close $copy
-read_sdc $view_sdc
+read_sdc $bank_sdc
 source $platform/setRC.tcl
 
 # parasitics

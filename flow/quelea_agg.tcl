@@ -6,12 +6,14 @@ set func_sdc constraints/quelea_agg_func.sdc
 
 # bank views
 set bank_cell agg_bank
-set bank_sdc constraints/agg_bank_func.sdc
+set bank_sdc constraints/agg_bank_views.sdc
 set bank_corners {SS FF}
 
 # floorplan
 set bank_channel 10.0
-set spine_height 50.0
+# The top came out at twice its planned size, and global routes of a 50 to
+# 60 um spine left hot spots at the crossbar.
+set spine_height 65.0
 set core_margin 1.08
 set bank_halo 1.0
 # Bank columns step on a 0.432 um grid, where the sites (0.054 um) and the M5

@@ -2,8 +2,10 @@
 
 TOP_FLOW = $(KIT) flow/quelea_agg.tcl constraints/quelea_agg_func.sdc constraints/quelea_agg_flow.sdc
 
-# The bank's views come from its latest database, placed at least.
-BANK_DB ?= $(or $(wildcard $(BANK)/final.odb),$(lastword $(sort $(wildcard $(BANK)/[0-9]_*.odb))),$(BANK)/5_place.odb)
+# The bank's views come from its latest database. One that exists is taken
+# as it is, and only where none does is the bank built, through placement.
+BANK_DB_FOUND := $(or $(wildcard $(BANK)/final.odb),$(lastword $(sort $(wildcard $(BANK)/[0-9]_*.odb))))
+BANK_DB ?= $(or $(BANK_DB_FOUND),$(BANK)/5_place.odb)
 BANK_VIEWS = $(TOP)/agg_bank.lef $(TOP)/agg_bank_ss.lib $(TOP)/agg_bank_ff.lib
 
 .PHONY: abstract-bank floorplan-top pdn-top place-top
@@ -14,8 +16,8 @@ pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/5_place.odb $(TOP)/5_place.png
 
 # bank views
-$(TOP)/agg_bank.stamp: $(BANK_DB) FORCE
-	$(call stamp,$@,$(BANK_DB) flow/bank_abstract.tcl $(KIT) flow/quelea_agg.tcl constraints/agg_bank_func.sdc,$(PNR_RUN) $(PNR_VERSION))
+$(TOP)/agg_bank.stamp: $(if $(BANK_DB_FOUND),,$(BANK)/5_place.odb) FORCE
+	$(call stamp,$@,$(BANK_DB) flow/bank_abstract.tcl $(KIT) flow/quelea_agg.tcl constraints/agg_bank_views.sdc,$(PNR_RUN) $(PNR_VERSION))
 
 $(TOP)/agg_bank.lef $(TOP)/agg_bank_ss.lib &: $(TOP)/agg_bank.stamp
 	BANK_DB=$(BANK_DB) CORNER=SS RESULTS=$(TOP) $(PNR_RUN) flow/bank_abstract.tcl > $(TOP)/agg_bank_ss.log 2>&1 \

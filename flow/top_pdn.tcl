@@ -14,8 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell grid
 # The M7 straps are the top's supply pins and run over the banks too. The
-# lower layers stop at the banks, whose abstract blocks them, and so keep
-# out of the banks' M6 band.
+# lower layers stop at the banks.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
