@@ -50,7 +50,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=peak +seed=2",

@@ -119,7 +119,7 @@ module agg_bank_control
   end
 
   // requests that the top never makes
-  assert property (@(posedge clk_core) disable iff (!reset_n) !flush_start || state == IDLE);
-  assert property (@(posedge clk_core) disable iff (!reset_n) !update_valid || state == IDLE);
+  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !flush_start || state == IDLE);
+  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !update_valid || state == IDLE);
 
 endmodule

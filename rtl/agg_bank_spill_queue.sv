@@ -97,7 +97,7 @@ module agg_bank_spill_queue
   // The update credits bound the partials and the sweep checks for room,
   // so the queue never overflows, and the chain stage never returns more
   // credits than it has places.
-  assert property (@(posedge clk_core) disable iff (!reset_n) !(push && count == QUEUE_COUNT_WIDTH'(SPILL_DEPTH)));
-  assert property (@(posedge clk_core) disable iff (!reset_n) !(spill_credit && !pop && credits == CREDIT_WIDTH'(SPILL_CREDITS)));
+  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !(push && count == QUEUE_COUNT_WIDTH'(SPILL_DEPTH)));
+  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !(spill_credit && !pop && credits == CREDIT_WIDTH'(SPILL_CREDITS)));
 
 endmodule

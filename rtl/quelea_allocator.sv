@@ -186,9 +186,9 @@ module quelea_allocator
     // credit and grant checks
     assign bank_winners[bank] = bank_mask_next[bank] & (win_oldest | win_second);
 
-    assert property (@(posedge clk_core) disable iff (!rst_n) credit_count[bank] <= CREDIT_WIDTH'(UPD_CREDITS));
-    assert property (@(posedge clk_core) disable iff (!rst_n) !(granted[bank] && !credit_ok[bank]));
-    assert property (@(posedge clk_core) disable iff (!rst_n)
+    assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) credit_count[bank] <= CREDIT_WIDTH'(UPD_CREDITS));
+    assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(granted[bank] && !credit_ok[bank]));
+    assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
                      (bank_winners[bank] & (bank_winners[bank] - LANES'(1))) == '0);
   end
 

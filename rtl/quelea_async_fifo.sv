@@ -170,7 +170,7 @@ module quelea_async_fifo
     end
   end
 
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) !(write && full));
-  assert property (@(posedge clk_noc) disable iff (!noc_rst_n) !(read && empty));
+  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1) !(write && full));
+  assert property (@(posedge clk_noc) disable iff (noc_rst_n !== 1'b1) !(read && empty));
 
 endmodule

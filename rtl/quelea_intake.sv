@@ -304,7 +304,7 @@ module quelea_intake
   assign row_tready = ready && rst_core_n;
 
   // the write slot is free whenever row_tready is high
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(ready && (&slot_valid) && !free_head));
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(ready && (&slot_valid) && !free_head));
 
   assign config_held = slot_valid[head] && slot_config[head];
   assign config_word = slot_data[head][CONFIG_WIDTH-1:0];

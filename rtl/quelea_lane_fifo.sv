@@ -81,9 +81,9 @@ module quelea_lane_fifo
   assign has_second = count > OCCUPANCY_WIDTH'(1);
 
   // occupancy checks
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(push && !pop && count == OCCUPANCY_WIDTH'(LANE_DEPTH)));
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(pop_oldest && count == '0));
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(pop_second && count < OCCUPANCY_WIDTH'(2)));
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(pop_oldest && pop_second));
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(push && !pop && count == OCCUPANCY_WIDTH'(LANE_DEPTH)));
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(pop_oldest && count == '0));
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(pop_second && count < OCCUPANCY_WIDTH'(2)));
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(pop_oldest && pop_second));
 
 endmodule

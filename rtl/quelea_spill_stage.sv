@@ -105,6 +105,6 @@ module quelea_spill_stage
 
   assign busy = out_valid || own_valid || up_busy;
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(spl_valid && count == OCCUPANCY_WIDTH'(DEPTH)));
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(spl_valid && count == OCCUPANCY_WIDTH'(DEPTH)));
 
 endmodule

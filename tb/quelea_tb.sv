@@ -1,0 +1,1066 @@
+// Self-checking top-level testbench of quelea_agg
+module quelea_tb;
+  import quelea_tb_pkg::*;
+
+  localparam longint NOC_PERIOD_PS = 1333;
+  localparam int ROW_QUEUE_DEPTH = 32;
+  localparam int STALL_LIMIT = 20000;
+  localparam int READY_RETURN_LIMIT = 160;
+
+  // eight masks, none of them empty
+  localparam setup_t WORK_SETUP = '{masks: 32'h5c37_bdef, sets: 4'd8};
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  int lanes = 8;
+  real period_ns = 1.111;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_noc = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_noc_n = 1'b1;
+  bit clocks_ready = 1'b0;
+  longint core_period_ps = 0;
+  longint core_start_ps = 0;
+  longint noc_start_ps = 0;
+
+  // streams
+  logic [127:0] row_tdata = '0;
+  logic [0:0] row_tuser = 1'b0;
+  logic row_tvalid = 1'b0;
+  logic row_tready;
+  logic [255:0] res_tdata;
+  logic res_tlast;
+  logic res_tvalid;
+  logic res_tready = 1'b1;
+  logic [31:0] scan_out;
+
+  quelea_agg dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_noc    (clk_noc),
+    .rst_noc_n  (rst_noc_n),
+    .row_tdata  (row_tdata),
+    .row_tuser  (row_tuser),
+    .row_tvalid (row_tvalid),
+    .row_tready (row_tready),
+    .res_tdata  (res_tdata),
+    .res_tlast  (res_tlast),
+    .res_tvalid (res_tvalid),
+    .res_tready (res_tready),
+    .scan_en    (1'b0),
+    .scan_mode  (1'b0),
+    .scan_in    ('0),
+    .scan_out   (scan_out)
+  );
+
+  // options and clock phases
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    core_period_ps = longint'(period_ns * 1000.0);
+    core_start_ps = 1000 + longint'($urandom_range(int'(core_period_ps) - 1));
+    noc_start_ps = 1000 + longint'($urandom_range(int'(NOC_PERIOD_PS) - 1));
+    clocks_ready = 1'b1;
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(core_start_ps * 1ps);
+    forever begin
+      clk_core = 1'b1;
+      #(core_period_ps / 2 * 1ps);
+      clk_core = 1'b0;
+      #((core_period_ps - core_period_ps / 2) * 1ps);
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(noc_start_ps * 1ps);
+    forever begin
+      clk_noc = 1'b1;
+      #(NOC_PERIOD_PS / 2 * 1ps);
+      clk_noc = 1'b0;
+      #((NOC_PERIOD_PS - NOC_PERIOD_PS / 2) * 1ps);
+    end
+  end
+
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
+  endfunction
+
+  function automatic bit near_edge(longint time_ps, longint start_ps, longint period_ps);
+    longint phase;
+    if (time_ps < start_ps) return 1'b0;
+    phase = (time_ps - start_ps) % period_ps;
+    return phase < 4 || phase > period_ps - 4;
+  endfunction
+
+  // A reset that moves in the same picosecond as a clock edge races the
+  // flops against the bench's own sampling, so resets move between edges.
+  task automatic step_off_edges();
+    while (near_edge(now_ps(), core_start_ps, core_period_ps) || near_edge(now_ps(), noc_start_ps, NOC_PERIOD_PS))
+      #3ps;
+  endtask
+
+  // configuration periods, filled by rows and emptied by results
+  period_record periods [int];
+  period_record input_period;
+  int input_number = 0;
+  int output_number = 0;
+  bit close_after_beat = 1'b0;
+  int last_flush_counts [BANKS] = '{default: 0};
+
+  function automatic void open_period(setup_t setup);
+    input_number++;
+    periods[input_number] = new(input_number, setup);
+    input_period = periods[input_number];
+  endfunction
+
+  function automatic void close_output_period();
+    periods[output_number].close();
+    last_flush_counts = periods[output_number].trailer_count;
+    periods.delete(output_number);
+    output_number++;
+  endfunction
+
+  function automatic void drop_cut_periods();
+    while (output_number < input_number) close_output_period();
+    close_after_beat = 1'b0;
+  endfunction
+
+  // row driver
+  typedef struct {
+    logic [127:0] data;
+    bit config_beat;
+  } row_beat_t;
+
+  row_beat_t row_queue [$];
+  int row_gap_pct = 0;
+  int rows_taken = 0;
+  int configs_taken = 0;
+  int updates_to_bank [BANKS] = '{default: 0};
+  longint last_accept_ps = 0;
+  int stall_cycles = 0;
+  bit measuring = 1'b0;
+  int measure_cycles = 0;
+  int measure_rows = 0;
+
+  function automatic void take_row_beat(logic [127:0] data, bit config_beat);
+    setup_t next;
+    if (!config_beat) begin
+      input_period.add_row(data);
+      for (int set_index = 0; set_index < int'(input_period.setup.sets); set_index++)
+        updates_to_bank[bank_of(tagged_key(set_index, data[47:0], input_period.setup))]++;
+      rows_taken++;
+      return;
+    end
+    configs_taken++;
+    next = '{masks: data[31:0], sets: 4'(data[34:32]) + 4'd1};
+    if (data[35] || (data[36] && next != input_period.setup)) begin
+      input_period.flush_requested = 1'b1;
+      open_period(data[36] ? next : input_period.setup);
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    row_beat_t beat;
+    bit taken;
+    taken = row_tvalid && row_tready;
+    if (!rst_core_n && row_tready) bench_fail("row_tready high during core reset");
+    if (taken) begin
+      take_row_beat(row_tdata, row_tuser[0]);
+      last_accept_ps = now_ps();
+    end
+
+    if (measuring) begin
+      measure_cycles++;
+      if (taken && !row_tuser[0]) measure_rows++;
+    end
+
+    stall_cycles = row_tvalid && !taken ? stall_cycles + 1 : 0;
+    if (stall_cycles == STALL_LIMIT) begin
+      bench_fail($sformatf("row_tready low for %0d cycles with a beat offered", STALL_LIMIT));
+      $finish;
+    end
+
+    if (taken || !row_tvalid) begin
+      if (row_queue.size() != 0 && $urandom_range(99) >= row_gap_pct) begin
+        beat = row_queue.pop_front();
+        row_tdata <= beat.data;
+        row_tuser <= beat.config_beat;
+        row_tvalid <= 1'b1;
+      end else begin
+        row_tdata <= {$urandom, $urandom, $urandom, $urandom};
+        row_tuser <= 1'($urandom);
+        row_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic send_row(logic [47:0] key, logic [31:0] measure);
+    while (row_queue.size() >= ROW_QUEUE_DEPTH) @(posedge clk_core);
+    row_queue.push_back('{data: row_data(key, measure), config_beat: 1'b0});
+  endtask
+
+  task automatic send_config(setup_t setup, bit flush, bit load);
+    while (row_queue.size() >= ROW_QUEUE_DEPTH) @(posedge clk_core);
+    row_queue.push_back('{data: config_data(setup, flush, load), config_beat: 1'b1});
+  endtask
+
+  task automatic drain_rows();
+    while (row_queue.size() != 0 || row_tvalid) @(posedge clk_core);
+  endtask
+
+  // result side
+  typedef enum {READY_ALWAYS, READY_RANDOM, READY_STRETCH} ready_mode_t;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_pct = 100;
+  int stretch_low_min = 1;
+  int stretch_low_max = 1;
+  int stretch_high_max = 1;
+  int stretch_left = 0;
+  bit stretch_high = 1'b0;
+  int results_taken = 0;
+  int entries_taken = 0;
+  int partials_taken = 0;
+  bit result_checks = 1'b0;
+  bit result_held = 1'b0;
+  logic [255:0] held_data = '0;
+  logic held_last = 1'b0;
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_RANDOM: return $urandom_range(99) < ready_pct;
+      READY_STRETCH: begin
+        if (stretch_left == 0) begin
+          stretch_high = !stretch_high;
+          stretch_left = stretch_high ? $urandom_range(1, stretch_high_max)
+                                      : $urandom_range(stretch_low_min, stretch_low_max);
+        end
+        stretch_left--;
+        return stretch_high;
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void take_result(logic [255:0] data, logic last);
+    logic [1:0] kind;
+    logic [2:0] bank;
+    logic [50:0] key;
+    totals_t beat;
+    period_record record;
+    kind = data[1:0];
+    bank = data[4:2];
+    key = {data[7:5], data[55:8]};
+    beat = '{sum: data[119:56], count: data[151:120], maximum: data[183:152]};
+    record = periods[output_number];
+    results_taken++;
+
+    if (data[255:184] != '0) bench_fail($sformatf("result beat with bits 255:184 set: %h", data));
+    if (last && kind != KIND_TRAILER) bench_fail($sformatf("res_tlast on a beat of kind %0d", kind));
+    case (kind)
+      KIND_PARTIAL, KIND_ENTRY: begin
+        if (bank != bank_of(key))
+          bench_fail($sformatf("key %h in bank field %0d, hashes to %0d", key, bank, bank_of(key)));
+        if (kind == KIND_PARTIAL) begin
+          partials_taken++;
+          // a partial after a flush that a NoC reset cut means its last trailer was lost
+          if (record.flushing && !record.exact() && output_number < input_number) begin
+            close_output_period();
+            record = periods[output_number];
+          end
+          record.take_partial(key, beat);
+        end else begin
+          entries_taken++;
+          record.take_entry(key, beat);
+        end
+      end
+      KIND_TRAILER: begin
+        if (data[7:5] != 3'd0 || data[55:17] != '0 || data[183:56] != '0 || data[16:8] > 9'd256)
+          bench_fail($sformatf("malformed trailer %h", data));
+        if (record.take_trailer(bank, int'(data[16:8]), last) && record.flush_requested) close_output_period();
+      end
+      default: bench_fail($sformatf("result beat of kind 3: %h", data));
+    endcase
+  endfunction
+
+  always @(posedge clk_noc) begin
+    if (result_checks) begin
+      if (!rst_noc_n && res_tvalid) bench_fail("res_tvalid high during NoC reset");
+      if (result_held && rst_noc_n && !(res_tvalid && res_tdata == held_data && res_tlast == held_last))
+        bench_fail("res_ beat changed or withdrawn before it was taken");
+      if (res_tvalid && res_tready && rst_noc_n) begin
+        take_result(res_tdata, res_tlast);
+        if (close_after_beat) drop_cut_periods();
+      end
+    end
+    result_held = result_checks && rst_noc_n && res_tvalid && !res_tready;
+    held_data = res_tdata;
+    held_last = res_tlast;
+    res_tready <= next_ready();
+  end
+
+  // resets
+  task automatic assert_core_reset();
+    step_off_edges();
+    rst_core_n = 1'b0;
+    foreach (periods[number]) periods[number].cut = 1'b1;
+    open_period(RESET_SETUP);
+    #1ps;
+    expect_that(!row_tready, "row_tready still high after rst_core_n fell");
+  endtask
+
+  // Only the beat in the NoC output register can outlive a core reset, since the
+  // FIFO is emptied while the reset is held. Once it is taken, everything on
+  // res_ belongs to the new period.
+  task automatic release_core_reset();
+    step_off_edges();
+    rst_core_n = 1'b1;
+    if (res_tvalid && rst_noc_n) close_after_beat = 1'b1;
+    else drop_cut_periods();
+  endtask
+
+  task automatic assert_noc_reset();
+    step_off_edges();
+    rst_noc_n = 1'b0;
+    foreach (periods[number]) periods[number].loss_budget += NOC_RESET_LOSS;
+    if (close_after_beat) drop_cut_periods();
+    #1ps;
+    expect_that(!res_tvalid, "res_tvalid still high after rst_noc_n fell");
+  endtask
+
+  task automatic release_noc_reset();
+    step_off_edges();
+    rst_noc_n = 1'b1;
+  endtask
+
+  // the specification's minimum: 16 cycles of each clock
+  task automatic hold_minimum();
+    fork
+      repeat (16) @(posedge clk_core);
+      repeat (16) @(posedge clk_noc);
+    join
+    #($urandom_range(100, 400) * 1ps);
+  endtask
+
+  task automatic pulse_core_reset(int extra_cycles);
+    assert_core_reset();
+    hold_minimum();
+    repeat (extra_cycles) @(posedge clk_core);
+    release_core_reset();
+  endtask
+
+  task automatic pulse_noc_reset(int extra_cycles);
+    assert_noc_reset();
+    hold_minimum();
+    repeat (extra_cycles) @(posedge clk_noc);
+    release_noc_reset();
+  endtask
+
+  // both resets, in either order and with any overlap
+  task automatic pulse_both_resets(int core_delay_ps, int noc_delay_ps);
+    fork
+      begin
+        #(core_delay_ps * 1ps);
+        pulse_core_reset(0);
+      end
+      begin
+        #(noc_delay_ps * 1ps);
+        pulse_noc_reset(0);
+      end
+    join
+  endtask
+
+  // row_tready must come back once the valid clear is over
+  task automatic check_ready_returns();
+    int cycles = 0;
+    while (!row_tready && cycles < READY_RETURN_LIMIT) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    expect_that(row_tready, $sformatf("row_tready still low %0d cycles after the core reset", READY_RETURN_LIMIT));
+  endtask
+
+  task automatic check_row_offered();
+    @(posedge clk_core);
+    #1ps;
+    expect_that(row_tvalid, "bench offered no row in the first cycle after the reset");
+  endtask
+
+  // waits
+  task automatic wait_flush_done();
+    int cycles = 0;
+    while (output_number < input_number) begin
+      @(posedge clk_noc);
+      cycles++;
+      if (cycles == 50000) begin
+        bench_fail($sformatf("flush of period %0d did not end", output_number));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic flush_table();
+    send_config(input_period.setup, 1'b1, 1'b0);
+    drain_rows();
+    wait_flush_done();
+  endtask
+
+  task automatic load_setup(setup_t setup);
+    send_config(setup, 1'b0, 1'b1);
+    drain_rows();
+    wait_flush_done();
+  endtask
+
+  // Waits until nothing moves on either stream, then closes every period whose
+  // flush can no longer end because a reset took its last trailer. A flush
+  // sweep can run for a hundred cycles without a beat, but row_tready stays
+  // low until its last trailer is in the FIFO.
+  task automatic settle();
+    ready_mode_t saved_mode;
+    int quiet = 0;
+    saved_mode = ready_mode;
+    ready_mode = READY_ALWAYS;
+    drain_rows();
+    while (quiet < 40 || now_ps() - last_accept_ps < 60 * core_period_ps) begin
+      @(posedge clk_noc);
+      quiet = res_tvalid || !rst_noc_n || !rst_core_n || !row_tready ? 0 : quiet + 1;
+    end
+    while (output_number < input_number) begin
+      expect_that(!periods[output_number].exact(), $sformatf("flush of period %0d ended without res_tlast", output_number));
+      close_output_period();
+    end
+    ready_mode = saved_mode;
+  endtask
+
+  // keys
+  function automatic logic [47:0] random_key();
+    logic [63:0] bits;
+    bits = {$urandom, $urandom};
+    return bits[47:0];
+  endfunction
+
+  function automatic logic [31:0] random_measure();
+    return $urandom;
+  endfunction
+
+  // bank of a set from the banks of its codes
+  function automatic logic [2:0] pattern_bank(int set_index, logic [2:0] code_banks [4], setup_t setup);
+    logic [2:0] bank;
+    bank = bank_of({3'(set_index), 48'h0});
+    for (int dim = 0; dim < 4; dim++)
+      if (setup.masks[4*set_index + dim]) bank ^= code_banks[dim];
+    return bank;
+  endfunction
+
+  function automatic bit pattern_is_permutation(logic [2:0] code_banks [4], setup_t setup);
+    logic [BANKS-1:0] hit;
+    logic [2:0] bank;
+    hit = '0;
+    for (int set_index = 0; set_index < int'(setup.sets); set_index++) begin
+      bank = pattern_bank(set_index, code_banks, setup);
+      if (hit[bank]) return 1'b0;
+      hit[bank] = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  // Row keys whose codes differ in every dimension, so every set sees distinct
+  // keys. In a peak pool every code of a dimension has the same bank bits, so
+  // every row sends set s to the same bank and any run of eight updates in a
+  // row stream hits eight banks, also across rows. Its keys fit the table.
+  task automatic make_pool(int size, bit peak, setup_t setup, ref logic [47:0] pool [$]);
+    bit used [logic [13:0]];
+    int on_slot [logic [9:0]];
+    logic [2:0] code_banks [4];
+    logic [9:0] slot;
+    logic [47:0] key;
+    bit fresh;
+    if (peak) begin
+      do begin
+        foreach (code_banks[dim]) code_banks[dim] = 3'($urandom);
+      end while (!pattern_is_permutation(code_banks, setup));
+    end
+    pool.delete();
+    while (pool.size() < size) begin
+      key = random_key();
+      fresh = 1'b1;
+      for (int dim = 0; dim < 4; dim++) begin
+        if (peak)
+          while (bank_of({3'd0, key & (48'hfff << (12*dim))}) != code_banks[dim]) key[12*dim +: 12] = 12'($urandom);
+        if (used.exists({2'(dim), key[12*dim +: 12]})) fresh = 1'b0;
+      end
+      if (peak) begin
+        for (int set_index = 0; set_index < int'(setup.sets); set_index++) begin
+          slot = hash_of(tagged_key(set_index, key, setup));
+          if (on_slot.exists(slot) && on_slot[slot] == 2) fresh = 1'b0;
+        end
+      end
+      if (!fresh) continue;
+      for (int dim = 0; dim < 4; dim++) used[{2'(dim), key[12*dim +: 12]}] = 1'b1;
+      for (int set_index = 0; set_index < int'(setup.sets); set_index++) begin
+        slot = hash_of(tagged_key(set_index, key, setup));
+        on_slot[slot] = on_slot.exists(slot) ? on_slot[slot] + 1 : 1;
+      end
+      pool.push_back(key);
+    end
+  endtask
+
+  // another key on the same slot
+  function automatic logic [47:0] colliding_key(logic [47:0] target, int set_index, setup_t setup);
+    logic [47:0] key;
+    bit differs;
+    forever begin
+      key = random_key();
+      differs = 1'b1;
+      for (int dim = 0; dim < 4; dim++)
+        if (key[12*dim +: 12] == target[12*dim +: 12]) differs = 1'b0;
+      if (differs && hash_of(tagged_key(set_index, key, setup)) == hash_of(tagged_key(set_index, target, setup)))
+        return key;
+    end
+  endfunction
+
+  // Keys base ^ j for j below 2048 fill every slot of a one-set table exactly
+  // twice, because bits 10:0 of the key reach all ten hash bits. Keys with bit
+  // 11 set land on the same slots again and spill.
+  function automatic logic [47:0] full_table_base();
+    logic [47:0] base;
+    int on_slot [logic [9:0]];
+    base = random_key();
+    base[11:0] = '0;
+    for (int j = 0; j < 2048; j++) begin
+      logic [9:0] slot;
+      slot = hash_of({3'd0, base ^ 48'(j)});
+      on_slot[slot] = on_slot.exists(slot) ? on_slot[slot] + 1 : 1;
+    end
+    expect_that(on_slot.size() == 1024, "bench key plan does not reach every slot");
+    foreach (on_slot[slot]) expect_that(on_slot[slot] == 2, "bench key plan does not fill every slot twice");
+    return base;
+  endfunction
+
+  task automatic fill_table(logic [47:0] base, int spills);
+    int order [$];
+    for (int j = 0; j < 2048 + spills; j++) order.push_back(j);
+    order.shuffle();
+    foreach (order[position]) send_row(base ^ 48'(order[position]), random_measure());
+  endtask
+
+  // random rows from a pool
+  bit stream_stop = 1'b0;
+
+  task automatic stream_rows(ref logic [47:0] pool [$], input int count);
+    for (int row = 0; row < count && !stream_stop; row++)
+      send_row(pool[$urandom_range(pool.size() - 1)], random_measure());
+  endtask
+
+  // rows taken per cycle, in percent
+  task automatic measure_rate(ref logic [47:0] pool [$], input int warm_cycles, input int window_cycles, output real percent);
+    stream_stop = 1'b0;
+    fork
+      stream_rows(pool, 1 << 30);
+      begin
+        repeat (warm_cycles) @(posedge clk_core);
+        measure_cycles = 0;
+        measure_rows = 0;
+        measuring = 1'b1;
+        repeat (window_cycles) @(posedge clk_core);
+        measuring = 1'b0;
+        stream_stop = 1'b1;
+      end
+    join
+    percent = 100.0 * measure_rows / measure_cycles;
+  endtask
+
+  function automatic real peak_percent();
+    return lanes >= SETS ? 100.0 : 100.0 * lanes / SETS;
+  endfunction
+
+  // worked hash examples
+  task automatic check_hash_examples();
+    setup_t setup;
+    setup = '{masks: 32'haf3f_ff0f, sets: 4'd8};
+    expect_that(hash_of(tagged_key(0, 48'h000000000001, setup)) == {7'd21, 3'd5}, "hash example 1");
+    expect_that(hash_of(tagged_key(0, 48'h123456789abc, setup)) == {7'd38, 3'd2}, "hash example 2");
+    expect_that(tagged_key(5, 48'h123456789abc, setup) == 51'h5000000789abc, "tagged key example 3");
+    expect_that(hash_of(tagged_key(5, 48'h123456789abc, setup)) == {7'd69, 3'd6}, "hash example 3");
+    expect_that(tagged_key(7, 48'hfff000fff000, setup) == 51'h7fff000fff000, "tagged key example 4");
+    expect_that(hash_of(tagged_key(7, 48'hfff000fff000, setup)) == {7'd88, 3'd0}, "hash example 4");
+    expect_that(hash_of(tagged_key(1, 48'h000000000000, setup)) == {7'd6, 3'd6}, "hash example 5");
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    logic [47:0] pool [$];
+    real percent;
+    load_setup(WORK_SETUP);
+    make_pool(64, 1'b0, WORK_SETUP, pool);
+    foreach (pool[row]) send_row(pool[row], random_measure());
+    drain_rows();
+    measure_rate(pool, 1000, 15000, percent);
+    $display("FIGURE sustained_rows_pct %0.1f", percent);
+    expect_that(percent >= peak_percent() / 2.0,
+                $sformatf("sustained rate %0.1f%% is below half of peak", percent));
+    flush_table();
+  endtask
+
+  task automatic test_peak();
+    logic [47:0] pool [$];
+    real percent;
+    load_setup(WORK_SETUP);
+    make_pool(64, 1'b1, WORK_SETUP, pool);
+    foreach (pool[row]) send_row(pool[row], random_measure());
+    drain_rows();
+    measure_rate(pool, 500, 6000, percent);
+    $display("FIGURE peak_rows_pct %0.1f", percent);
+    expect_that(percent >= peak_percent() - 0.1,
+                $sformatf("peak rate %0.1f%% is below %0.1f%%", percent, peak_percent()));
+    flush_table();
+  endtask
+
+  // Inactive sets always keep mask F, so two setups never differ in an
+  // inactive mask alone.
+  function automatic setup_t changed_setup(setup_t current);
+    setup_t next;
+    do begin
+      next = '{masks: '1, sets: 4'($urandom_range(1, SETS))};
+      for (int set_index = 0; set_index < int'(next.sets); set_index++)
+        next.masks[4*set_index +: 4] = $urandom_range(99) < 10 ? 4'h0 : 4'($urandom);
+    end while (next == current);
+    return next;
+  endfunction
+
+  task automatic test_config();
+    logic [47:0] pool [$];
+    logic [11:0] shared_codes [4];
+    logic [47:0] base;
+    int choice = 0;
+
+    // empty table
+    flush_table();
+    foreach (last_flush_counts[bank]) expect_that(last_flush_counts[bank] == 0, "flush of an empty table sent entries");
+
+    // new keys in every bank, flushed at once
+    load_setup(WORK_SETUP);
+    make_pool(16, 1'b1, WORK_SETUP, pool);
+    for (int round = 0; round < 8; round++) begin
+      for (int row = 0; row < 2; row++) send_row(pool[2*round + row], random_measure());
+      send_config(WORK_SETUP, 1'b1, 1'b0);
+      drain_rows();
+      wait_flush_done();
+      foreach (last_flush_counts[bank])
+        expect_that(last_flush_counts[bank] >= 1, $sformatf("bank %0d flushed no new key", bank));
+    end
+
+    // setups and masks changing in mid-stream
+    make_pool(48, 1'b0, WORK_SETUP, pool);
+    foreach (shared_codes[dim]) shared_codes[dim] = 12'($urandom);
+    ready_mode = READY_RANDOM;
+    ready_pct = 70;
+    for (int segment = 0; segment < 30; segment++) begin
+      row_gap_pct = $urandom_range(0, 30);
+      repeat ($urandom_range(10, 150)) begin
+        logic [47:0] key;
+        int dim;
+        key = pool[$urandom_range(pool.size() - 1)];
+        dim = $urandom_range(3);
+        // codes shared between rows make keys meet under narrow masks
+        if ($urandom_range(1) == 1) key[12*dim +: 12] = shared_codes[$urandom_range(3)];
+        send_row(key, random_measure());
+      end
+      choice = $urandom_range(4);
+      case (choice)
+        0, 1: send_config(changed_setup(input_period.setup), 1'($urandom), 1'b1);
+        2: send_config(input_period.setup, 1'($urandom), 1'b1);
+        3: send_config(changed_setup(input_period.setup), 1'b1, 1'b0);
+        default: send_config(changed_setup(input_period.setup), 1'b0, 1'b0);
+      endcase
+    end
+    row_gap_pct = 0;
+    ready_mode = READY_ALWAYS;
+    settle();
+    flush_table();
+
+    // full table
+    load_setup(RESET_SETUP);
+    base = full_table_base();
+    fill_table(base, 0);
+    flush_table();
+    foreach (last_flush_counts[bank])
+      expect_that(last_flush_counts[bank] == 2 * INDEXES, $sformatf("full table: bank %0d flushed %0d entries", bank, last_flush_counts[bank]));
+  endtask
+
+  task automatic test_spill();
+    logic [47:0] pool [$];
+    int fewest = 0;
+    real percent;
+    load_setup(WORK_SETUP);
+    make_pool(200, 1'b0, WORK_SETUP, pool);
+    updates_to_bank = '{default: 0};
+    partials_taken = 0;
+    stream_stop = 1'b0;
+    fork
+      stream_rows(pool, 1 << 30);
+      begin
+        do begin
+          repeat (100) @(posedge clk_core);
+          fewest = updates_to_bank[0];
+          foreach (updates_to_bank[bank]) if (updates_to_bank[bank] < fewest) fewest = updates_to_bank[bank];
+        end while (fewest < 20000);
+        stream_stop = 1'b1;
+      end
+    join
+    drain_rows();
+    $display("spill stream: %0d rows, fewest updates in one bank %0d", rows_taken, fewest);
+    flush_table();
+    $display("spill stream: %0d partials", partials_taken);
+    expect_that(partials_taken > 20000, "spill stream spilled too little");
+
+    // Lost credits would stall the flush above or slow the peak rate here.
+    make_pool(64, 1'b1, WORK_SETUP, pool);
+    foreach (pool[row]) send_row(pool[row], random_measure());
+    drain_rows();
+    measure_rate(pool, 200, 2000, percent);
+    $display("spill stream: peak rate afterwards %0.1f%%", percent);
+    expect_that(percent >= peak_percent() - 0.1, $sformatf("peak rate after the spill stream is %0.1f%%", percent));
+    flush_table();
+  endtask
+
+  task automatic test_backpressure();
+    logic [47:0] base;
+    logic [47:0] pool [$];
+    load_setup(RESET_SETUP);
+    base = full_table_base();
+    ready_mode = READY_RANDOM;
+    ready_pct = 50;
+    fill_table(base, 1024);
+    drain_rows();
+
+    // long stalls of res_tready in the flush of a full table
+    ready_mode = READY_STRETCH;
+    stretch_low_min = 20;
+    stretch_low_max = 200;
+    stretch_high_max = 60;
+    flush_table();
+    foreach (last_flush_counts[bank])
+      expect_that(last_flush_counts[bank] == 2 * INDEXES, $sformatf("full table: bank %0d flushed %0d entries", bank, last_flush_counts[bank]));
+
+    // partials under the same stalls
+    load_setup(WORK_SETUP);
+    make_pool(256, 1'b0, WORK_SETUP, pool);
+    stream_stop = 1'b0;
+    stretch_low_max = 100;
+    stream_rows(pool, 1000);
+    flush_table();
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  task automatic test_reset_core();
+    logic [47:0] pool [$];
+    logic [47:0] base;
+    make_pool(512, 1'b0, WORK_SETUP, pool);
+
+    // in mid-traffic
+    for (int round = 0; round < 2; round++) begin
+      load_setup(WORK_SETUP);
+      stream_stop = 1'b0;
+      fork
+        stream_rows(pool, 1 << 30);
+        begin
+          repeat ($urandom_range(300, 1500)) @(posedge clk_core);
+          #($urandom_range(1, 1000) * 1ps);
+          pulse_core_reset($urandom_range(0, 100));
+          fork
+            check_row_offered();
+            check_ready_returns();
+          join
+          repeat (200) @(posedge clk_core);
+          stream_stop = 1'b1;
+        end
+      join
+      settle();
+      load_setup(WORK_SETUP);
+      stream_rows(pool, 500);
+      flush_table();
+    end
+
+    // in mid-flush, with res_tready high and with it stalled
+    for (int round = 0; round < 4; round++) begin
+      load_setup(RESET_SETUP);
+      base = full_table_base();
+      fill_table(base, 256);
+      drain_rows();
+      if (round % 2 == 1) begin
+        ready_mode = READY_STRETCH;
+        stretch_low_min = 20;
+        stretch_low_max = 100;
+        stretch_high_max = 40;
+      end
+      send_config(RESET_SETUP, 1'b1, 1'b0);
+      drain_rows();
+      begin
+        int target;
+        target = entries_taken + $urandom_range(50, 1500);
+        while (entries_taken < target) @(posedge clk_noc);
+      end
+      // keep a row on offer through the reset
+      send_row(pool[0], random_measure());
+      #($urandom_range(1, 1000) * 1ps);
+      pulse_core_reset($urandom_range(0, 40));
+      ready_mode = READY_ALWAYS;
+      fork
+        check_row_offered();
+        check_ready_returns();
+      join
+      settle();
+      stream_rows(pool, 300);
+      flush_table();
+    end
+  endtask
+
+  task automatic test_reset_noc();
+    logic [47:0] pool [$];
+    logic [47:0] base;
+    make_pool(512, 1'b0, WORK_SETUP, pool);
+
+    // in mid-traffic, one of them for 1 us
+    for (int round = 0; round < 2; round++) begin
+      load_setup(WORK_SETUP);
+      stream_stop = 1'b0;
+      fork
+        stream_rows(pool, 1 << 30);
+        begin
+          repeat ($urandom_range(300, 1500)) @(posedge clk_core);
+          #($urandom_range(1, 1000) * 1ps);
+          pulse_noc_reset(round == 0 ? 734 : $urandom_range(0, 100));
+          check_row_offered();
+          repeat (500) @(posedge clk_core);
+          stream_stop = 1'b1;
+        end
+      join
+      settle();
+      flush_table();
+      stream_rows(pool, 500);
+      flush_table();
+    end
+
+    // in mid-flush
+    for (int round = 0; round < 4; round++) begin
+      load_setup(RESET_SETUP);
+      base = full_table_base();
+      fill_table(base, 256);
+      drain_rows();
+      if (round % 2 == 1) begin
+        ready_mode = READY_STRETCH;
+        stretch_low_min = 20;
+        stretch_low_max = 100;
+        stretch_high_max = 40;
+      end
+      send_config(RESET_SETUP, 1'b1, 1'b0);
+      drain_rows();
+      begin
+        int target;
+        target = entries_taken + $urandom_range(50, 1500);
+        while (entries_taken < target) @(posedge clk_noc);
+      end
+      send_row(base ^ 48'($urandom_range(2047)), random_measure());
+      #($urandom_range(1, 1000) * 1ps);
+      pulse_noc_reset(round == 0 ? 734 : $urandom_range(0, 40));
+      ready_mode = READY_ALWAYS;
+      check_row_offered();
+      settle();
+      flush_table();
+    end
+  endtask
+
+  // Random traffic whose last configuration beat comes early enough that its
+  // flush has shown on res_ before the reset; the bench could not tell the
+  // flush apart from the next one if a NoC reset took all of its beats.
+  task automatic random_traffic(ref logic [47:0] pool [$], input int cycles);
+    longint stop_ps;
+    int waited = 0;
+    stop_ps = now_ps() + cycles * core_period_ps;
+    ready_mode = READY_RANDOM;
+    ready_pct = $urandom_range(30, 100);
+    row_gap_pct = $urandom_range(0, 20);
+    while (now_ps() < stop_ps) begin
+      if ($urandom_range(99) < 2 && now_ps() < stop_ps - 200 * core_period_ps)
+        case ($urandom_range(2))
+          0: send_config(changed_setup(input_period.setup), 1'($urandom), 1'b1);
+          1: send_config(input_period.setup, 1'b1, 1'b0);
+          default: send_config(input_period.setup, 1'b0, 1'b0);
+        endcase
+      else
+        send_row(pool[$urandom_range(pool.size() - 1)], random_measure());
+      if (row_queue.size() > 8) @(posedge clk_core);
+    end
+    drain_rows();
+    while (output_number < input_number && !periods[output_number].flushing && waited < 20000) begin
+      send_row(pool[$urandom_range(pool.size() - 1)], random_measure());
+      @(posedge clk_core);
+      waited++;
+    end
+    row_gap_pct = 0;
+  endtask
+
+  task automatic test_reset_min();
+    logic [47:0] pool [$];
+    int kind = 0;
+    make_pool(256, 1'b0, WORK_SETUP, pool);
+    for (int round = 0; round < 9; round++) begin
+      random_traffic(pool, $urandom_range(200, 1500));
+      #($urandom_range(1, 1000) * 1ps);
+      kind = round % 3;
+      case (kind)
+        0: pulse_core_reset(0);
+        1: pulse_noc_reset(0);
+        default: pulse_both_resets($urandom_range(0, 25000), $urandom_range(0, 25000));
+      endcase
+      send_row(pool[0], random_measure());
+      send_row(pool[1], random_measure());
+      check_row_offered();
+      ready_mode = READY_ALWAYS;
+      settle();
+      load_setup(WORK_SETUP);
+      stream_rows(pool, 400);
+      flush_table();
+    end
+  endtask
+
+  // resets along the path of one partial
+  task automatic test_reset_sweep();
+    logic [47:0] target;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= 40; offset++) begin
+        int rows_before;
+        flush_table();
+        target = random_key();
+        send_row(colliding_key(target, 0, RESET_SETUP), random_measure());
+        send_row(colliding_key(target, 0, RESET_SETUP), random_measure());
+        settle();
+        rows_before = rows_taken;
+        send_row(target, random_measure());
+        wait (rows_taken != rows_before);
+        repeat (offset) @(posedge clk_core);
+        #($urandom_range(1, int'(core_period_ps) - 1) * 1ps);
+        case (kind)
+          0: pulse_core_reset(0);
+          1: pulse_noc_reset(0);
+          default: pulse_both_resets($urandom_range(0, 2000), $urandom_range(0, 2000));
+        endcase
+        settle();
+      end
+    end
+    flush_table();
+  endtask
+
+  // The ten-cycle accumulate latency cannot be seen at the ports, so only the
+  // partial's way out is timed: into the FIFO by core cycle t + 24 and on res_
+  // within five clk_noc cycles after that.
+  task automatic check_partial_latency(logic [47:0] row_key);
+    int before_rows;
+    int before_results;
+    before_rows = rows_taken;
+    before_results = results_taken;
+    send_row(row_key, random_measure());
+    wait (rows_taken != before_rows);
+    repeat (24) @(posedge clk_core);
+    repeat (5) @(posedge clk_noc);
+    #1ps;
+    expect_that(res_tvalid || results_taken != before_results,
+                $sformatf("partial of row %h not on res_ by t + 24 core and 5 NoC cycles", row_key));
+  endtask
+
+  task automatic test_latency();
+    logic [47:0] target;
+
+    // one set
+    for (int round = 0; round < 12; round++) begin
+      target = random_key();
+      send_row(colliding_key(target, 0, RESET_SETUP), random_measure());
+      send_row(colliding_key(target, 0, RESET_SETUP), random_measure());
+      settle();
+      check_partial_latency(target);
+      settle();
+      if (round % 5 == 4) flush_table();
+    end
+    flush_table();
+
+    // eight sets, every update of the row spilling
+    load_setup(WORK_SETUP);
+    for (int round = 0; round < 4; round++) begin
+      target = random_key();
+      for (int set_index = 0; set_index < SETS; set_index++) begin
+        send_row(colliding_key(target, set_index, WORK_SETUP), random_measure());
+        send_row(colliding_key(target, set_index, WORK_SETUP), random_measure());
+      end
+      settle();
+      check_partial_latency(target);
+      settle();
+      flush_table();
+    end
+  endtask
+
+  // watchdog at about three times a passing run
+  initial begin
+    int limit_us;
+    wait (clocks_ready);
+    case (test_name)
+      "workload": limit_us = 60;
+      "peak", "latency": limit_us = 40;
+      "config", "backpressure", "reset_noc": limit_us = 100;
+      "reset_sweep": limit_us = 200;
+      default: limit_us = 150;
+    endcase
+    #(limit_us * 1us);
+    bench_fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
+    $finish;
+  end
+
+  // main
+  initial begin
+    wait (clocks_ready);
+    check_hash_examples();
+    open_period(RESET_SETUP);
+    output_number = input_number;
+
+    #200ps;
+    rst_core_n = 1'b0;
+    rst_noc_n = 1'b0;
+    hold_minimum();
+    result_checks = 1'b1;
+    repeat (4) @(posedge clk_noc);
+    release_noc_reset();
+    release_core_reset();
+
+    case (test_name)
+      "workload": test_workload();
+      "peak": test_peak();
+      "config": test_config();
+      "spill": test_spill();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_noc": test_reset_noc();
+      "reset_min": test_reset_min();
+      "reset_sweep": test_reset_sweep();
+      "latency": test_latency();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    settle();
+    flush_table();
+    $display("%s: %0d rows, %0d configuration beats, %0d result beats", test_name, rows_taken, configs_taken, results_taken);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed", failures);
+    $finish;
+  end
+
+endmodule
