@@ -242,8 +242,14 @@ of its index if that way is free, else way 1, and starts with sum, count and
 maximum of that update. An update that finds both ways of its index taken by
 other keys is not stored: it leaves at once as a partial aggregate.
 
-Updates of one key can be merged before they reach the bank (several lanes in
-one cycle) and can overtake each other across lanes. The order in which a
+Updates of one key are merged before they reach the bank when they wait at
+the heads of several lane FIFOs in the same cycle: the heads that aim at one
+bank with one tagged key leave together as one update, with the sum of their
+measures, their number and their maximum. For example, with one active set,
+eight rows of one key that queue behind a bank without credits leave as one
+update of count 8 once a credit comes back, and if that update spills, its
+partial shows count 8. Updates of one key can overtake each other across
+lanes. The order in which a
 key's updates are applied is free and has no effect on the result, because
 sum, count and maximum are order-independent. Which of two new keys on one
 index is placed in way 0 is likewise free.
