@@ -133,16 +133,24 @@ package quelea_tb_pkg;
 
     function void add_row(logic [127:0] data);
       totals_t update;
+      totals_t total;
       logic [50:0] key;
       update = '{sum: 64'(data[79:48]), count: 32'd1, maximum: data[79:48]};
       for (int set_index = 0; set_index < int'(setup.sets); set_index++) begin
         key = tagged_key(set_index, data[47:0], setup);
-        expected[key] = expected.exists(key) ? add_totals(expected[key], update) : update;
+        // A missing key is never read: with random start values the simulator
+        // creates it on a read, with a random value that exists() then sees.
+        if (expected.exists(key)) total = add_totals(expected[key], update);
+        else total = update;
+        expected[key] = total;
       end
     endfunction
 
     function void add_observed(logic [50:0] key, totals_t beat);
-      observed[key] = observed.exists(key) ? add_totals(observed[key], beat) : beat;
+      totals_t total;
+      if (observed.exists(key)) total = add_totals(observed[key], beat);
+      else total = beat;
+      observed[key] = total;
     endfunction
 
     function void take_partial(logic [50:0] key, totals_t beat);
@@ -162,6 +170,7 @@ package quelea_tb_pkg;
     function void take_entry(logic [50:0] key, totals_t beat);
       logic [2:0] bank;
       logic [9:0] slot;
+      int entries_on_slot;
       bank = bank_of(key);
       slot = hash_of(key);
       if (!flush_requested)
@@ -175,7 +184,9 @@ package quelea_tb_pkg;
       flushing = 1'b1;
       entry_keys[key] = 1'b1;
       entries_sent[bank]++;
-      slot_entries[slot] = slot_entries.exists(slot) ? slot_entries[slot] + 1 : 1;
+      if (slot_entries.exists(slot)) entries_on_slot = slot_entries[slot] + 1;
+      else entries_on_slot = 1;
+      slot_entries[slot] = entries_on_slot;
       if (slot_entries[slot] > 2)
         bench_fail($sformatf("three entries on bank %0d index %0d", bank, slot[9:3]));
       add_observed(key, beat);
