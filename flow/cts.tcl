@@ -1,4 +1,4 @@
-# Clock tree, repair at both corners and legal placement
+# Clock tree, repair at SS and FF, and legal placement
 
 source flow/asap7.tcl
 source flow/$::env(DESIGN).tcl
@@ -7,8 +7,7 @@ set results $::env(RESULTS)
 read_db $results/5_place.odb
 
 # corners
-# Setup is closed at SS and hold at SS and FF. The register file has a
-# typical view only, which serves both.
+# The register file has a typical view only, which serves both.
 define_corners ss ff
 foreach lib $slow_libs {
   read_liberty -corner ss $lib
@@ -19,15 +18,14 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# clock wires
-# The platform prices clock wires at 51 ohm/um, where the tree's own layers
-# have about 19.
+# The platform prices clock wires at 51 ohm/um, while the M5 that the tree
+# runs on has 19.
 set_wire_rc -clock -layer M5
 
 # register file clocks off
-# The tree builder would give the register files a macro tree of their own,
-# clocked well ahead of the flops. Their clock pins leave the net here and
-# join the register tree once it is built.
+# The tree builder would put the register files on a macro tree of their own,
+# clocked far ahead of the flops, so their clock pins stay off the net until
+# the tree is built.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set srams {}
@@ -41,23 +39,20 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-set max_skew 25
-set max_slew 50
-clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
+clock_tree_synthesis
 report_cts -out_file $results/6_cts.tree
 
 # register file branch
-# The register files hang on one branch of the register tree: a buffer at
-# each one's clock pins, fed by a branch buffer. The branch buffer is tried
-# beside the driver of each ungated net of the tree, and the net that brings
-# the register files nearest their target arrival keeps it. They are clocked
-# a little ahead of the flops, which spares hold buffers at their inputs
-# (50 ps of hold at every corner) and costs the write paths the same time.
+# Each register file gets a buffer at its clock pins, and the six share a
+# branch buffer. The branch is tried beside the driver of every ungated net
+# of the tree and stays on the one that clocks the register files nearest
+# 25 ps ahead of the flops. Clocking them early spares hold buffers at their
+# inputs, which need 50 ps of hold, and costs the write paths as much.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set sram_lead 25
-set target [expr {[mean_clock_arrival clk_core ss] - $sram_lead}]
+set sram_early 25
+set target [expr {[mean_clock_arrival clk_core ss] - $sram_early}]
 
 proc ungated {net} {
   while {![llength [$net getBTerms]]} {
@@ -99,6 +94,7 @@ proc sram_arrival {srams} {
   return [expr {$sum / [llength $srams]}]
 }
 
+# branch buffers
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set pin_master [$db findMaster BUFx16f_ASAP7_75t_R]
 set branch_buffer [odb::dbInst_create $block $branch_master clkbuf_sram_branch]
@@ -122,6 +118,7 @@ foreach sram $srams {
 $branch_buffer setPlacementStatus PLACED
 global_connect
 
+# branch point
 set best ""
 set best_gap 1e9
 foreach net [$block getNets] {
@@ -149,8 +146,7 @@ puts [format "cts: register file branch on %s, %.1f ps against a target of %.1f 
   [$best getName] [sram_arrival $srams] $target]
 
 # constraints again
-# Port budgets count from the registers' mean clock arrival, which the
-# constraints measure once the tree is built.
+# Port budgets now count from the registers' mean clock arrival.
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
@@ -169,8 +165,7 @@ write_db $results/6_cts.odb
 write_def $results/6_cts.def
 
 # insertion delay
-# The top balances its tree to the bank's registers, so the mean arrival at
-# each corner goes to the top with the views.
+# The top balances its tree to the bank's registers with these figures.
 estimate_parasitics -placement
 set report [open $results/6_cts.insertion w]
 puts $report "# corner mean_ps"

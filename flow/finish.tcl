@@ -17,13 +17,14 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
 # fill
-# Plain fillers only: decap cells put in after routing can break spacing to
-# the wires on M1.
+# Plain fillers only, since decap cells put in after routing can break
+# spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
 
-# The router's patches go with extraction, so the files are written first.
+# final files
+# Extraction drops the router's patches, so the files are written first.
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
@@ -43,6 +44,14 @@ foreach corner {ss ff} {
 }
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/final.timing
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/final.timing
-report_clock_latency -digits 1 > $results/final.clock
 report_design_area >> $results/final.timing
 report_cell_usage > $results/final.cells
+report_clock_latency -digits 1 > $results/final.clock
+
+# insertion delay
+set report [open $results/final.insertion w]
+puts $report "# corner mean_ps"
+foreach corner {ss ff} {
+  puts $report [format "%s %.1f" [string toupper $corner] [mean_clock_arrival clk_core $corner]]
+}
+close $report

@@ -20,12 +20,22 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global route
-# Without a reserve the global router filled 13% of the die beyond what the
-# detailed router can use, mostly at the register files' pin edges, so a
-# quarter of every layer is held back, as the platform does.
-# Without -allow_congestion an overflow stops the step here.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# 15% of M2 to M5 is held back, which spreads the wires at the register
+# files' pin edges enough for the detailed router. The platform's 25% left
+# an edge at a channel's mouth over the reserve. M6 keeps all its tracks,
+# since the band already takes a third of them.
+set_global_routing_layer_adjustment M2-M5 0.15
+file delete $results/7_route.congestion
 global_route -congestion_report_file $results/7_route.congestion -verbose
+
+# The router writes its report only where edges overflow, and any overflow
+# stops the step.
+proc stop_on_overflow {report} {
+  if {[file exists $report]} {
+    error "global routing overflows, see $report"
+  }
+}
+stop_on_overflow $results/7_route.congestion
 
 # repair on global routes
 set setup_margin 10
@@ -37,6 +47,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+stop_on_overflow $results/7_route.congestion
 check_placement
 
 # detailed route
@@ -61,7 +72,9 @@ if {$violations} {
 }
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/7_route.spef
+read_spef $results/7_route.spef
 report_worst_slack -max -digits 1 > $results/7_route.timing
 report_tns -max -digits 1 >> $results/7_route.timing
 report_worst_slack -min -digits 1 >> $results/7_route.timing
