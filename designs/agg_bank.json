@@ -62,8 +62,8 @@
       "+test=reset_min +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=latency +seed=10",
-      "+test=config +seed=11",
-      "+test=reset_min +seed=12"
+      "+test=merge +seed=11",
+      "+test=drain +seed=12"
     ],
     "instance": "dut.g_bank[0].u_bank"
   },

@@ -74,8 +74,8 @@
       "+test=reset_min +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=latency +seed=10",
-      "+test=config +seed=11",
-      "+test=reset_min +seed=12"
+      "+test=merge +seed=11",
+      "+test=drain +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,7 @@ module quelea_tb;
   localparam longint NOC_PERIOD_PS = 1333;
   localparam int ROW_QUEUE_DEPTH = 32;
   localparam int STALL_LIMIT = 20000;
-  localparam int READY_RETURN_LIMIT = 160;
+  localparam int READY_RETURN_LIMIT = 140;
 
   // eight masks, none of them empty
   localparam setup_t WORK_SETUP = '{masks: 32'h5c37_bdef, sets: 4'd8};
@@ -230,6 +230,7 @@ module quelea_tb;
   int results_taken = 0;
   int entries_taken = 0;
   int partials_taken = 0;
+  int partials_of_count [9] = '{default: 0};
   bit result_checks = 1'b0;
   bit result_held = 1'b0;
   logic [255:0] held_data = '0;
@@ -272,6 +273,7 @@ module quelea_tb;
           bench_fail($sformatf("key %h in bank field %0d, hashes to %0d", key, bank, bank_of(key)));
         if (kind == KIND_PARTIAL) begin
           partials_taken++;
+          if (beat.count <= 8) partials_of_count[beat.count]++;
           // a partial after a flush that a NoC reset cut means its last trailer was lost
           if (record.flushing && !record.exact() && output_number < input_number) begin
             close_output_period();
@@ -508,7 +510,8 @@ module quelea_tb;
       for (int dim = 0; dim < 4; dim++) used[{2'(dim), key[12*dim +: 12]}] = 1'b1;
       for (int set_index = 0; set_index < int'(setup.sets); set_index++) begin
         slot = hash_of(tagged_key(set_index, key, setup));
-        on_slot[slot] = on_slot.exists(slot) ? on_slot[slot] + 1 : 1;
+        if (on_slot.exists(slot)) on_slot[slot] = on_slot[slot] + 1;
+        else on_slot[slot] = 1;
       end
       pool.push_back(key);
     end
@@ -539,7 +542,8 @@ module quelea_tb;
     for (int j = 0; j < 2048; j++) begin
       logic [9:0] slot;
       slot = hash_of({3'd0, base ^ 48'(j)});
-      on_slot[slot] = on_slot.exists(slot) ? on_slot[slot] + 1 : 1;
+      if (on_slot.exists(slot)) on_slot[slot] = on_slot[slot] + 1;
+        else on_slot[slot] = 1;
     end
     expect_that(on_slot.size() == 1024, "bench key plan does not reach every slot");
     foreach (on_slot[slot]) expect_that(on_slot[slot] == 2, "bench key plan does not fill every slot twice");
@@ -1009,13 +1013,98 @@ module quelea_tb;
     end
   endtask
 
+  // Rows of one key that queue behind a bank without credits reach the heads
+  // of all eight lanes together, so with one set they leave as updates of
+  // eight rows, and so do their partials.
+  task automatic test_merge();
+    logic [47:0] target;
+    logic [47:0] other_keys [2];
+    int merged;
+    for (int round = 0; round < 4; round++) begin
+      target = random_key();
+      other_keys[0] = colliding_key(target, 0, RESET_SETUP);
+      do other_keys[1] = colliding_key(target, 0, RESET_SETUP);
+      while (other_keys[1] == other_keys[0]);
+      foreach (other_keys[way]) send_row(other_keys[way], random_measure());
+      settle();
+
+      // results held back until the rows stall
+      partials_of_count = '{default: 0};
+      ready_mode = READY_RANDOM;
+      ready_pct = 0;
+      fork
+        repeat (256) send_row(target, random_measure());
+        begin
+          wait (stall_cycles >= 200);
+          ready_mode = round % 2 == 0 ? READY_ALWAYS : READY_STRETCH;
+          stretch_low_min = 1;
+          stretch_low_max = 30;
+          stretch_high_max = 30;
+        end
+      join
+      settle();
+      merged = partials_of_count[8];
+      $display("merge round %0d: %0d partials, %0d of them of eight rows", round, partials_of_count.sum(), merged);
+      expect_that(merged >= 1, $sformatf("no partial merges eight rows of key %h", target));
+      ready_mode = READY_ALWAYS;
+      flush_table();
+    end
+  endtask
+
+  // A partial can still be on its way to its chain stage when its credit is
+  // home. A flush beat right behind spilling rows, with the chains filled by
+  // res_tready stalls, must still see every partial leave before the flush.
+  task automatic test_drain();
+    logic [47:0] target;
+    logic [47:0] others [$];
+    logic [47:0] targets [$];
+    logic [2:0] banks [BANKS];
+    int groups;
+    setup_t setup;
+    setup = RESET_SETUP;
+    foreach (banks[bank]) banks[bank] = 3'(bank);
+    ready_mode = READY_STRETCH;
+    stretch_low_min = 10;
+    stretch_low_max = 120;
+    stretch_high_max = 12;
+    for (int round = 0; round < 16; round++) begin
+      if (round == 12) begin
+        setup = WORK_SETUP;
+        load_setup(setup);
+      end
+      others.delete();
+      targets.delete();
+
+      // three new keys on one index, in several banks or sets
+      groups = setup.sets == 1 ? $urandom_range(3, BANKS) : 1;
+      banks.shuffle();
+      for (int group = 0; group < groups; group++) begin
+        do target = random_key();
+        while (setup.sets == 1 && bank_of(tagged_key(0, target, setup)) != banks[group]);
+        for (int set_index = 0; set_index < int'(setup.sets); set_index++) begin
+          others.push_back(colliding_key(target, set_index, setup));
+          others.push_back(colliding_key(target, set_index, setup));
+        end
+        repeat ($urandom_range(1, 4)) targets.push_back(target);
+      end
+      others.shuffle();
+      targets.shuffle();
+      foreach (others[row]) send_row(others[row], random_measure());
+      foreach (targets[row]) send_row(targets[row], random_measure());
+      send_config(setup, 1'b1, 1'($urandom));
+      drain_rows();
+      wait_flush_done();
+    end
+    ready_mode = READY_ALWAYS;
+  endtask
+
   // watchdog at about three times a passing run
   initial begin
     int limit_us;
     wait (clocks_ready);
     case (test_name)
-      "workload": limit_us = 60;
-      "peak", "latency": limit_us = 40;
+      "workload", "drain": limit_us = 60;
+      "peak", "latency", "merge": limit_us = 40;
       "config", "backpressure", "reset_noc": limit_us = 100;
       "reset_sweep": limit_us = 200;
       default: limit_us = 150;
@@ -1052,6 +1141,8 @@ module quelea_tb;
       "reset_min": test_reset_min();
       "reset_sweep": test_reset_sweep();
       "latency": test_latency();
+      "merge": test_merge();
+      "drain": test_drain();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
