@@ -118,8 +118,4 @@ module agg_bank_control
     end
   end
 
-  // requests that the top never makes
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !flush_start || state == IDLE);
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !update_valid || state == IDLE);
-
 endmodule

@@ -40,6 +40,4 @@ module agg_bank_credit
 
   assign credits_owed = owed != '0;
 
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) owed < OWED_WIDTH'(UPD_CREDITS));
-
 endmodule

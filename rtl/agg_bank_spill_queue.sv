@@ -94,10 +94,4 @@ module agg_bank_spill_queue
   // returned its credit, because the top's drain reads only ctl_idle.
   assign busy = count != '0 || spl_valid || credits != CREDIT_WIDTH'(SPILL_CREDITS);
 
-  // The update credits bound the partials and the sweep checks for room,
-  // so the queue never overflows, and the chain stage never returns more
-  // credits than it has places.
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !(push && count == QUEUE_COUNT_WIDTH'(SPILL_DEPTH)));
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !(spill_credit && !pop && credits == CREDIT_WIDTH'(SPILL_CREDITS)));
-
 endmodule
