@@ -586,45 +586,80 @@ insertion delay of the top's tree is not part of the 468 ps (DR-22). The
 input registers and the ``row_tready`` flop sit at the west edge, and the
 output register at the east edge.
 
-Sizes and outlines are planned here and measured in the runs. Every planned
-cell count is an estimate until the first synthesis. The specification's
-limits plan twice the first estimates (48,000 cells for the bank and 36,000
-for the top), so each figure below leaves room.
+Sizes and outlines
+------------------
+
+The cell estimates above were made before any RTL existed. The first
+synthesis (``make synth-bank synth-top``, slow corner, LVT and RVT, every
+register kept) counted far fewer cells in the bank and far more in the top,
+so the planned sizes are corrected here and the outlines follow from the
+measured counts by the same formulas. The bank's two ways, spill queue and
+pipeline come to 2,389 flops and about 3,100 gates, a quarter of the first
+estimate. The top's own cells are twice its estimate: the chain stages'
+four-entry buffers (5,792 flops), the six-entry lane FIFOs and the merge sums
+make up most of them. ``LANES`` stays at 8, the only value that reaches one
+row a cycle at eight sets (a six-lane build counts 42,674 top cells and
+reaches 75% of peak).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - planned
-     - measured
-   * - bank cells
+     - first estimate
+     - corrected plan (measured)
+     - run
+   * - bank cells at synthesis
      - 24,000
-     - see runs/
-   * - top cells of its own
-     - 18,000 first estimated, about 25,000 expected with the merge sums
-       (DR-15), possibly nearer 30,000 with the chain stage buffers
-     - see runs/
-   * - all cells
-     - 210,000 (8 x 24,000 + 18,000), or 217,000 with a top of 25,000
-     - see runs/
+     - 5,492 (2,389 flops, 13 clock gates)
+     - first synthesis, ``runs/first_synthesis.rst``
+   * - top cells of its own at synthesis
+     - 18,000 (25,000 with the merge sums)
+     - 52,553 (17,079 flops, 97 clock gates)
+     - first synthesis
+   * - all cells at synthesis
+     - 210,000
+     - 96,489 (8 x 5,492 + 52,553)
+     - first synthesis
+   * - bank placed cells (with taps, tree and hold buffers)
+     -
+     - 8,460
+     - bank sign-off, ``runs/agg_bank_signoff.rst``
    * - bank outline
      - 115 x 77 um
-     - see runs/
+     - 79.06 x 54.27 um, 43.7% starting utilization
+     - bank floorplan
    * - M6 band
      - 31 um, 400 free tracks
-     - see runs/
-   * - top outline
-     - 510 x 223 um
-     - see runs/
-   * - worst setup slack at SS
-     - 0 ps or more
-     - see runs/
+     - 19.63 um, 283 of 848 M6 tracks free (33.4%)
+     - bank floorplan, own check
+   * - register-file channels
+     - 10 um
+     - 8.87 um, shared by two facing files
+     - bank floorplan
+   * - top outline and spine
+     - 510 x 223 um, spine 50 um
+     - 368.06 x 194.13 um, spine 65.07 um
+     - top floorplan and global route, ``runs/quelea_agg_place.rst``
    * - SLVT share of cells
      - at most 28% per level
-     - see runs/
+     - 0% at both levels
+     - own check ``check-vt``
    * - bank insertion delay, SS and FF
      - 220 and 110 ps
-     - see runs/
+     - 193 and 101 ps
+     - bank sign-off
+
+With 5,492 cells the bank's standard-cell area is 1,011 um\ :sup:`2`, and
+1,011 / 0.45 + 1,685 um\ :sup:`2` of register files gives a core of about
+3,930 um\ :sup:`2`, 76.8 x 51.2 um at 1.5:1. The six files then no longer
+fit in a row with a 10 um channel beside each, so they stand in back-to-back
+pairs that face three shared channels (count and maximum of way 0, then sum
+and key of way 0, key and sum of way 1, count and maximum of way 1), each
+pin edge facing a channel. The register files' pins need their y on a
+2.16 um grid, which rounds the outline to 79.06 x 54.27 um and the starting
+utilization to 43.7%. The top's spine was raised from 50 to 65 um because
+global routing left 2.3% of the tiles over capacity at 50 um and none at
+65 um.
 
 Late changes
 ------------
