@@ -21,7 +21,7 @@ ci-model:
 	python3 -m pytest -q model
 
 ci-function-top:
-	signoff run signoff/quelea_agg.toml --only lock,design,bench --out build/signoff/ci_quelea_agg
+	signoff run signoff/quelea_agg.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_quelea_agg
 
 ci-function-bank:
 	signoff run signoff/agg_bank.toml --only lock,design --out build/signoff/ci_agg_bank
