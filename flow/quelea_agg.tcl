@@ -3,6 +3,7 @@
 set top quelea_agg
 set flow_sdc constraints/quelea_agg_flow.sdc
 set func_sdc constraints/quelea_agg_func.sdc
+set shift_sdc constraints/quelea_agg_shift.sdc
 
 # bank views
 set bank_cell agg_bank
@@ -39,6 +40,15 @@ set m7_pitch 10.8
 # The rule deck wants 45 nm between V6 cuts, and the default via arrays give 34.
 set v6_cut_pitch 0.078
 
+# scan
+# The reset synchronizers are the kit's asynchronous-reset flops, so they stay
+# out of the chains.
+set scan_exclude {u_core_reset_sync.* u_noc_reset_sync.*}
+set synchronizer_first {*_sync.first_stage*}
+set synchronizer_next {.first_stage .data_out}
+set scan_chain_length 2000
+set scan_stripe 4.0
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -49,3 +59,15 @@ set place_density 0.60
 set place_routability_target 0.9
 set setup_margin 0
 set bank_input_budget 500
+
+# clock tree
+# The slew aim at SS keeps TT under the kit's 60 ps at the registers, and the
+# skew aim keeps the port registers inside 30 ps of the mean.
+set max_skew 25
+set max_slew 50
+set cts_setup_margin 20
+set cts_hold_margin 10
+
+# global routing
+set route_setup_margin 10
+set route_hold_margin 10

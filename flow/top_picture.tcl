@@ -1,4 +1,4 @@
-# Pictures of the placed top: the layout and its routing congestion
+# Pictures of the top: the layout, and the routing congestion once placed
 
 source flow/asap7.tcl
 source flow/quelea_agg.tcl
@@ -26,14 +26,17 @@ save_image -resolution 0.25 \
   $results/$stage.png
 
 # congestion
-# The placement stage's router keeps no map that this session can read, so
-# the map comes from a global route of its own on the same layers.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -allow_congestion
-gui::set_heatmap Routing ShowLegend 1
-save_image -resolution 0.25 \
-  -display_option {Layers/* false} \
-  -display_option {Nets/* false} \
-  -display_option {Instances/StdCells/* false} \
-  -display_option {{Heat Maps/Routing Congestion} true} \
-  $results/${stage}_congestion.png
+# Only a placed stage gets a map. The placement stage's router keeps none that
+# this session can read, so the map comes from a global route of its own on
+# the same layers.
+if {$stage eq "5_place"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -allow_congestion
+  gui::set_heatmap Routing ShowLegend 1
+  save_image -resolution 0.25 \
+    -display_option {Layers/* false} \
+    -display_option {Nets/* false} \
+    -display_option {Instances/StdCells/* false} \
+    -display_option {{Heat Maps/Routing Congestion} true} \
+    $results/${stage}_congestion.png
+}

@@ -4,7 +4,7 @@ source flow/asap7.tcl
 source flow/quelea_agg.tcl
 set results $::env(RESULTS)
 
-read_db $results/3_pdn.odb
+read_db $results/4_scan.odb
 foreach lib $slow_libs { read_liberty $lib }
 read_liberty $results/${bank_cell}_ss.lib
 read_sdc $flow_sdc
@@ -26,9 +26,14 @@ set_max_delay $bank_input_budget -to [get_pins -of_objects [get_cells -filter "r
 global_placement -timing_driven -routability_driven \
   -routability_target_rc_metric $place_routability_target -density $place_density
 
-# repair
+# port buffers
+# Later repairs rebuild logic up to the ports and would leave a port driving
+# gates directly, so the port nets are held once buffered.
 estimate_parasitics -placement
 buffer_ports
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
+# repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 

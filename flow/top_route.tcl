@@ -1,0 +1,91 @@
+# Routing: global route, repair on its wires, detailed route
+
+source flow/asap7.tcl
+source flow/quelea_agg.tcl
+set results $::env(RESULTS)
+
+read_db $results/6_cts.odb
+
+# corners
+define_corners ss ff
+foreach lib $slow_libs {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+}
+read_liberty -corner ss $results/${bank_cell}_ss.lib
+read_liberty -corner ff $results/${bank_cell}_ff.lib
+set_mode func
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+# shift mode
+# The flow's constraints are the functional ones with the test inputs free.
+# Shift mode is timed beside them, because there the reset ports reach the
+# registers through the bypass and the two clocks are timed together.
+set_mode shift
+define_scene ss_shift -mode shift -liberty [concat $slow_libs $results/${bank_cell}_ss.lib]
+define_scene ff_shift -mode shift -liberty [concat [string map {_SS_ _FF_} $slow_libs] $results/${bank_cell}_ff.lib]
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+set_mode func
+
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global route
+file delete $results/7_route.congestion
+global_route -congestion_report_file $results/7_route.congestion -verbose
+
+# The router writes the report only where edges overflow, and that stops the step.
+if {[file exists $results/7_route.congestion]} {
+  error "global routing overflows, see $results/7_route.congestion"
+}
+
+# repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# detailed route
+detailed_route -output_drc $results/7_route.drc -verbose 1
+write_db $results/7_route.odb
+write_def $results/7_route.def
+
+# violations
+set violations 0
+if {[file exists $results/7_route.drc]} {
+  set report [open $results/7_route.drc]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "route: $violations violations left by the router"
+if {$violations} {
+  error "the router left $violations violations, listed in $results/7_route.drc"
+}
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 1 > $results/7_route.timing
+report_tns -max -digits 1 >> $results/7_route.timing
+report_worst_slack -min -digits 1 >> $results/7_route.timing
+report_tns -min -digits 1 >> $results/7_route.timing
+foreach corner {ss ff ss_shift ff_shift} {
+  foreach side {max min} {
+    report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end -digits 1 >> $results/7_route.timing
+  }
+}
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/7_route.timing
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/7_route.timing
+report_design_area >> $results/7_route.timing
+report_cell_usage > $results/7_route.cells
