@@ -103,3 +103,5 @@ include tools/equiv.mk
 include flow/bank_back.mk
 include ci.mk
 include checks.mk
+include eco/eco.mk
+include doc.mk

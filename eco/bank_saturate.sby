@@ -1,0 +1,21 @@
+# Saturating accumulate stage of the bank ECO, proved by k-induction
+
+[options]
+mode prove
+depth 6
+multiclock on
+
+# z3 decides the 64-bit adds. The installed Yices can pass a false property
+# on them, so it is not used.
+[engines]
+smtbmc z3
+
+[script]
+read_slang quelea_pkg.sv quelea_clock_gate.sv agg_bank_accumulate.sv bank_saturate_check.sv --top bank_saturate_check
+prep -top bank_saturate_check
+
+[files]
+build/eco/rtl/quelea_pkg.sv
+build/eco/rtl/quelea_clock_gate.sv
+build/eco/rtl/agg_bank_accumulate.sv
+eco/bank_saturate_check.sv
