@@ -71,7 +71,7 @@ leaves the same six.
 Sign-off
 --------
 
-``make signoff-eco-bank`` (``signoff/agg_bank_eco.toml``, 4 threads):
+``make signoff-eco-bank`` (``signoff/agg_bank_eco.toml``):
 
 ::
 
