@@ -155,3 +155,10 @@ patched RTL (eqcheck, exit 0), and sign-off's equiv and rtl agree.
 
 Not done here: the record row in ``runs/signoff.csv``, and flat timing with
 the top.
+
+Sign-off with the record
+------------------------
+
+A whole run with ``--record`` (``signoff run signoff/agg_bank_eco.toml -j 4
+--record``) on the same ECO database gives ``SIGNOFF PASS agg_bank-eco: 29
+passed``, and its figures now stand in ``runs/signoff.csv``.

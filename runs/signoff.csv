@@ -13,3 +13,17 @@ agg_bank,setup_slack_ns,0.09681
 agg_bank,synth_cells,5496
 agg_bank,timed_endpoints,10866
 agg_bank,wire_length_um,61489.5
+agg_bank-eco,bench_peak_rows_pct,100
+agg_bank-eco,bench_sustained_rows_pct,62.4
+agg_bank-eco,cell_area_um2,1441.58
+agg_bank-eco,core_area_um2,4007.05
+agg_bank-eco,die_area_um2,4290.37
+agg_bank-eco,excepted_endpoints,0
+agg_bank-eco,exceptions,2
+agg_bank-eco,hold_slack_ns,0.007001
+agg_bank-eco,period_ns,1.111
+agg_bank-eco,power_mw,67.6762
+agg_bank-eco,setup_slack_ns,0.031502
+agg_bank-eco,synth_cells,5439
+agg_bank-eco,timed_endpoints,10870
+agg_bank-eco,wire_length_um,62818.9
