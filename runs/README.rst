@@ -1,0 +1,132 @@
+Runs
+====
+
+One row per run that reached a stage worth recording, oldest first. Slack is
+the worst at the slow corner for setup and at the fast corner for hold, in
+ps. Flow figures come from the stage's own report, sign-off figures from
+``report.json`` of that run. Area is the standard-cell area without fill and
+taps. A dash means the run did not measure it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first placement
+     - bank
+     - detailed placement
+     - +84.9
+     - 0
+     - -
+     - 0
+     - -
+     - 1,011 (synthesis)
+     - ``first_synthesis.rst``
+   * - first route
+     - bank
+     - detailed route
+     - +63.8
+     - 0
+     - +9.3
+     - 0
+     - 6 register-file markers
+     - 1,439
+     - ``agg_bank_route.rst``
+   * - sign-off runs 1 and 2
+     - bank
+     - sign-off, FAIL (gatesim, record)
+     - +71.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,439
+     - ``agg_bank_signoff.rst``
+   * - sign-off run 3
+     - bank
+     - sign-off, PASS
+     - +96.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 1,430
+     - ``agg_bank_signoff.rst``
+   * - abutted register files
+     - bank
+     - global route, stopped (1 track short)
+     - -
+     - -
+     - -
+     - 1 edge
+     - -
+     - -
+     - ``agg_bank_signoff.rst`` (routing step)
+   * - saturating-sum ECO
+     - bank ECO
+     - sign-off, PASS
+     - +31.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 1,448
+     - ``eco_bank.rst``
+   * - placement, spine 50 um
+     - top
+     - global route
+     - -
+     - -
+     - -
+     - 0 (2.3% of tiles over capacity)
+     - -
+     - -
+     - ``quelea_agg_place.rst``
+   * - placement, spine 65 um
+     - top
+     - global route
+     - +44.8
+     - 0
+     - -
+     - 0
+     - -
+     - 10,114
+     - ``quelea_agg_place.rst``
+   * - first back-end pass
+     - top
+     - sign-off, FAIL
+     - +46.3
+     - 0
+     - -174 (shift)
+     - 0
+     - 0 (GDS cell of the bank differs)
+     - 12,816
+     - ``quelea_agg_backend.rst``
+   * - second back-end pass
+     - top
+     - finish (flow figures)
+     - +52.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - -
+     - ``quelea_agg_backend.rst``
+   * - allocator ECO
+     - top ECO
+     - detailed route, failed (17,226 violations)
+     - -262 (estimate)
+     - -
+     - -
+     - -
+     - 17,226
+     - -
+     - ``eco_top.rst``

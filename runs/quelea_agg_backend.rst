@@ -1,0 +1,146 @@
+Top back end: scan, a tree balanced to the banks, routing and GDS
+==================================================================
+
+The placed top was taken through scan, the clock tree, routing, fill and the
+GDS merge, twice. The first pass closed every corner of the flow's own
+constraints and went to a whole sign-off run, which found three faults of the
+flow (see the sign-off record). The second pass mends them and is the layout
+described here. Both passes read the bank's published views and GDS as they
+stood, and the bank was rebuilt between them.
+
+Stages now run floorplan, power grid, scan, placement, clock tree, routing
+and finish, each from the database of the one before.
+
+Scan
+----
+
+The 17,075 DFFHQN flops are swapped for SDFH flops of the same size after the
+power grid, and a plain global placement gives their places for stitching.
+The four reset synchronizer flops stay out. Each data synchronizer's second
+stage is stitched right after its first, so that a first stage feeds only the
+next flop and no chain ends on one. ``scan_en`` gets its buffer tree from
+placement's repair.
+
+::
+
+   scan: 17075 flops swapped
+   scan: 12 synchronizers kept in stage order
+   scan: chain 16 holds 1125 flops
+   scan: chain 28 holds 1131 flops
+   scan: chain 30 holds 1111 flops
+   scan: chain 31 holds 208 flops
+
+``make check-chains-top`` on the placed DEF passes all seven checks: 32
+chains from their own scan input to their own scan output, 16 of them
+straight through a bank, the longest 1,131 flops, one clock each, 17,172
+scan flops and clock gates on ``scan_en``, the four reset synchronizer flops
+the only ones outside, and no chain ending on any of the 12 first stages.
+No lockup latch was needed, since no chain leaves its tree.
+
+Clock tree
+----------
+
+Each bank's clock pin is a sink whose view gives the delay of the bank's own
+tree (``max_clock_tree_path``, about 205 ps at SS and 110 ps at FF at the
+slews here). The tree builder takes that delay into its balance, so it
+reaches the bank pins about 230 ps ahead of the top's registers. That puts
+the top's mean insertion at 453 ps at SS, because the trunk to the banks
+already takes about 255 ps before a bank's own tree starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (routed, extracted)
+     - SS
+     - FF
+   * - top registers, clk_core, late or early arrival
+     - 469 to 507 ps
+     - 216 to 237 ps
+   * - bank clock pins
+     - 255 to 265 ps
+     - 119 to 128 ps
+   * - bank pin plus the view's internal delay
+     - about 460 to 470 ps
+     - about 209 to 218 ps
+   * - clk_noc registers
+     - 156 to 161 ps
+     - 66 to 69 ps
+   * - port registers, largest distance from the mean
+     - 15.1 ps
+     - 5.8 ps
+
+The banks' registers therefore sit 10 to 25 ps ahead of the top's mean,
+which is on the safe side for hold into the banks. The worst top-to-bank
+hold is 44.6 ps at FF and 102.6 ps at SS (``scan_in[15]`` into bank 7), and
+every landing register into its bank has more. The tree has 1,293 buffers on
+``clk_core`` and 21 on ``clk_noc``, and the slew at the registers is 50 ps at
+SS.
+
+The large insertion costs hold buffers. Neighbours in a scan chain often sit
+on branches that part high in the tree, where 5% derate on 450 ps is about
+45 ps. Hold repair added 6,211 buffers after the tree and 4,620 more on the
+global routes, most of them on scan inputs padded up to the 10 ps margin.
+
+Routing
+-------
+
+Global routing has no overflow on M2 to M7 (tightest gcell at 117%, 1.6% of
+the die above 100%). Repair on the global routes found 14 setup ends, the
+worst -5.5 ps on bank 6's update bus, and closed them. The detailed router
+left no violation, in 64 s.
+
+Results
+-------
+
+The figures are the finish step's, from extracted wires, with the flow's
+constraints for functional mode (test inputs free) and the shift mode's
+constraints timed beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass
+   * - setup WNS, func, SS
+     - 36.2 ps
+     - 52.7 ps
+   * - hold WNS, func, FF
+     - 9.3 ps (SS and FF together)
+     - 5.1 ps
+   * - hold WNS, shift, SS and FF
+     - not timed in the flow
+     - 11.2 ps and 5.1 ps
+   * - TNS, setup and hold
+     - 0
+     - 0
+   * - global route overflow
+     - 0
+     - 0
+   * - router violations
+     - 0
+     - 0
+   * - standard cells, without fill and taps
+     - 84,820
+     - 87,892
+   * - hold buffers
+     - about 5,400
+     - 10,978
+   * - utilization (cells, taps and banks over the core)
+     - 67%
+     - 68%
+   * - top mean insertion, SS and FF
+     - 410 and 223 ps
+     - 453 and 242 ps
+
+Placement's timing-driven repair alone adds about 18,000 buffers, mostly for
+slew on the long spine nets, so the top ends with 87,900 cells against
+52,553 from synthesis.
+
+Open
+----
+
+The hold margin of 10 ps at routing costs about 4,600 buffers for a worst
+hold of -3 ps before repair. A smaller margin was not tried. The insertion
+delay could come down if the bank pins were fed by a faster trunk, which was
+not tried either.
