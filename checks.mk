@@ -14,7 +14,8 @@ BANK_NETLIST ?= $(call latest_netlist,$(BANK))
 TOP_NETLIST ?= $(call latest_netlist,$(TOP))
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: check-floorplan-bank check-floorplan-top check-vt check-chains-bank check-chains-top scan-shift-bank reset-x
+.PHONY: check-floorplan-bank check-floorplan-top check-vt check-chains-bank check-chains-top scan-shift-bank reset-x \
+  flat-timing
 
 check-floorplan-bank:
 	$(PYTHON) scripts/check_floorplan.py $(BANK_PLACED).def
@@ -45,3 +46,12 @@ reset-x:
 	@$(RESET_X_RUN) $(CHECKS)/reset_x/files.f > $(CHECKS)/reset_x/reset_x.log 2>&1; status=$$?; \
 	  grep -i "RESET X\|error" $(CHECKS)/reset_x/reset_x.log | head -20; \
 	  test $$status -eq 0 && grep -q "RESET X PASS" $(CHECKS)/reset_x/reset_x.log
+
+# flat timing of the top with every bank's netlist and parasitics
+STA ?= sta
+FLAT_JOBS ?= 2
+
+flat-timing:
+	$(PIN) $(PYTHON) scripts/flat_timing.py --bank-netlist $(BANK)/final.v --bank-spef $(BANK)/final.spef \
+	  --top-netlist $(TOP)/final.v --top-spef $(TOP)/final.spef --out $(CHECKS)/flat \
+	  --sta $(STA) --jobs $(FLAT_JOBS) --threads $(THREADS)

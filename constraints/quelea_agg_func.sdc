@@ -49,12 +49,12 @@ set_input_delay {*}$noc_outside -max 535 [get_ports res_tready]
 set_input_delay {*}$noc_outside -min 0 [get_ports res_tready]
 
 # scan ports
-# Chains 0 to 22 hold clk_core registers and chain 23 the clk_noc ones. The
+# Chains 0 to 30 hold clk_core registers and chain 31 the clk_noc ones. The
 # ports carry data only in shift mode, so outside they take 100 ps, and the
 # banks' scan ports keep their own budget inside.
 set core_scan_in {scan_en scan_mode}
 set core_scan_out {}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < 31} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -62,10 +62,10 @@ set_input_delay {*}$core_outside -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$noc_outside -max 100 [get_ports {scan_in[23]}]
-set_input_delay {*}$noc_outside -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$noc_outside -max 100 [get_ports {scan_out[23]}]
-set_output_delay {*}$noc_outside -min 0 [get_ports {scan_out[23]}]
+set_input_delay {*}$noc_outside -max 100 [get_ports {scan_in[31]}]
+set_input_delay {*}$noc_outside -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$noc_outside -max 100 [get_ports {scan_out[31]}]
+set_output_delay {*}$noc_outside -min 0 [get_ports {scan_out[31]}]
 
 # asynchronous resets
 # Both resets assert at once and are released through two-flop synchronizers, so one core period bounds them.

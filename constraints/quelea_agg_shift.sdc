@@ -38,7 +38,7 @@ set budget 3000
 # clk_core ports
 set core_in {rst_core_n row_tdata[*] row_tuser[*] row_tvalid scan_en scan_mode}
 set core_out {row_tready}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < 31} {incr chain} {
   lappend core_in "scan_in\[$chain\]"
   lappend core_out "scan_out\[$chain\]"
 }
@@ -48,9 +48,9 @@ set_output_delay {*}$core_outside -max $budget [get_ports $core_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_out]
 
 # clk_noc ports
-set noc_in [get_ports {rst_noc_n res_tready scan_in[23]}]
+set noc_in [get_ports {rst_noc_n res_tready scan_in[31]}]
 set_input_delay {*}$noc_outside -max $budget $noc_in
 set_input_delay {*}$noc_outside -min 0 $noc_in
-set noc_out [get_ports {res_tdata[*] res_tlast res_tvalid scan_out[23]}]
+set noc_out [get_ports {res_tdata[*] res_tlast res_tvalid scan_out[31]}]
 set_output_delay {*}$noc_outside -max $budget $noc_out
 set_output_delay {*}$noc_outside -min 0 $noc_out

@@ -127,8 +127,8 @@ constraints timed beside them.
      - about 5,400
      - 10,978
    * - utilization (cells, taps and banks over the core)
-     - 67%
-     - 68%
+     - 67.4%
+     - 67.9%
    * - top mean insertion, SS and FF
      - 410 and 223 ps
      - 453 and 242 ps
