@@ -64,7 +64,7 @@ derated by 10%, so every figure that includes them is an estimate.
   estimated. The plan's sizes are corrected to the measured ones; the bank's
   starting utilization is 43.7% against 45% because the register files' pins
   need their rows on a 2.16 um grid.
-- **Mutant survivors**: four at the top and four at the bank, each with its
+- **Mutant survivors**: five at the top and four at the bank, each with its
   reason in `runs/bench_mutants.rst` and `runs/agg_bank_signoff.rst`.
 
 Closed: the bank (SIGNOFF PASS, 27 checks), the bank ECO (SIGNOFF PASS, 29
