@@ -105,3 +105,4 @@ include ci.mk
 include checks.mk
 include eco/eco.mk
 include doc.mk
+include signoff.mk
