@@ -79,6 +79,7 @@ the own floorplan, chain, Vt, scan-shift and reset checks.
 |---|---|
 | `make ci` | the landing checks that `.ci/run` calls: model tests, sign-off's lock, design and bench groups, the bank's flow through placement, equivalence of the placed bank with its RTL, early sign-off of both levels and the own floorplan, chain, Vt, scan-shift and reset checks |
 | `make place-bank`, `make place-top` | a level through placement; later stages are `cts-`, `route-`, `finish-`, `gds-` and, for the bank, `views-bank` |
+| `make signoff` | every level and both ECOs rebuilt to GDS, a whole sign-off run of each, then the own checks (outside CI) |
 | `make signoff-bank`, `make signoff-top` | a whole sign-off run of one level |
 | `make eco-bank`, `make eco-top` | the two ECOs on copies of the routed databases |
 | `make model` | the two Murphi models (outside CI; installs rumur) |
