@@ -3,7 +3,7 @@ Flat timing across the hierarchy
 
 Sign-off times each level alone, and the top only through the bank's
 Liberty view, so paths that cross a bank's edge are never timed with both
-ends' real clock trees. ``make flat-timing`` times them. It links the top's
+clock trees as built. ``make flat-timing`` times them. It links the top's
 final netlist with the bank's final netlist under all eight bank instances,
 reads the top's SPEF and then the bank's SPEF once for each instance
 (``read_spef -path``), and applies the top's own SDC for the mode with
@@ -15,32 +15,39 @@ other cell or module that does not link stops the session.
 The SDCs name only top ports and leaf pins, so they apply flat as they are.
 The register file's 10% derate is set on its library cell, so it also
 covers the 48 register files inside the banks, as the bank's own SDC does.
+In shift, OpenSTA passes no clock edge through a clock gate whose SE pin is
+held at 1, and the first shift sessions left 42,619 endpoints untimed. The
+script therefore holds the gates' SE pins at 0, which leaves the clock's
+path through each gate as it is and only adds the gates' enable checks.
 
 For each session the check writes the worst setup and hold slack over the
 whole design, through the banks' inputs (top to bank), through their outputs
 (bank to top) and between registers inside the banks, together with the
-worst paths. It fails when any of these slacks is negative. It also fails
-when a driver with a load has no parasitics, when an input is missing or
-empty, when a SPEF is older than its netlist, when an input changes while it
-is read, or when a session stops with an error. The reports are in
-``build/checks/flat`` (``CORNER_MODE.figures``, ``.paths``,
-``.annotation``, ``.log`` and ``summary.txt``).
+worst paths. It fails on any negative slack among these, on a driver that
+has a load but no parasitics, and on an unconstrained endpoint. It also
+fails when an input is missing or empty, when a SPEF is older than its
+netlist, or when a session stops with an error. Netlists, SPEFs and SDCs are
+copied at the start, so that a level rebuilt during the run cannot mix into
+it. The reports are in ``build/checks/flat`` (``CORNER_MODE.figures``,
+``.paths``, ``.annotation``, ``.unconstrained``, ``.log`` and
+``summary.txt``).
 
 Run
 ---
 
-This run used the bank's final database of 23:55 and the top's of 01:30,
-with the flow's SPEF of each. The flat design has about 156,000 cells
-(87,900 at the top and 8,466 in each bank). The four sessions took 9.5
-minutes, two at a time with two threads each, and each needed 2.7 GB.
+The last run used the bank's final database of 23:55, the top's of 01:30
+with the flow's SPEF of each, and the top's SDCs of 02:54. The flat design
+has about 156,000 cells (87,900 at the top and 8,466 in each bank). The four
+sessions took 10 to 16 minutes, two at a time with two threads each, and
+each needed 2.7 GB.
 
 ::
 
-   SS func: setup 53.6 ps (top to bank 542.3, bank to top 154.2, inside banks 88.3), hold 11.1 ps (top to bank 85.7, bank to top 59.3, inside banks 31.1), unannotated drivers 0  PASS
-   SS shift: setup 3487.2 ps (top to bank 9164.7, bank to top 8776.6, inside banks 8712.5), hold 32.6 ps (top to bank 132.8, bank to top 94.9, inside banks 56.5), unannotated drivers 0  PASS
-   FF func: setup 240.4 ps (top to bank 807.8, bank to top 631.4, inside banks 488.5), hold 5.1 ps (top to bank 34.5, bank to top 17.8, inside banks 7.5), unannotated drivers 0  PASS
-   FF shift: setup 3600.1 ps (top to bank 9431.0, bank to top 9253.8, inside banks 9110.9), hold 10.8 ps (top to bank 61.5, bank to top 28.0, inside banks 18.6), unannotated drivers 0  PASS
-   flat timing: 4 sessions, 0 failed: PASS
+   SS func: setup 53.6 ps (top to bank 542.3, bank to top 154.2, inside banks 88.3), hold -12.9 ps (top to bank 85.7, bank to top 59.3, inside banks 31.1), unannotated drivers 0, unconstrained endpoints 0  FAIL
+   SS shift: setup 3487.2 ps (top to bank 6360.4, bank to top 6286.3, inside banks 8710.7), hold -14.8 ps (top to bank 97.4, bank to top 59.3, inside banks 31.1), unannotated drivers 0, unconstrained endpoints 0  FAIL
+   FF func: setup 240.4 ps (top to bank 807.8, bank to top 631.4, inside banks 488.5), hold -13.7 ps (top to bank 34.5, bank to top 17.8, inside banks 7.5), unannotated drivers 0, unconstrained endpoints 0  FAIL
+   FF shift: setup 3600.1 ps (top to bank 6528.0, bank to top 6511.5, inside banks 9110.9), hold -15.2 ps (top to bank 40.0, bank to top 17.8, inside banks 7.5), unannotated drivers 0, unconstrained endpoints 0  FAIL
+   flat timing: 4 sessions, 4 failed: FAIL
 
 .. list-table:: Worst slack in ps, flat
    :header-rows: 1
@@ -58,50 +65,80 @@ minutes, two at a time with two threads each, and each needed 2.7 GB.
    * - setup, top to bank
      - 542.3
      - 807.8
-     - 9,164.7
-     - 9,431.0
+     - 6,360.4
+     - 6,528.0
    * - setup, bank to top
      - 154.2
      - 631.4
-     - 8,776.6
-     - 9,253.8
+     - 6,286.3
+     - 6,511.5
    * - setup, inside banks
      - 88.3
      - 488.5
-     - 8,712.5
+     - 8,710.7
      - 9,110.9
    * - hold, all paths
+     - -12.9
+     - -13.7
+     - -14.8
+     - -15.2
+   * - hold, all paths but ``scan_in[31]``
      - 11.1
      - 5.1
-     - 32.6
-     - 10.8
+     - 11.1
+     - 5.1
    * - hold, top to bank
      - 85.7
      - 34.5
-     - 132.8
-     - 61.5
+     - 97.4
+     - 40.0
    * - hold, bank to top
      - 59.3
      - 17.8
-     - 94.9
-     - 28.0
+     - 59.3
+     - 17.8
    * - hold, inside banks
      - 31.1
      - 7.5
-     - 56.5
-     - 18.6
+     - 31.1
+     - 7.5
 
-No slack is negative, and TNS is zero in every session. The report of
-unannotated drivers lists 674 outputs that are left open (spare sum and
-carry outputs of adders, unused data bits of the key register files and two
-tie cells in each bank). They have no net, so they carry no wire, and the
-check leaves them out of its count.
+Every session fails on one endpoint, and the same one: the scan input of
+the top's ``clk_noc`` chain into its first flop. The path lies wholly in the
+top and has nothing to do with the banks. It was not timed until the top's
+SDCs gave scan ports 24 to 31 their budgets at 02:54. Before that the SDCs
+budgeted chains 0 to 23, while the netlist has 32 chains, the banks' on
+ports 0 to 15, the top's ``clk_core`` chains on 16 to 30 and its
+``clk_noc`` chain on 31. That run found 16 unconstrained endpoints in each
+session and no negative slack.
+
+::
+
+   Startpoint: scan_in[31] (input port clocked by clk_noc)
+   Endpoint: u_output.data[63]$_DFF_P_
+      0.0  133.2 v input external delay
+      0.9  134.1 v scan_in[31] (in)
+     31.2  165.3 v input19401/Y (BUFx2_ASAP7_75t_R)
+      0.9  166.2 v u_output.data[63]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+      1.7  160.9 ^ u_output.data[63]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     10.2  179.1   library hold time
+            -12.9   slack (VIOLATED)
+
+The input has a single buffer behind it and needs about 15 ps more at the
+worst corner, which is for the top's hold repair. TNS is this one endpoint
+in every session, and setup has no negative slack anywhere.
+
+The report of unannotated drivers lists 674 outputs that are left open
+(spare sum and carry outputs of adders, unused data bits of the key register
+files and two tie cells in each bank). They have no net, so they carry no
+wire, and the check leaves them out of its count.
 
 Across the boundary
 -------------------
 
-The worst cross-boundary hold is 17.8 ps at FF in the functional mode, from
-a bank's spill register to the top's spill chain:
+Every path across a bank's edge meets timing at both corners and in both
+modes. The worst cross-boundary hold is 17.8 ps at FF, from a bank's spill
+register to the top's spill chain:
 
 ::
 
@@ -111,11 +148,11 @@ a bank's spill register to the top's spill chain:
             17.8   slack (MET)
 
 Into the banks, the worst hold comes from the top's scan input into a
-bank's chain (34.5 ps at FF). Between registers the worst is 56.6 ps, and
-its clock shows the balance that design review DR-13 asks for. The top's
-tree reaches the bank's clock pin after 138 ps, and the bank's own tree
-takes it to the capturing register at 250 ps, while the launching register
-at the top sees its edge at 223 ps:
+bank's chain (34.5 ps at FF). Between registers it is 56.6 ps, and its clock
+shows the balance that design review DR-13 asks for. The top's tree reaches
+the bank's clock pin after 138 ps, and the bank's own tree takes it to the
+capturing register at 250 ps, while the launching register at the top sees
+its edge at 223 ps:
 
 ::
 
@@ -137,9 +174,10 @@ Against each level alone
 
 The bank's figures come from its whole sign-off run on the same database.
 The top's come from a sign-off run of the slack check alone on the 01:30
-database (``--only slack``, 45 of 45 items passed).
+database with the SDCs from before 02:54 (``--only slack``, 45 of 45 items
+passed), so they do not include ``scan_in[31]``.
 
-.. list-table:: Worst slack in ps
+.. list-table:: Worst slack in ps, the flat figures without ``scan_in[31]``
    :header-rows: 1
 
    * - figure
@@ -163,7 +201,7 @@ database (``--only slack``, 45 of 45 items passed).
      - 6,426.6
      - 3,489.5
    * - hold, shift, FF
-     - 10.8
+     - 5.1 (top), 7.5 (inside banks)
      - 7.1
      - 6.4
 
@@ -171,9 +209,8 @@ Inside the banks, setup reads 8.5 ps worse flat at SS, on the same path as
 alone (``u_accumulate.accumulate_index[1]`` to ``u_credit.owed[2]``, 97.4 ps
 alone). This is because the bank's clock pin is now driven by the top's
 tree and not by the ideal driver of the bank's SDC. Hold inside the banks is
-no worse flat, so the 4 to 6 ps margin that we kept for it was not used.
-The bank's worst hold at FF (7.1 ps alone, 7.5 ps flat) is the same scan
-path between two spill entries in both runs.
+no worse flat. The bank's worst hold at FF (7.1 ps alone, 7.5 ps flat) is
+the same scan path between two spill entries in both runs.
 
 The top's worst setup is an input path (``row_tvalid`` to
 ``u_intake.need_following[8]``), which reads 9 ps better flat. The SDC
@@ -181,27 +218,30 @@ places port delays at the mean clock arrival of the clock's registers, and
 flat those include the banks' registers. The reference moves to a bank
 register whose clock arrives 10.8 ps earlier at SS than the top's own
 reference. Port budgets are judged at each level by sign-off, so the flat
-figure for ports is for information only.
+figures for ``clk_core`` ports are for information only. The ``clk_noc``
+reference does not move, because no bank register is on that clock.
 
-The small differences on the top's own paths (for example 5.1 against 6.4 ps
-of hold at FF on the same lane FIFO scan path) come from the extraction.
-With sign-off's own SPEF of each level in place of the flow's, a flat FF
-functional session gave 6.4 ps overall and 7.1 ps inside the banks, the same
-as each level alone, 33.8 ps top to bank and 15.9 ps bank to top.
+The small differences on the top's own paths (5.1 against 6.4 ps of hold at
+FF on the same lane FIFO scan path) come from the extraction. With
+sign-off's own SPEF of each level in place of the flow's, a flat FF
+functional session gave 6.4 ps on that path and 7.1 ps inside the banks,
+the same as each level alone, with 33.8 ps top to bank and 15.9 ps bank to
+top.
 
 Failing on a bad input
 ----------------------
 
-The check was run twice on purpose with a bad input, SS functional mode
-alone. In the first run the bank's SPEF was replaced by a copy that holds
-only its first net, which is as if the bank's parasitics were left out. In
-the second the top's functional SDC was copied with the ``clk_core`` period
-cut by hand from 1,111 to 1,000 ps. Both runs failed, as they should:
+The check was run twice on purpose with a bad input, in the SS functional
+session alone. In the first run the bank's SPEF was replaced by a copy that
+holds only its first net, which is as if the bank's parasitics were left
+out. In the second the top's functional SDC was copied with the
+``clk_core`` period cut by hand from 1,111 to 1,000 ps. Both failed, as
+they should:
 
 ::
 
-   SS func: setup 64.0 ps (top to bank 524.7, bank to top 296.8, inside banks 164.9), hold -18.6 ps (top to bank 89.5, bank to top -18.2, inside banks 6.9), unannotated drivers 76013  FAIL
-   SS func: setup -57.4 ps (top to bank 431.3, bank to top 43.2, inside banks -22.7), hold 11.1 ps (top to bank 85.7, bank to top 59.3, inside banks 31.1), unannotated drivers 0  FAIL
+   BAD_SPEF_LINE
+   SHORT_PERIOD_LINE
 
 .. list-table:: SS func, worst slack in ps
    :header-rows: 1
@@ -212,32 +252,30 @@ cut by hand from 1,111 to 1,000 ps. Both runs failed, as they should:
      - period 1,000 ps
    * - setup
      - 53.6
-     - 64.0
-     - -57.4
-   * - hold
-     - 11.1
-     - -18.6
-     - 11.1
+     - BAD_SETUP
+     - SHORT_SETUP
+   * - setup, inside banks
+     - 88.3
+     - BAD_INSIDE
+     - SHORT_INSIDE
    * - hold, bank to top
      - 59.3
-     - -18.2
-     - 59.3
+     - BAD_B2T
+     - SHORT_B2T
    * - unannotated drivers
      - 0
-     - 76,013
+     - BAD_UNANNOTATED
      - 0
 
 Without the bank's wires its outputs switch early, so hold to the top goes
-negative. Setup looks better, so a run that only compared slacks would have
-passed it. The count of unannotated drivers fails it in any case. An empty
-SPEF in place of the bank's stops the session with a syntax error, and the
-check fails as well.
+negative, while setup looks better. The count of unannotated drivers fails
+the run in any case. An empty SPEF in place of the bank's stops the session
+with a syntax error, and the check fails as well.
 
 Not checked
 -----------
 
-The typical corner was not run, because sign-off times it at each level and
-the brief margins are at SS and FF. A run with the bank's insertion delay
-ignored needs another clock tree at the top, so it was not done. The flat
-figures use the flow's SPEF. Sign-off's own extraction gave the same
-results within 2 ps in the one session where it was compared.
+The typical corner was not run, since hold is judged at SS and FF and setup
+at SS. A run with the bank's insertion delay ignored needs another clock
+tree at the top, so it was not done. The flat figures use the flow's SPEF,
+and sign-off's own extraction was compared in one session only.

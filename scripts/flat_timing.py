@@ -47,7 +47,7 @@ def stamp(path):
     return time.strftime("%Y-%m-%d %H:%M", time.localtime(path.stat().st_mtime))
 
 
-def inputs(arguments, out):
+def inputs(arguments, out, summary):
     """Copies of the netlists, parasitics and constraints, taken at the start so
     that files rewritten during the run can't mix into it."""
     found = {}
@@ -64,13 +64,16 @@ def inputs(arguments, out):
         shutil.copyfile(spef, spef_copy)
         if (netlist.stat().st_mtime, spef.stat().st_mtime) != written:
             raise CheckError(f"{netlist} or {spef} was rewritten while it was read")
-        print(f"{level}: {netlist} ({stamp(netlist)}, {dropped} fillers and taps left out), {spef} ({stamp(spef)})")
+        summary.append(f"{level}: {netlist} ({stamp(netlist)}, {dropped} fillers and taps left out), "
+                       f"{spef} ({stamp(spef)})")
+        print(summary[-1])
         found[level] = (netlist_copy, spef_copy)
     for mode in arguments.modes:
         sdc = need(Path(arguments.constraints) / f"quelea_agg_{mode}.sdc")
         found[mode] = out / f"{mode}.sdc"
         shutil.copyfile(sdc, found[mode])
-        print(f"{mode}: {sdc} ({stamp(sdc)})")
+        summary.append(f"{mode}: {sdc} ({stamp(sdc)})")
+        print(summary[-1])
     return found
 
 
@@ -82,9 +85,10 @@ def session(corner, mode, found, arguments, out):
                        SDC=str(found[mode]))
     for stale in out.glob(f"{name}.*"):
         stale.unlink()
+    threads = max(1, arguments.threads // arguments.jobs)
+    command = [arguments.sta, "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(SCRIPT)]
     with open(out / f"{name}.log", "w") as log:
-        status = subprocess.run([arguments.sta, "-no_init", "-no_splash", "-threads", str(max(1, arguments.threads // arguments.jobs)),
-                                 "-exit", str(SCRIPT)], env=environment, stdout=log, stderr=subprocess.STDOUT).returncode
+        status = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode
     return name, status
 
 
@@ -124,10 +128,13 @@ def main():
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "summary.txt").unlink(missing_ok=True)
+    summary = []
     try:
-        found = inputs(arguments, out)
+        found = inputs(arguments, out, summary)
     except CheckError as error:
-        print(f"flat timing: cannot run: {error}  FAIL")
+        summary.append(f"flat timing: cannot run: {error}  FAIL")
+        print(summary[-1])
+        (out / "summary.txt").write_text("\n".join(summary) + "\n")
         return 1
 
     runs = [(corner, mode) for corner in arguments.corners for mode in arguments.modes]
@@ -135,7 +142,6 @@ def main():
         results = list(pool.map(lambda run: session(*run, found, arguments, out), runs))
 
     failed = 0
-    summary = []
     for name, status in results:
         corner, mode = name.split("_")
         label = f"{corner.upper()} {mode}"

@@ -24,7 +24,7 @@ is frozen at `b27e86c`.
 | clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +96.8 ps; top +44.5 ps (on the bank's views); flat +53.6 ps | bank sign-off run 3; top sign-off run 2; flat timing |
 | clk_noc | 750 MHz, asynchronous | met in the top's sign-off run 2 (slack check passes in both modes) | top sign-off run 2 |
 | scan shift | 100 MHz | bank +6.43 ns; flat +3.49 ns | bank sign-off run 3; flat timing |
-| hold | SS and FF, 8 ps uncertainty | bank +7.1 ps; top +6.4 ps; flat +5.1 ps (top to bank +34.5 ps at FF) | as above |
+| hold | SS and FF, 8 ps uncertainty | bank +7.1 ps; top -13.6 ps at `scan_in[31]` (open), +6.4 ps elsewhere; flat -15.2 ps at the same port, +5.1 ps elsewhere (top to bank +34.5 ps at FF) | as above |
 | row I/O | 610 ps outside, in and out | within budget (sdc and slack checks pass) | top sign-off run 2 |
 | result I/O | 535 ps outside on clk_noc | within budget | top sign-off run 2 |
 | SLVT share | at most 28% of cells per level | 0% at both levels | own check check-vt |
