@@ -69,7 +69,8 @@ derated by 10%, so every figure that includes them is an estimate.
 
 Closed: the bank (SIGNOFF PASS, 27 checks), the bank ECO (SIGNOFF PASS, 29
 checks, 108 cells added and none moved), flat timing of the top with all
-eight banks in both modes at SS and FF, the bench (twelve runs, coverage
+eight banks in both modes at SS and FF except the `scan_in[31]` hold miss,
+the bench (twelve runs, coverage
 99.7% of lines and 98.7% of branches at the top), both Murphi models, and
 the own floorplan, chain, Vt, scan-shift and reset checks.
 
