@@ -37,9 +37,9 @@ Run
 
 The last run used the bank's final database of 23:55, the top's of 01:30
 with the flow's SPEF of each, and the top's SDCs of 02:54. The flat design
-has about 156,000 cells (87,900 at the top and 8,466 in each bank). The four
-sessions took 10 to 16 minutes, two at a time with two threads each, and
-each needed 2.7 GB.
+has about 156,000 cells (87,900 at the top and 8,466 in each bank). A run of
+the four sessions, two at a time with two threads each, took 10 to 16
+minutes with the machine's load, and each session needed 2.7 GB.
 
 ::
 
@@ -235,36 +235,37 @@ The check was run twice on purpose with a bad input, in the SS functional
 session alone. In the first run the bank's SPEF was replaced by a copy that
 holds only its first net, which is as if the bank's parasitics were left
 out. In the second the top's functional SDC was copied with the
-``clk_core`` period cut by hand from 1,111 to 1,000 ps. Both failed, as
-they should:
+``clk_core`` period cut by hand from 1,111 to 1,000 ps. The design as built
+already fails on ``scan_in[31]``, so each run is judged by the figures that
+it changes. Both failed on them, as they should:
 
 ::
 
-   BAD_SPEF_LINE
-   SHORT_PERIOD_LINE
+   SS func: setup 64.0 ps (top to bank 524.7, bank to top 296.8, inside banks 164.9), hold -18.6 ps (top to bank 89.5, bank to top -18.2, inside banks 6.9), unannotated drivers 76013, unconstrained endpoints 0  FAIL
+   SS func: setup -57.4 ps (top to bank 431.3, bank to top 43.2, inside banks -22.7), hold -12.9 ps (top to bank 85.7, bank to top 59.3, inside banks 31.1), unannotated drivers 0, unconstrained endpoints 0  FAIL
 
 .. list-table:: SS func, worst slack in ps
    :header-rows: 1
 
    * - figure
-     - good inputs
+     - as built
      - bank SPEF left out
      - period 1,000 ps
    * - setup
      - 53.6
-     - BAD_SETUP
-     - SHORT_SETUP
+     - 64.0
+     - -57.4
    * - setup, inside banks
      - 88.3
-     - BAD_INSIDE
-     - SHORT_INSIDE
+     - 164.9
+     - -22.7
    * - hold, bank to top
      - 59.3
-     - BAD_B2T
-     - SHORT_B2T
+     - -18.2
+     - 59.3
    * - unannotated drivers
      - 0
-     - BAD_UNANNOTATED
+     - 76,013
      - 0
 
 Without the bank's wires its outputs switch early, so hold to the top goes
