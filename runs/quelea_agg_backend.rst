@@ -2,11 +2,13 @@ Top back end: scan, a tree balanced to the banks, routing and GDS
 ==================================================================
 
 The placed top was taken through scan, the clock tree, routing, fill and the
-GDS merge, twice. The first pass closed every corner of the flow's own
+GDS merge three times. The first pass closed every corner of the flow's own
 constraints and went to a whole sign-off run, which found three faults of the
-flow (see the sign-off record). The second pass mends them and is the layout
-described here. Both passes read the bank's published views and GDS as they
-stood, and the bank was rebuilt between them.
+flow (see the sign-off record). The second pass mends them. The third runs
+from the floorplan again with the constraints that number the top's scan
+chains 16 to 31, and is the layout described here. All passes read the
+bank's published views and GDS as they stood, and the bank was rebuilt
+between the first two.
 
 Stages now run floorplan, power grid, scan, placement, clock tree, routing
 and finish, each from the database of the one before.
@@ -43,9 +45,9 @@ Clock tree
 Each bank's clock pin is a sink whose view gives the delay of the bank's own
 tree (``max_clock_tree_path``, about 205 ps at SS and 110 ps at FF at the
 slews here). The tree builder takes that delay into its balance, so it
-reaches the bank pins about 230 ps ahead of the top's registers. That puts
-the top's mean insertion at 453 ps at SS, because the trunk to the banks
-already takes about 255 ps before a bank's own tree starts.
+reaches the bank pins about 210 ps ahead of the top's registers. That puts
+the top's mean insertion at 421 ps at SS, because the trunk to the banks
+already takes about 245 ps before a bank's own tree starts.
 
 .. list-table::
    :header-rows: 1
@@ -54,40 +56,41 @@ already takes about 255 ps before a bank's own tree starts.
      - SS
      - FF
    * - top registers, clk_core, late or early arrival
-     - 469 to 507 ps
-     - 216 to 237 ps
+     - 433 to 477 ps, mean 454
+     - 206 to 227 ps, mean 213
    * - bank clock pins
-     - 255 to 265 ps
-     - 119 to 128 ps
+     - 240 to 247 ps
+     - 116 to 119 ps
    * - bank pin plus the view's internal delay
-     - about 460 to 470 ps
-     - about 209 to 218 ps
+     - about 445 to 452 ps
+     - about 206 to 209 ps
    * - clk_noc registers
-     - 156 to 161 ps
-     - 66 to 69 ps
+     - 173 to 177 ps
+     - 73 to 78 ps
    * - port registers, largest distance from the mean
-     - 15.1 ps
-     - 5.8 ps
+     - 9.4 ps
+     - 5.0 ps
 
-The banks' registers therefore sit 10 to 25 ps ahead of the top's mean,
+The banks' registers therefore sit up to 10 ps ahead of the top's mean,
 which is on the safe side for hold into the banks. The worst top-to-bank
-hold is 44.6 ps at FF and 102.6 ps at SS (``scan_in[15]`` into bank 7), and
-every landing register into its bank has more. The tree has 1,293 buffers on
-``clk_core`` and 21 on ``clk_noc``, and the slew at the registers is 50 ps at
-SS.
+hold is 36.5 ps at FF and 81.7 ps at SS (a scan input port into its bank),
+and every landing register into its bank has more. The tree has 1,245
+buffers on ``clk_core`` and 25 on ``clk_noc``, and the slew at the registers
+is 50 ps at SS. (The second pass read 453 ps of mean insertion, with the bank
+pins at 255 to 265 ps.)
 
 The large insertion costs hold buffers. Neighbours in a scan chain often sit
 on branches that part high in the tree, where 5% derate on 450 ps is about
-45 ps. Hold repair added 6,211 buffers after the tree and 4,620 more on the
+45 ps. Hold repair added 5,890 buffers after the tree and 4,828 more on the
 global routes, most of them on scan inputs padded up to the 10 ps margin.
 
 Routing
 -------
 
-Global routing has no overflow on M2 to M7 (tightest gcell at 117%, 1.6% of
-the die above 100%). Repair on the global routes found 14 setup ends, the
-worst -5.5 ps on bank 6's update bus, and closed them. The detailed router
-left no violation, in 64 s.
+Global routing has no overflow on M2 to M7 (tightest gcell at 118%, 1.9% of
+the die above 100%). Repair on the global routes found 189 setup ends, the
+worst -26.7 ps at the output register's scan enables, and closed them. The
+detailed router left no violation, in 53 s.
 
 Results
 -------
@@ -102,45 +105,56 @@ constraints timed beside them.
    * - figure
      - first pass
      - second pass
+     - third pass
    * - setup WNS, func, SS
      - 36.2 ps
      - 52.7 ps
+     - 33.7 ps
    * - hold WNS, func, FF
      - 9.3 ps (SS and FF together)
      - 5.1 ps
+     - 7.4 ps
    * - hold WNS, shift, SS and FF
      - not timed in the flow
      - 11.2 ps and 5.1 ps
+     - 21.3 ps and 7.4 ps
    * - TNS, setup and hold
+     - 0
      - 0
      - 0
    * - global route overflow
      - 0
      - 0
+     - 0
    * - router violations
+     - 0
      - 0
      - 0
    * - standard cells, without fill and taps
      - 84,820
      - 87,892
+     - 87,182
    * - hold buffers
      - about 5,400
      - 10,978
+     - 10,834
    * - utilization (cells, taps and banks over the core)
      - 67.4%
      - 67.9%
+     - 67.8%
    * - top mean insertion, SS and FF
      - 410 and 223 ps
      - 453 and 242 ps
+     - 421 and 230 ps
 
 Placement's timing-driven repair alone adds about 18,000 buffers, mostly for
-slew on the long spine nets, so the top ends with 87,900 cells against
+slew on the long spine nets, so the top ends with 87,182 cells against
 52,553 from synthesis.
 
 Open
 ----
 
-The hold margin of 10 ps at routing costs about 4,600 buffers for a worst
-hold of -3 ps before repair. A smaller margin was not tried. The insertion
+The hold margin of 10 ps at routing costs about 4,800 buffers for a worst
+hold of -2 ps before repair. A smaller margin was not tried. The insertion
 delay could come down if the bank pins were fed by a faster trunk, which was
 not tried either.

@@ -1,11 +1,13 @@
-Top sign-off: first two whole runs
-==================================
+Top sign-off: first three whole runs
+====================================
 
-Both runs read the routed top with the banks by their published views and
+Every run read the routed top with the banks by their published views and
 GDS. The first ended with ten failed checks, three of which were the flow's.
 The second, on a layout rebuilt with those three mended and with the bank
-as rebuilt in between, ends with four, none of which the layout decides
-alone.
+as rebuilt in between, ended with four, two of them from the scan chains'
+numbering in the constraints. The third, on a layout rebuilt with the
+corrected constraints, leaves only the static IR drop and the record, both
+on the pending list, and a pending row that nothing fails under any more.
 
 First run
 ---------
@@ -127,6 +129,66 @@ Second run
 Every setup, hold, removal, slew, skew and port check passes in both modes at
 SS, TT and FF. The hold into the banks is timed against their views and
 passes with the rest.
+
+Third run
+---------
+
+With the constraints numbering the chains 16 to 31, the crossing into
+``scan_out[23]`` and the unconstrained scan ports are gone. A partial run on
+the second layout had found one hold miss left by the renumbering
+(-13.6 ps at FF, ``scan_in[31]`` into ``u_output.data[63]`` SI), since that
+port had no delay while the layout was repaired. The rebuild repairs it
+(+12.0 ps in the flow).
+
+::
+
+   PASS  crossings    7 of 7 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  slack        45 of 46 items passed
+           fail pending/*: nothing fails under the pending row quelea_agg:slack: remove the row
+   OPEN  ir           fail drop/VDD: 39.55 % (at most 0.8), 277 mV at g_bank[6].u_bank
+   OPEN  record       error run: runs/signoff.csv has no row for quelea_agg
+   SIGNOFF FAIL quelea_agg (not signed off): 27 passed; failed: slack; open: ir, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - run 3
+   * - setup slack, func, SS
+     - 0 ns or more
+     - 0.0435 ns
+   * - hold slack, func and shift, FF
+     - 0 ns or more
+     - 0.0073 ns
+   * - hold slack, func and shift, SS
+     - 0 ns or more
+     - 0.021 ns
+   * - setup slack, shift, SS
+     - 0 ns or more
+     - 3.49 ns
+   * - clock arrival, clk_core, SS, TT and FF
+     -
+     - 431, 308, 238 ps
+   * - port register skew, clk_core, SS
+     - 30 ps or 5%
+     - 13.3 ps
+   * - clock slew at TT
+     - 60 ps
+     - 32.7 ps
+   * - DRC markers outside the stock classes, router violations
+     - 0
+     - 0 and 0
+   * - static IR drop
+     - 0.8%
+     - 39.5%
+   * - placed cells, utilization
+     -
+     - 87,182, 67.8%
+   * - power
+     -
+     - 561 mW
 
 Not checked here: the shift mode's own constraints for the scan ports 24 to
 31, which have none, and every figure inside a bank, which is timed by its

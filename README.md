@@ -13,18 +13,18 @@ AXI4-Stream in the 750 MHz NoC clock through an asynchronous FIFO.
 **Status: not signed off.** Both levels are routed with GDS, and the bank
 passes every layout, timing and deck check of sign-off. What is open is
 listed below and in `signoff/pending`. Figures come from the runs recorded in
-`runs/` (bank layout and sign-off at commit `b154af2`, top layout at
-`099b13c`, top constraints at `f02efcb`), and each names its run. The RTL
+`runs/` (bank layout and sign-off at commit `b154af2`, top layout rebuilt under the constraints of
+`f02efcb` (third pass), top constraints at `f02efcb`), and each names its run. The RTL
 is frozen at `b27e86c`.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +96.8 ps; top +44.5 ps (on the bank's views); flat +53.6 ps | bank sign-off run 3; top sign-off run 2; flat timing |
+| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +96.8 ps; top +43.5 ps (third pass, on the bank's views); flat +53.6 ps (second-pass top) | bank sign-off run 3; top sign-off run 2; flat timing |
 | clk_noc | 750 MHz, asynchronous | met in the top's sign-off run 2 (slack check passes in both modes) | top sign-off run 2 |
 | scan shift | 100 MHz | bank +6.43 ns; flat +3.49 ns | bank sign-off run 3; flat timing |
-| hold | SS and FF, 8 ps uncertainty | bank +7.1 ps; top -13.6 ps at `scan_in[31]` (open), +6.4 ps elsewhere; flat -15.2 ps at the same port, +5.1 ps elsewhere (top to bank +34.5 ps at FF) | as above |
+| hold | SS and FF, 8 ps uncertainty | bank +7.1 ps; top +7.3 ps (third pass); flat -15.2 ps at `scan_in[31]` on the second-pass top, +5.1 ps elsewhere (not rerun on the third pass) | as above |
 | row I/O | 610 ps outside, in and out | within budget (sdc and slack checks pass) | top sign-off run 2 |
 | result I/O | 535 ps outside on clk_noc | within budget | top sign-off run 2 |
 | SLVT share | at most 28% of cells per level | 0% at both levels | own check check-vt |
@@ -50,9 +50,10 @@ derated by 10%, so every figure that includes them is an estimate.
   points on the M7 straps. The straps cannot spread the banks' 540 mW; a mesh
   above M7 or a strap over the middle of each bank is the next step
   (`runs/quelea_agg_ir.rst`).
-- **Top hold**: one miss of -13.6 ps at `scan_in[31]`, left because the top
-  was repaired under constraints that numbered its chains wrongly. The
-  constraints are corrected; the top has not been rebuilt under them.
+- **Flat timing** was last run on the second-pass top, where it found a hold
+  miss of -15.2 ps at `scan_in[31]`. The third pass, rebuilt under the
+  corrected chain numbering, passes sign-off's slack check (hold +7.3 ps),
+  but flat timing has not been rerun on it.
 - **Allocator ECO**: the routed top keeps no net for the pairwise contests,
   so the patch needs about 700 copied gates against 250. Keeping the contest
   vectors as nets in the base allocator would fix this, and changes the base
