@@ -1,7 +1,7 @@
 # Top level of Quelea-AGG: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 36000                  # twice the top's own 18,000-cell estimate
+cells = 105000                 # twice the top's own planned 52,500 cells, corrected at the first synthesis
 
 [limits]
 ir_drop_pct = 0.8              # the top's share of 2% a rail; the bank has 1.2
@@ -62,3 +62,7 @@ min = 100
 [[goal]]
 figure = "bench_sustained_rows_pct"  # eight sets, uniformly hashed resident keys
 min = 50
+
+[[goal]]
+figure = "die_area_um2"              # eight bank outlines in two mirrored rows, the spine, channels of at most 12 um
+max = 75000
