@@ -8,7 +8,7 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
 
 # place and route
 PNR = laypnr
-PNR_RUN = $(PIN) $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl $(PIN) $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -1)
 
 # simulation and equivalence

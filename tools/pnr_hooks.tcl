@@ -1,0 +1,11 @@
+# Place-and-route commands of the tool's own, behind names that the flow uses
+
+# Routing layers for a list of nets, which the routers and repairs keep to.
+proc assign_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# Mean clock arrival at a clock's registers in one corner, in ps.
+proc register_clock_mean {clock corner} {
+  return [mean_clock_arrival $clock $corner]
+}
