@@ -37,7 +37,10 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 4.32
-set m6_width 0.288
+# The top draws each bank's current at the middle of its M6 straps, so
+# there are as many as the M6 above the band can spare, at the widest width
+# that the kit allows. Above the band a second set doubles them.
+set m6_width 0.544
 set m6_spacing 0.096
 set m6_pitch 8.64
 set sram_m5_pitch 3.6
@@ -49,6 +52,16 @@ set scan_chains 2
 set scan_stripe 4.0
 # The bank has no reset synchronizer, so every flop joins a chain.
 set scan_exclude {}
+
+# clock tree
+# Low-threshold buffers and clock gates sized for their fanout take a level
+# and about 40 ps out of the tree, and fewer hold buffers follow.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_gate_cell ICGx5_ASAP7_75t_L
+set clock_cluster_size 30
+set clock_cluster_diameter 40
+set clock_max_skew 15
 
 # placement
 set signal_layers M2-M6

@@ -2,6 +2,11 @@
 
 set platform $::env(PLATFORM_DIR)
 
+# The place-and-route tool's own commands stand behind procs of the flow.
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \

@@ -38,8 +38,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gates
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster $clock_gate_cell]
+  }
+}
+
 # tree
-clock_tree_synthesis
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew
 report_cts -out_file $results/6_cts.tree
 
 # register file branch
@@ -52,7 +60,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sram_early 25
-set target [expr {[mean_clock_arrival clk_core ss] - $sram_early}]
+set target [expr {[register_clock_mean clk_core ss] - $sram_early}]
 
 proc ungated {net} {
   while {![llength [$net getBTerms]]} {
@@ -170,7 +178,7 @@ estimate_parasitics -placement
 set report [open $results/6_cts.insertion w]
 puts $report "# corner mean_ps"
 foreach corner {ss ff} {
-  puts $report [format "%s %.1f" [string toupper $corner] [mean_clock_arrival clk_core $corner]]
+  puts $report [format "%s %.1f" [string toupper $corner] [register_clock_mean clk_core $corner]]
 }
 close $report
 report_clock_latency -digits 1 > $results/6_cts.clock

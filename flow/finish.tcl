@@ -52,6 +52,6 @@ report_clock_latency -digits 1 > $results/final.clock
 set report [open $results/final.insertion w]
 puts $report "# corner mean_ps"
 foreach corner {ss ff} {
-  puts $report [format "%s %.1f" [string toupper $corner] [mean_clock_arrival clk_core $corner]]
+  puts $report [format "%s %.1f" [string toupper $corner] [register_clock_mean clk_core $corner]]
 }
 close $report

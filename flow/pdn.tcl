@@ -20,6 +20,13 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
+set upper_offset [expr {$m6_pitch / 4 + $m6_pitch / 2 + 2 * $m6_pitch}]
+set upper_straps [expr {int(($core_height - $upper_offset - $m6_width) / $m6_pitch) + 1}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $upper_offset \
+  -number_of_straps $upper_straps
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The V5 arrays keep the deck's cut spacing as made; only V6 and above need a
@@ -41,8 +48,6 @@ pdngen
 # The band keeps out the bank's signal wires on M6 but not its supply straps.
 # It is made after the grid, since the grid generator keeps its straps out of
 # any blockage. Its height leaves free tracks for a third of all M6 tracks.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set m6 [[ord::get_db_tech] findLayer M6]
 set m6_keepout [expr {[$m6 getSpacing] + [$m6 getWidth] / 2}]

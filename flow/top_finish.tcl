@@ -76,7 +76,7 @@ set report [open $results/final.insertion w]
 puts $report "# corner clock mean_ps"
 foreach corner {ss ff} {
   foreach clock {clk_core clk_noc} {
-    puts $report [format "%s %s %.1f" [string toupper $corner] $clock [mean_clock_arrival $clock $corner]]
+    puts $report [format "%s %s %.1f" [string toupper $corner] $clock [register_clock_mean $clock $corner]]
   }
 }
 close $report

@@ -1,5 +1,5 @@
 # Bank partition: implementation side of the sign-off configuration
-include = "signoff/agg_bank.limits.toml"
+include = ["signoff/agg_bank.limits.toml", "signoff/agg_bank.supply.toml"]
 design = "designs/agg_bank.json"
 
 [files]
