@@ -15,7 +15,7 @@ TOP_NETLIST ?= $(call latest_netlist,$(TOP))
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: check-floorplan-bank check-floorplan-top check-vt check-chains-bank check-chains-top scan-shift-bank reset-x \
-  flat-timing
+  flat-timing clock-metrics-bank clock-metrics-top
 
 check-floorplan-bank:
 	$(PYTHON) scripts/check_floorplan.py $(BANK_PLACED).def
@@ -55,3 +55,26 @@ flat-timing:
 	$(PIN) $(PYTHON) scripts/flat_timing.py --bank-netlist $(BANK)/final.v --bank-spef $(BANK)/final.spef \
 	  --top-netlist $(TOP)/final.v --top-spef $(TOP)/final.spef --out $(CHECKS)/flat \
 	  --sta $(STA) --jobs $(FLAT_JOBS) --threads $(THREADS)
+
+# clock trees and utilization of the routed levels against their plan
+# One session for each corner and mode that the plan lists. A session that
+# stops leaves its figures missing, and the comparison fails on them.
+CLOCK_PLAN = flow/clock_plan.toml
+CLOCK_METRICS = $(CHECKS)/clock_metrics
+
+define clock_metrics
+	@mkdir -p $(CLOCK_METRICS)
+	@rm -f $(CLOCK_METRICS)/$(1)_*.txt
+	@$(PYTHON) scripts/check_clock_plan.py --plan $(CLOCK_PLAN) --level $(1) --runs | while read corner mode; do \
+	  run=$(CLOCK_METRICS)/$(1)_$${corner}_$$mode; \
+	  DESIGN=$(1) RESULTS=$(2) CORNER=$$corner MODE=$$mode OUT=$$run.txt \
+	    $(PNR_RUN) scripts/clock_metrics.tcl > $$run.log 2>&1 || { echo "$$run.log:"; tail -3 $$run.log; }; \
+	done
+	$(PYTHON) scripts/check_clock_plan.py --plan $(CLOCK_PLAN) --level $(1) $(CLOCK_METRICS)/$(1)_*.txt
+endef
+
+clock-metrics-bank:
+	$(call clock_metrics,agg_bank,$(BANK))
+
+clock-metrics-top:
+	$(call clock_metrics,quelea_agg,$(TOP))

@@ -68,19 +68,19 @@ set_output_delay {*}$noc_outside -max 100 [get_ports {scan_out[31]}]
 set_output_delay {*}$noc_outside -min 0 [get_ports {scan_out[31]}]
 
 # asynchronous resets
-# Both resets assert at once and are released through two-flop synchronizers, so one core period bounds them.
+# Either reset may assert alone, and each is released through its own domain's two-flop synchronizer, so one core period, the shorter of the two, bounds both ports.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_noc_n}]
-# The synchronizers take the release, so the resets need no hold check.
+# Assertion is asynchronous and the synchronizers take the release, so the resets need no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_noc_n}]
 
 # clk_core to clk_noc
-# FIFO write pointer and reset handshake into two-flop synchronizers in clk_noc.
+# FIFO write pointer and the write side's handshake bits go into two-flop synchronizers in clk_noc, and FIFO words are read only behind that pointer.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
 # The clocks are asynchronous, so no hold check between them has a meaning.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
 
 # clk_noc to clk_core
-# FIFO read pointer and reset handshake into two-flop synchronizers in clk_core.
+# FIFO read pointer and the read side's handshake bits go into two-flop synchronizers in clk_core.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_core]
 # The clocks are asynchronous, so no hold check between them has a meaning.
 set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]

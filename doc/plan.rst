@@ -355,6 +355,83 @@ reset 3 core and 4 NoC cycles, about 8.7 ns. Sixteen cycles of each clock
 (at least 21.3 ns, set by ``clk_noc``) is more than twice either. The valid
 clear of 128 writes runs after the reset has ended and is not part of it.
 
+Clock trees
+~~~~~~~~~~~
+
+The top's tree builder aims at 25 ps of skew and 50 ps of slew at SS. A slew
+of 50 ps at SS stays under the kit's 60 ps at TT, where sign-off measures it,
+so we hold every clock pin to 50 ps at every corner. The clock pins are those
+of the flops, clock gates, register files and banks. A skew of 25 ps over a
+level's flops keeps each of them within 25 ps of the mean arrival, well
+inside the 5% of the period that sign-off allows a port register.
+
+At the top, each bank also counts for skew with its earliest and its latest
+leaf, which are the arrival at its clock pin plus the least and the greatest
+tree delay of its view. The view spans the register files, clocked 25 ps
+ahead of the bank's flops, and the flops' own 25 ps, about 50 ps in all. With
+the top's own 25 ps the top's ``clk_core`` skew may reach 75 ps.
+
+The bank's tree was planned at about 220 ps at SS and 110 ps at FF, and these
+stay its limits, because a slower bank pushes the top's trunk up with it, and
+with the trunk the hold buffers that its derate costs. The kit's buffers take
+about 0.69 of their SS delay at TT (the bank's sign-off measured 134 against
+193 ps), so the bank gets 150 ps there. The top's registers sit a trunk plus
+the bank's insertion away from the clock port, within the top's 25 ps of the
+banks' leaves. The trunk to the farthest bank took about 245 ps at SS and
+120 ps at FF in the top's back end, so ``clk_core`` may reach
+220 + 245 + 25 = 490 ps at SS and 255 ps at FF. ``clk_noc`` meets no bank.
+Its 210 registers and one clock gate sit at the east edge beside its port,
+behind about three levels of buffers of up to 60 ps each at SS and 30 ps at
+FF, so it may reach 200 ps at SS and 100 ps at FF.
+
+Utilization counts cells, taps and macros over the core, as sign-off does. A
+routed level can't fall below its synthesized cells and macros, which take
+66.5% of the bank's core and 61.2% of the top's. We let standard cells fill
+at most two thirds of the core beside the macros. That leaves a third of the
+rows for fill, the ECOs' cells and the router's detours, and gives 80.7% for
+the bank and 83.0% for the top.
+
+Arrivals are taken midway between early and late, so the 5% derates cancel.
+Each corner and mode is timed in a session of its own on the final layout
+with its extracted parasitics. ``flow/clock_plan.toml`` holds the limits, and
+``make clock-metrics-bank`` and ``make clock-metrics-top`` hold the routed
+levels to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and clock
+     - corner
+     - mean insertion
+     - skew
+     - slew
+   * - bank ``clk_core``
+     - SS, TT, FF
+     - at most 220, 150, 110 ps
+     - at most 25 ps
+     - at most 50 ps
+   * - top ``clk_core``
+     - SS, FF
+     - at most 490, 255 ps
+     - at most 75 ps, with the banks' leaves
+     - at most 50 ps
+   * - top ``clk_noc``
+     - SS, FF
+     - at most 200, 100 ps
+     - at most 25 ps
+     - at most 50 ps
+
+Every SDC derates cells and wires by 5% early and late, and both the layout
+steps' timer and sign-off's OpenSTA sessions take that derate back off the
+part of the tree that the launch and capture clocks share, since neither
+the flow nor sign-off changes OpenSTA's default (``sta_crpr_enabled`` on, in
+``same_pin`` mode). At the top a bank is a timing view, so this credit stops
+at the bank's clock pin, and the part of the bank's tree inside its
+clock-to-output arcs keeps its derate, while flat timing across the hierarchy
+gives the credit down to the bank's registers. The clock latency report of
+the layout steps leaves the removal out, so the skew that it prints reads
+wider than the path checks.
+
 Scan and clock gating
 ---------------------
 
@@ -526,14 +603,61 @@ banks' M6 straps and feed them.
 Power grid
 ----------
 
-Every SRAM is taken as 6 mW, which is 36 mW per bank and 288 mW for the 48.
-The static IR drop may be 2% of the supply on each rail. The bank's drop and
-the top's drop add, so we share the 2% out as 1.2% for the bank and 0.8% for
-the top. The bank gets the larger share because it carries the SRAM current
-and its cells under the M6 band are fed through the straps in the band. Fed by
-M5 alone from beside the band, those cells would drop about 1.8%. The top's
-drop runs from its M7 straps down to the banks' M6 straps over short, wide
-paths.
+The unit draws 561 mW at TT, 540 mW of it in the eight banks (67.5 mW, or
+96 mA at 0.7 V, each), so the grid is planned around the banks. The static
+drop may be 2% of the supply on each rail, shared out as 1.2% (8.4 mV) for
+the bank and 0.8% (5.6 mV) for the top. The chip feeds the top from M8
+straps that cross the top's M7 straps (Quelea-AGG integration notes, "Supply"), and
+the top feeds each bank where its M7 straps cross the bank's M6 straps.
+
+Sign-off reads a bank at the top as one load, drawn at the middle of each of
+its M6 supply straps. Each strap is then one path from that point to the
+chip: along M6 to the nearest M7 strap of its net, through the V6 array, and
+along M7 to the nearest M8 crossing. With N straps of a net in parallel, the
+bank's 96 mA sees R/N. Per path, with the widest straps that the kit allows
+(0.544 um on M6 and M7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of a path
+     - resistance
+     - how
+   * - M6 from the bank's middle to the M7 strap
+     - 0.22 ohm
+     - 0.38 ohm a square, 0.308 um of a 0.544 um strap
+   * - V6 array at the crossing
+     - 0.17 ohm
+     - 7 x 7 cuts at the 78 nm pitch that the rule deck needs, 8.2 ohm each
+   * - M7 to the nearest M8 crossing
+     - up to 2 ohm
+     - 0.74 ohm per um, at most 2.7 um away, shared by the three straps of
+       the net that lie within 1.6 um of the middle
+
+The first two parts alone come to 0.39 ohm, so a bank needs about ten straps
+of each net for the path at the middle to stay near 4 mV, and the rest of
+the 5.6 mV goes to M7. The plan follows from that:
+
+* The bank has ten M6 straps of each net, 0.544 um wide. In the band a pair
+  runs every 8.64 um, as before, so the band still leaves a third of its M6
+  tracks free and reaches 21.9 um. Above the band a second set doubles them
+  to one pair every 4.32 um. That takes 28% of the M6 above the band, where
+  the bank's own wires cross the register files, and the bank still routes
+  with no overflow on M6.
+* The top repeats a group of three M7 pairs every 9.984 um. A bank column is
+  89.856 um, nine repeats, so every bank sits at the same place in the
+  pattern, with its middle between the group's second VSS strap and second
+  VDD strap, 0.308 um from each. The groups take 25% of M7, whose tracks
+  were 5% used by the top's signals in the last pass.
+* The chip's M8 straps cross the top every 5.4 um for each net. At 2.7 um
+  to the nearest crossing, the M7 part of a path stays under the third of
+  the budget that is left for it.
+
+The bank's own drop is checked with the top's M7 straps as its supply: the
+bank's sign-off feeds each M6 strap at the points where the top's M7 straps
+of the same net cross it (about 21 points a strap). The register files' M4
+supply stripes join the M6 straps through M5 straps of their own every
+3.6 um. The figures that the layouts reach are in runs/ and in the README.
 
 Budgets
 -------

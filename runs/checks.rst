@@ -197,3 +197,117 @@ and control) failed in the first five core cycles of every bank. Their
 still unknown, and the bank gets its reset through the spine's pipeline. The
 reset testbench therefore turns the design's assertions off until both resets
 have ended, and they stay on for the 400 cycles that follow.
+
+Clock trees and utilization against the plan
+--------------------------------------------
+
+``make clock-metrics-bank`` and ``make clock-metrics-top`` time each routed
+level with its extracted parasitics in one session for every corner and mode
+that the plan lists (bank SS, TT and FF, top SS and FF, both modes), and
+compare the figures with the limits of the plan's "Clock trees" section. The
+top reads the bank views that its layout was built with. Both modes gave the
+same figures everywhere, so only one is shown.
+
+The bank was run twice, on the layout that the sign-off record describes and
+on the one rebuilt with low-threshold clock buffers. The top is the third
+back-end pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - bank, earlier tree
+     - bank, low-threshold tree
+   * - utilization
+     - 66.5% to 80.7%
+     - 78.48%
+     - 77.00%
+   * - mean insertion, SS, TT, FF
+     - at most 220, 150, 110 ps
+     - 194.7, 135.0, 102.1 ps
+     - 159.0, 117.7, 95.0 ps
+   * - skew, SS, TT, FF
+     - at most 25 ps
+     - 20.3, 16.9, 16.5 ps
+     - **26.6**, 24.4, 23.1 ps
+   * - slew, SS, TT, FF
+     - at most 50 ps
+     - 49.2, 38.6, 34.5 ps
+     - 47.9, 33.9, 28.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, top
+     - plan
+     - SS
+     - FF
+   * - utilization
+     - 61.2% to 83.0%
+     - 67.83%
+     - 67.83%
+   * - ``clk_core`` mean insertion
+     - at most 490 and 255 ps
+     - 421.5 ps
+     - 230.2 ps
+   * - ``clk_core`` skew, with the banks' leaves
+     - at most 75 ps
+     - 63.4 ps
+     - 30.4 ps
+   * - ``clk_core`` slew
+     - at most 50 ps
+     - **60.2 ps**
+     - 46.4 ps
+   * - ``clk_noc`` mean insertion
+     - at most 200 and 100 ps
+     - 159.8 ps
+     - 81.3 ps
+   * - ``clk_noc`` skew
+     - at most 25 ps
+     - 4.9 ps
+     - 4.0 ps
+   * - ``clk_noc`` slew
+     - at most 50 ps
+     - **79.4 ps**
+     - 40.3 ps
+
+The utilization matches sign-off's figure for the same layouts (78.48% and
+67.83%), and the earlier bank's insertion and skew at SS are within 2 ps of
+sign-off's (193.1 and 20.2 ps). The script run in OpenROAD on the bank's DEF
+gave the same figures within 0.2 ps.
+
+Three things miss the plan. The top's slew is over at SS at clock gates and
+flops of the chain stages. Two leaf buffers (``clkbuf_leaf_13_clk_core``
+with 15 loads and ``clkbuf_leaf_18_clk_core`` with 19) drive the clock gates
+of the chain stages in front of banks 1, 2 and 6 and banks 3 and 7 at 51 to
+60 ps, and 192 flops' clock pins are between 50 and 52 ps.
+The only ``clk_noc`` clock gate, the output register's, hangs on the port net
+itself beside the tree's first three buffers, and gets 79.4 ps. The bank's
+low-threshold tree is 1.6 ps over its skew at SS, where the earlier tree had
+20.3 ps.
+
+::
+
+   # clk_core: worst gate slew 60.2 ps at g_bank[1].g_chain_next.u_spill.u_out_gate.u_icg/CLK
+   # clk_core: worst flop slew 52.0 ps at g_bank[0].g_chain_start.u_spill.g_entry[1].value[12]$_DFF_P_/CLK
+   # clk_noc: worst gate slew 79.4 ps at u_output.u_gate.u_icg/CLK
+   quelea_agg SS func clk_noc slew_ps 79.4 (plan 0 to 50)  FAIL
+   agg_bank SS func clk_core skew_ps 26.6 (plan 0 to 25)  FAIL
+
+The comparison was seen to fail on three bad inputs. A copy of the plan with
+the bank's skew at TT tightened from 25 to 20 ps failed on the two TT
+figures (24.4 ps). The bank's tables with one figure made unreadable and one
+session's table removed failed on the unparsed line and the five missing
+figures. A run pointed at a folder without a layout stopped every session
+and failed on all 24 missing figures.
+
+::
+
+   agg_bank TT func clk_core skew_ps 24.4 (plan 0 to 20)  FAIL
+   .../agg_bank_TT_shift.txt:13: unparsed line: agg_bank TT shift clk_core slew_ps n/a
+   clock plan agg_bank: 0 figures outside the plan, 24 missing, 1 other faults: FAIL
+
+Not measured: the top at TT, the ECO revisions, and the slew at the inputs of
+the tree's own buffers. A bank's tree delay comes from its view's rising-edge
+tables, at the slew of the rising edge at its pin.

@@ -74,27 +74,27 @@ sources.VSS = [
 scheme = "synchroniser"
 from = ["u_output_fifo.read_gray", "u_output_fifo.read_request", "u_output_fifo.read_answer",
         "u_output_fifo.write_gray", "u_output_fifo.write_request", "u_output_fifo.write_answer"]
-reason = "Gray-coded FIFO pointers and the reset handshake's request and answer, one bit into each two-flop synchronizer"
+reason = "Gray-coded FIFO pointers, and the reset handshake's request and answer in both directions, one bit into each two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_output_fifo.g_word[*].value"]
 to = ["u_output.data", "u_output.res_tlast"]
-reason = "FIFO words are read only behind the write pointer that the read side takes through its synchronizer, and hold still until the read pointer passes them"
+reason = "FIFO words are read only behind the write pointer that the read side takes through its synchronizer, and hold still until the read pointer passes them. A reset of either side alone clears the pointers only once both ports are blocked, so no word is read while it changes"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through its two-flop synchronizer"
+reason = "core reset, asserted asynchronously, alone or with the NoC reset, and released through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_noc_n"]
 to = ["u_noc_reset_sync.first_stage", "u_noc_reset_sync.second_stage"]
 modes = ["func"]
-reason = "NoC reset, asserted asynchronously and released through its two-flop synchronizer"
+reason = "NoC reset, asserted asynchronously, alone or with the core reset, and released through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
