@@ -106,3 +106,4 @@ include checks.mk
 include eco/eco.mk
 include doc.mk
 include signoff.mk
+include handoff.mk

@@ -15,9 +15,14 @@ floorplan and the budgets are derived in the Quelea-AGG plan.
 Views
 -----
 
-``make views`` writes every view of both revisions to
-``build/views/REVISION/LEVEL/``, where REVISION is ``base`` or ``eco`` and
-LEVEL is ``quelea_agg`` or ``agg_bank``.
+``make handoff`` builds every view of both revisions from the committed
+files and collects them in ``build/handoff/REVISION/LEVEL/``, where REVISION
+is ``base`` or ``eco`` and LEVEL is ``quelea_agg`` or ``agg_bank``. It stops
+before building anything if the checkout has uncommitted changes, and it
+fails on any view that cannot be made. ``MANIFEST.tsv`` in the same folder
+lists each file with the stage log and input stamp of the run that made it,
+its checksum and the commit. With ``HANDOFF_REBUILD=no`` the views are taken
+as they stand in ``build/`` and the manifest says that they were not rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -25,40 +30,93 @@ LEVEL is ``quelea_agg`` or ``agg_bank``.
    * - view
      - files
      - notes
-   * - layout
-     - ``LEVEL.gds``
-     - The PDK's ``fakeregfile_128x64`` has no layout, so the SRAMs are
-       references to a cell without geometry.
-   * - abstract
-     - ``LEVEL.lef``
-     - The bank's abstract leaves its reserved M6 band open for the top's
-       buses. The top's abstract covers M1 to M7.
-   * - timing
-     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - Written from the routed layout, one corner at a time. The SRAM has a
-       typical timing view only, so timing through it is an estimate at
-       every corner.
    * - netlist
      - ``LEVEL.v``
      - The final netlist with scan chains. The top instantiates
        ``agg_bank`` as a cell.
+   * - layout
+     - ``LEVEL.gds``
+     - The top's GDS has the banks merged in. The PDK's
+       ``fakeregfile_128x64`` has no layout, so the SRAMs are references to
+       a cell without geometry.
+   * - abstract
+     - ``LEVEL.lef``
+     - The top's abstract blocks M1 to M7 over the whole die. The bank's
+       abstract leaves its reserved M6 band open for the top's buses.
+   * - timing
+     - ``agg_bank_SS.lib``, ``agg_bank_TT.lib``, ``agg_bank_FF.lib``
+     - Bank only, written from the routed layout one corner at a time. The
+       SRAM has a typical timing view only, so timing through it is an
+       estimate at every corner. The top has no timing view and is timed
+       from its netlist and parasitics with the bank's views.
    * - parasitics
-     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - Extracted from the final layout.
+     - ``LEVEL.spef``
+     - Extracted from the final layout. The PDK has one set of RC rules, so
+       one file serves every corner.
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - One file per mode, as used for sign-off.
+     - One file per mode, as signed off, the same in both revisions.
    * - pin order
-     - ``LEVEL_pins.csv``
-     - Every pin with its edge, layer and offset, read from the routed
-       layout.
+     - ``LEVEL.pins.txt``
+     - Every pin with its side, layer, order along the side and position,
+       read from the revision's routed DEF.
+   * - port budgets
+     - ``LEVEL.budgets.txt``
+     - Input and output delays by mode and corner, from the revision's
+       sign-off configuration.
 
-Pins and port budgets
----------------------
+The SDC files take the clock reference for every port budget from a
+procedure that the sign-off command supplies (``at_mean_arrival``). Once the
+tree is built, it names the clock and, as reference pin, the register clock
+pin nearest the mean arrival at our registers. A timer without the procedure
+must put those two options in place of its call.
 
-Rows enter on the west edge and results leave on the east edge. Both pin
-groups lie within the height of the central spine. The top's supply pins are
-VDD and VSS straps on M7 across the whole block.
+Pin orders
+----------
+
+``make pin-orders`` writes the pin orders and port budgets of the base
+revision into ``doc/pins/`` from the routed DEFs and the sign-off
+configurations. The ECO revision keeps every pin where it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and side
+     - layer
+     - pins
+   * - top, west
+     - M4
+     - ``row_tdata``, ``row_tuser``, ``row_tvalid``, ``row_tready``,
+       ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_mode``, and
+       ``scan_in`` and ``scan_out`` of chains 16 to 30, all between 65.6
+       and 128.6 um from the south edge
+   * - top, east
+     - M4
+     - ``res_tdata``, ``res_tlast``, ``res_tvalid``, ``res_tready``,
+       ``clk_noc``, ``rst_noc_n``, and ``scan_in`` and ``scan_out`` of
+       chain 31, between 65.5 and 116.0 um from the south edge
+   * - top, north and south
+     - M5
+     - ``scan_in`` and ``scan_out`` of chains 0 to 15, two chains beside
+       each bank (north row: chains 0 to 7, south row: chains 8 to 15)
+   * - top, supply
+     - M7
+     - ``VDD`` and ``VSS`` straps across the whole block
+   * - bank, south
+     - M5
+     - all 323 signal pins, between 8.1 and 69.6 um from the west edge
+   * - bank, supply
+     - M6
+     - ``VDD`` and ``VSS``, six straps each
+
+Port budgets
+------------
+
+The budgets of each level by mode and corner are in
+``doc/pins/quelea_agg.budgets.txt`` and ``doc/pins/agg_bank.budgets.txt``.
+They are the same at SS and FF, because every budget counts from the mean
+arrival of the clock at our port registers in that corner. In functional
+mode the top's ports take the following.
 
 .. list-table::
    :header-rows: 1
@@ -89,22 +147,32 @@ VDD and VSS straps on M7 across the whole block.
      - 535 ps input delay
      - 758 ps to its register
    * - scan ports
-     - see the pin order
-     - shift clock, 10 ns
-     - 3.0 ns input and output delay
+     - all four
+     - ``clk_core``, chain 31 ``clk_noc``
+     - 100 ps, since they carry no data in functional mode
      -
+   * - ``rst_core_n``, ``rst_noc_n``
+     - west, east
+     - asynchronous
+     - none, but at most one core period (1.111 ns) from the port to the
+       synchronizers and reset pins
+     -
+
+In shift mode every port takes 3.0 ns in and out against the 10 ns shift
+clock. The bank's ports take 500 ps outside in functional mode, which is 45%
+of the core period on each side of a registered top-to-bank path, and 3.0 ns
+in shift mode.
 
 The budgets assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load at every
 port, and minimum delays of 0. What is left inside is the period less the
 outside budget and the setup uncertainty (33.4 ps for ``clk_core``, 40 ps for
 ``clk_noc``).
 
-Every port budget counts from the mean arrival of the clock at our port
-registers, not from the clock pin. The insertion delay of our clock tree is
-therefore not part of the 610 ps or the 535 ps. The chip's clock tree must
-deliver the clock to our port registers at the same time as to the registers
-on the other side of the route (the filter engines for rows, the NoC for
-results). Any difference between the two comes out of the outside budget.
+The insertion delay of our clock tree is not part of the 610 ps or the
+535 ps. The chip's clock tree must deliver the clock to our port registers
+at the same time as to the registers on the other side of the route (the
+filter engines for rows, the NoC for results). Any difference between the
+two comes out of the outside budget.
 
 Clocks
 ------
@@ -126,80 +194,201 @@ The two clocks are asynchronous and may come from unrelated sources. They
 meet only in the output FIFO and in the reset handshake, through two-flop
 synchronizers. In shift mode both clocks still enter on their own ports.
 
-Each bank publishes the insertion delay of its clock tree with its views.
-The top's clock tree reaches each bank's ``clk_core`` pin early by that
-amount, so the bank's internal registers and the top's registers see the
-clock at the same time. This keeps hold on the top-to-bank paths, which are
-flop to flop over a short wire. The top publishes its own insertion delay in
-the same way.
+``clk_core`` reaches every top register of the core domain (the intake, the
+lanes, the allocator, the crossbar, the spine, the spill chains, the
+collector and the FIFO's write side, about 16,900 flops and their clock
+gates) and the ``clk_core`` pin of each of the eight banks. Inside a bank it
+reaches about 2,400 flops and the six SRAMs. ``clk_noc`` reaches only the
+FIFO's read side, its synchronizers, the output register and the NoC reset
+synchronizer, 208 scan flops and two synchronizer flops.
+
+The top's tree reaches each bank's clock pin early by the delay of the
+bank's own tree, which the bank's timing view gives, so that the bank's
+registers and the top's registers see the clock at the same time. This keeps
+hold on the top-to-bank paths, which are flop to flop over a short wire.
+
+The figures below come from the third pass of the top back end (the record
+"Top back end: scan, a tree balanced to the banks, routing and GDS") and
+from the bank's routed layout in the record "Bank clock tree: register file
+clocks". They are extracted figures of the flow's finish step, not of a
+sign-off run, and will be replaced by those of the final runs.
 
 .. list-table::
    :header-rows: 1
 
-   * - insertion delay
-     - planned
-     - measured
-   * - bank, SS
-     - about 220 ps
-     - see runs/
-   * - bank, FF
-     - about 110 ps
-     - see runs/
-   * - top ``clk_core`` and ``clk_noc``, SS and FF
-     -
-     - see runs/
+   * - clock and sinks
+     - SS
+     - FF
+   * - ``clk_core``, top registers, late or early arrival
+     - 433 to 477 ps
+     - 206 to 227 ps
+   * - ``clk_core``, mean arrival at the top's registers, which is the
+       reference of the port budgets
+     - 421 ps
+     - 230 ps
+   * - ``clk_core``, bank clock pins
+     - 240 to 247 ps
+     - 116 to 119 ps
+   * - ``clk_core``, bank registers (pin plus the bank's own tree)
+     - about 445 to 452 ps
+     - about 206 to 209 ps
+   * - bank's own tree, mean from its clock pin
+     - 195 ps
+     - 102 ps
+   * - ``clk_noc``, registers
+     - 173 to 177 ps
+     - 73 to 78 ps
+   * - port registers, largest distance from the mean
+     - 9.4 ps
+     - 5.0 ps
 
 Resets
 ------
 
 Each clock has its own active-low reset, ``rst_core_n`` and ``rst_noc_n``.
 Both assert asynchronously and are released through a synchronizer in their
-own domain. Each must be held for at least 16 cycles of both clocks, with
-both clocks running. The two may be asserted together, in any order and
-overlap. The full rules are in the interface's "Resets" section, and the
-table gives what the chip sees.
+own domain. The minimum length of each reset, the recovery after it and
+what each reset clears and loses are given in the interface's "Resets"
+section. Both clocks must run for the whole reset, and the two resets may be
+asserted together, in any order and overlap.
 
-.. list-table::
-   :header-rows: 1
+For the chip the following matter.
 
-   * - reset alone
-     - clears
-     - port held off
-     - lost
-   * - core
-     - intake, lanes, allocator, crossbar, banks, spill chains, collector
-       and the FIFO's write side, and configuration returns to its reset
-       values
-     - ``row_tready`` is low from the falling edge of ``rst_core_n`` until
-       every bank has cleared its table, at most 140 core cycles after the
-       reset ends
-     - every row not yet in the FIFO, the whole table and the FIFO's words
-   * - NoC
-     - the output register and the FIFO's read side
-     - ``res_tvalid`` is low from the falling edge of ``rst_noc_n`` until
-       after the reset ends
-     - the FIFO's words and the beat in the output register, at most nine
-       beats
-
-Either reset empties the output FIFO. While it does, partials and flush beats
-wait in the spill chains and back up to ``row_tready``, so a NoC reset alone
-can stall the row input for its duration. A beat lost to a NoC reset may be a
-trailer, so a flush cut by a NoC reset can end without ``res_tlast``. The chip
-should then start a new flush before it relies on the totals.
+- ``row_tready`` is low from the falling edge of ``rst_core_n`` until every
+  bank has cleared its table, so the filter engines must not count on the
+  row stream right after the core reset ends.
+- Either reset empties the output FIFO. While it does, partials and flush
+  beats wait in the spill chains and back up to ``row_tready``, so a NoC
+  reset alone can stall the row input for its duration.
+- A beat lost to a NoC reset may be a trailer, so a flush cut by a NoC reset
+  can end without ``res_tlast``. The chip should then start a new flush
+  before it relies on the totals.
 
 Scan
 ----
 
-The unit has 32 scan chains of at most 2,000 flops, each in one clock domain.
-Chains 0 to 15 run through the banks, chains 16 to 30 through the top's
-``clk_core`` registers and chain 31 through its ``clk_noc`` registers. Shift
-runs at 100 MHz on both clock ports.
+The unit has 32 scan chains, each in one clock domain. Shift runs at
+100 MHz on both clock ports. The longest chain sets the load time, 1,195
+shift cycles or 12 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flops per chain
+     - pins
+   * - 0 to 15, bank *b* chain *c* is chain 2\ *b* + *c*
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk_core``
+     - 1,195 (chain 0 of a bank) and 1,194 (chain 1)
+     - north and south edges, beside each bank
+   * - 16 to 30
+     - ``scan_in[30:16]``, ``scan_out[30:16]``
+     - ``clk_core``
+     - 1,111 to 1,131
+     - west edge
+   * - 31
+     - ``scan_in[31]``, ``scan_out[31]``
+     - ``clk_noc``
+     - 208
+     - east edge
 
 ``scan_mode`` must be high for the whole test. It bypasses the reset
 synchronizers, so the reset ports drive the registers' resets directly, and
-the synchronizers' own flops are the only flops outside the chains.
+the synchronizers' own four flops are the only flops outside the chains.
 ``scan_en`` selects shift and opens every clock gate. Both are 0 in
 functional mode.
+
+Count wrap and flush interval
+-----------------------------
+
+The count of a group is 32 bits wide and wraps silently. A tagged key gains
+at most one count for each row taken, and the unit takes at most one row a
+core cycle, so a count can grow by at most one a cycle. A merged update
+carries up to eight rows at once, but those rows were taken in earlier
+cycles, and no bank takes more than one update a cycle either. A count that
+starts at zero after a flush therefore needs at least
+
+   2\ :sup:`32` cycles / 900 MHz = 4,294,967,296 / (9 x 10\ :sup:`8`/s) = 4.77 s
+
+of a single key at peak rate to wrap. The chip must flush the unit at least
+every 4 s (3.6 x 10\ :sup:`9` core cycles) to keep every count exact, which
+leaves about 16% margin. If ``clk_core`` runs faster than 900 MHz, the
+interval shrinks in proportion. The 64-bit sum cannot wrap before the count
+does, because 2\ :sup:`32` measures of at most 2\ :sup:`32` - 1 stay below
+2\ :sup:`64`.
+
+ECOs
+----
+
+The ECO revision carries two functional changes on the routed databases of
+the base revision. Floorplan, pins, power grid and clock tree are unchanged,
+so the ECO views drop into the same place on the chip. Each ECO adds at most
+250 cells and moves at most 500 in its level. Its new flops join existing
+clock leaves and scan chains, and it is proved equal to its patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - level
+     - at the ports
+     - timing and test
+     - waits for
+   * - allocator priority
+     - top
+     - No port changes and no beat changes. Updates of different keys that
+       aim at one bank in the same cycle go lowest lane first in one cycle
+       and highest lane first in the next, so the order of partials on
+       ``res_`` can differ from the base revision. The interface leaves that
+       order free, and the totals are the same.
+     - One toggle flop on ``clk_core`` joins one of chains 16 to 30. The
+       new logic lies on the path from the lane FIFOs' heads to their clock
+       gate enables. The ECO top has not yet been built within the cell
+       limit (see the record "Top ECO: alternating allocator priority"), so
+       its timing is not known.
+     - approval by the query-engine group
+   * - saturating sum
+     - bank, all eight copies
+     - A sum stays at 2\ :sup:`64` - 1 instead of wrapping. Each bank's
+       trailer carries a sticky overflow flag in ``res_tdata[56]`` (bit 53
+       of ``spl_data`` at the bank), which is set by a saturation since that
+       bank's previous trailer or core reset. In the base revision the bit
+       is always 0.
+     - One flag flop per bank, so chain 0 of every bank (top chains 0, 2,
+       ..., 14) grows to 1,196 flops. In the ECO bank's sign-off the worst
+       setup slack at SS goes from 97 ps to 32 ps, inside the bank, hold
+       stays at 7 ps, and the port registers' skew moves from 8.0 to
+       8.2 ps.
+     - the customer's overflow semantics
+
+Note that the overflow flag can never be set in practice. A sum saturates
+only after more than 2\ :sup:`32` updates of at most 2\ :sup:`32` - 1 each,
+but the 32-bit count of the same key has already wrapped silently by then. If
+the chip flushes at least every 4 s, no sum can saturate and the flag stays 0.
+If it flushes less often, the count of a busy key wraps after 4.77 s, before
+its sum can saturate, and the flag does not report it. The customer's
+overflow semantics should therefore say whether the flag is meant to cover
+the count as well, which would be a different change than the one delivered.
+
+Open decisions for the integrator
+---------------------------------
+
+- Which revision to take. Each ECO waits for an approval, and the two come
+  only as a matched pair of top and bank. The ECO top is not signed off yet.
+- The flush interval, at most 4 s at 900 MHz, or a change to the count if
+  longer intervals are needed.
+- The chip's clock tree, which must align our port registers with the
+  filter engines' and the NoC's registers, or take the difference out of
+  the 610 ps and 535 ps budgets.
+- The reset sequence, which must hold each reset for its minimum length with
+  both clocks running, and the handling of a flush cut by a NoC reset.
+- How the 32 scan chains connect to the chip's test logic, and the shift
+  clock on both clock ports.
+- Routing over the unit, which the top's abstract allows above M7 only.
+- The supply, below.
 
 Power
 -----
@@ -213,50 +402,44 @@ top's M7 supply straps. Because the drops of the two levels add, 1.2% is
 given to the bank and 0.8% to the top. The chip's own grid must bring the
 supply to our M7 straps within its own share.
 
-Count wrap and flush interval
------------------------------
+Supply
+------
 
-The count of a group wraps silently after 2\ :sup:`32` updates, which takes
-about 4.8 s of a single key at one row a cycle. The chip must flush the unit
-at least every 4 s (3.6 x 10\ :sup:`9` core cycles) to keep every count
-exact. The 64-bit sum cannot wrap before the count does.
+The unit has one supply, VDD at 0.7 V, and its ground VSS. Its supply pins
+are the top's M7 straps, which run the full height of the die. They come in
+groups of six (VSS, VDD, VSS, VDD, VSS, VDD), 0.544 um wide with 0.072 um
+between them, and a group repeats every 9.984 um. The first strap of the
+group is centred 1.54 um west of a bank's middle, at x = 48.356 + 9.984 k um,
+so every bank column has a group over its middle. The pin order file of the
+top gives every strap.
 
-ECOs
-----
-
-The ECO revision carries two functional changes on the routed databases of
-the base revision. Floorplan, pins, power grid and clock tree are unchanged,
-so the ECO views drop into the same place on the chip.
+The chip must feed these straps from M8, in this pattern:
 
 .. list-table::
    :header-rows: 1
 
-   * - ECO
-     - level
-     - what changes
-     - waits for
-   * - allocator priority
-     - top
-     - Conflicts no longer go by fixed lane priority. One toggle flop
-       alternates ascending and descending priority every cycle, so
-       high-numbered sets are not starved under skewed keys.
-     - approval by the query-engine group
-   * - saturating sum
-     - bank, all eight copies
-     - The 64-bit sum saturates instead of wrapping. A sticky flag per bank
-       is set at the first saturation and is carried in that bank's trailer
-       (result bit 56).
-     - the customer's overflow semantics
+   * - item
+     - value
+   * - layer and direction
+     - M8, horizontal, across every M7 strap of the unit
+   * - straps of each net
+     - one every 5.4 um, VDD centred at y = 1.35 + 5.4 k um and VSS at
+       y = 4.05 + 5.4 k um from the unit's origin, over its whole height
+   * - strap width
+     - at least 1.0 um
+   * - vias
+     - a V7 array at every crossing of an M8 strap with an M7 strap of the
+       same net, at least 6 x 12 cuts on the 0.544 um by 1.0 um crossing
+   * - drop up to the M7 straps
+     - the chip's own share; the unit's 2% a rail starts at the M7 straps
 
-Each ECO adds at most 250 cells and moves at most 500 in its level. Its new
-flops join existing clock leaves and scan chains, and it is proved equal to
-its patched RTL.
+Sign-off feeds the top's grid at exactly these crossings (about 3,900 a
+net), and feeds each bank at the crossings of the top's M7 straps with the
+bank's M6 straps, which are its pins. Current per crossing and per strap
+from the last top run is in runs/, with the drop that it gives.
 
-Note that the overflow flag can never be set in practice. A sum saturates
-only after more than 2\ :sup:`32` updates of at most 2\ :sup:`32` - 1 each,
-but the 32-bit count of the same key has already wrapped silently by then. If
-the chip flushes at least every 4 s, no sum can saturate and the flag stays 0.
-If it flushes less often, the count of a busy key wraps after 4.8 s, before
-its sum can saturate, and the flag does not report it. The customer's overflow
-semantics should therefore say whether the flag is meant to cover the count
-as well, which would be a different change than the one delivered.
+If the chip cannot lay M8 this densely over the unit, the drop at the banks
+grows with the distance between M8 straps, roughly with its square, and the
+top's 0.8% holds only down to about 5.4 um. The integrator then has to
+decide between a denser local grid over the unit and a larger share of the
+drop for the unit.
