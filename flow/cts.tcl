@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
 # tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew
+source flow/scan_reorder.tcl
 report_cts -out_file $results/6_cts.tree
 
 # register file branch

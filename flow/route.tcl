@@ -20,13 +20,14 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global route
-# 15% of M2, M3 and M5 is held back, which spreads the wires at the
-# register files' pin edges enough for the detailed router. The platform's
-# 25% left an edge at a channel's mouth over the reserve. M4 holds back 10%,
-# since its edges under the band's wide M6 straps went one track over 15%.
-# M6 keeps all its tracks, since the band already takes a third of them.
-set_global_routing_layer_adjustment M2-M3 0.15
-set_global_routing_layer_adjustment M4 0.10
+# 15% of M2 and M5 is held back, which spreads the wires at the register
+# files' pin edges enough for the detailed router. The platform's 25% left an
+# edge at a channel's mouth over the reserve. M3 and M4 hold back 10%, since
+# single edges at the centre channel and under the band's wide M6 straps went
+# one track over 15%. M6 keeps all its tracks, since the band already takes a
+# third of them.
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3-M4 0.10
 set_global_routing_layer_adjustment M5 0.15
 file delete $results/7_route.congestion
 global_route -congestion_report_file $results/7_route.congestion -verbose
