@@ -17,9 +17,11 @@ set bank_channel 10.0
 set spine_height 65.0
 set core_margin 1.08
 set bank_halo 1.0
-# Bank columns step on a 0.432 um grid, where the sites (0.054 um) and the M5
-# tracks (0.048 um) of both levels meet, so every bank pin is on a top track.
-set bank_x_grid 0.432
+# Bank columns step on a 1.728 um grid, where the sites (0.054 um), the M5
+# tracks (0.048 um) and the M7 tracks (0.064 um) of both levels meet. Every
+# bank pin is then on a top track, and every bank sits at the same place in
+# the M7 supply pattern.
+set bank_x_grid 1.728
 set pin_layers {M4 M5}
 
 # ports
@@ -34,9 +36,21 @@ set m5_pitch 4.32
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 8.64
+# The top draws each bank's current at the middle of the bank's M6 straps,
+# so a group of three M7 pairs in each 9.984 um repeat sits at every bank's
+# middle, with the nearest VSS and VDD straps 0.308 um to either side of it.
+# The offset is the first strap's centre from a bank's middle. A bank column
+# is nine repeats wide.
 set m7_width 0.544
-set m7_spacing 0.352
-set m7_pitch 10.8
+set m7_spacing 0.072
+set m7_pitch 9.984
+set m7_group_nets {VSS VDD VSS VDD VSS VDD}
+set m7_group_offset -1.54
+# The chip feeds the top from M8 straps across the M7 straps: one of each
+# net every 5.4 um, VDD from 1.35 um and VSS from 4.05 um above the origin.
+set chip_strap_pitch 5.4
+set chip_vdd_first 1.35
+set chip_vss_first 4.05
 # The rule deck wants 45 nm between V6 cuts, and the default via arrays give 34.
 set v6_cut_pitch 0.078
 
@@ -55,6 +69,14 @@ set clock_layers M4-M7
 
 # placement
 set tap_distance 25
+# Spine buses go on M4 to M7 with a repeater at least every 100 um. At 12 to
+# 20 ohm and about 0.2 fF an um there, 100 um is 1.2 to 2 kohm and 20 fF,
+# which a BUFx4 drives with a sharp edge. M5 to M7 alone left the detailed
+# router 414,000 faults in its first pass, since every pin of such a net then
+# needs a via stack from M1 to M5 in the spine's dense rows.
+set spine_span 50
+set spine_layers M4-M7
+set spine_repeater_spacing 100
 set place_density 0.60
 set place_routability_target 0.9
 set setup_margin 0
@@ -65,6 +87,11 @@ set bank_input_budget 500
 # skew aim keeps the port registers inside 30 ps of the mean.
 set max_skew 25
 set max_slew 50
+# As in the bank, low-threshold buffers and clock gates sized for their
+# fanout shorten the tree.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_gate_cell ICGx5_ASAP7_75t_L
 set cts_setup_margin 20
 set cts_hold_margin 10
 

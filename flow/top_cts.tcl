@@ -24,11 +24,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # runs on has 19.
 set_wire_rc -clock -layer M5
 
+# clock gates
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster $clock_gate_cell]
+  }
+}
+
 # trees
 # A bank's clock pin is a sink whose view gives the delay of the bank's own
 # tree behind it, so the tree reaches that pin early by as much and the
 # bank's registers are clocked with the top's.
-clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
+clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -buf_list $clock_buffers -root_buf $clock_root_buffer
+source flow/scan_reorder.tcl
 report_cts -out_file $results/6_cts.tree
 
 # constraints again
@@ -72,7 +81,7 @@ set report [open $results/6_cts.insertion w]
 puts $report "# corner clock mean_ps"
 foreach corner {ss ff} {
   foreach clock {clk_core clk_noc} {
-    puts $report [format "%s %s %.1f" [string toupper $corner] $clock [mean_clock_arrival $clock $corner]]
+    puts $report [format "%s %s %.1f" [string toupper $corner] $clock [register_clock_mean $clock $corner]]
   }
 }
 close $report
@@ -96,6 +105,7 @@ foreach corner {ss ff ss_shift ff_shift} {
 set bank_inputs [get_pins -of_objects [get_cells -filter "ref_name == $bank_cell"] -filter "direction == input"]
 report_checks -path_delay min -scenes ff -to $bank_inputs -format full_clock_expanded -digits 1 >> $results/6_cts.timing
 report_checks -path_delay min -scenes ss -to $bank_inputs -format full_clock_expanded -digits 1 >> $results/6_cts.timing
+report_checks -path_delay min -scenes ff_shift -to [get_pins -hierarchical */SI] -format end -digits 1 >> $results/6_cts.timing
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/6_cts.timing
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/6_cts.timing
 report_design_area >> $results/6_cts.timing

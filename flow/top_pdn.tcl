@@ -20,8 +20,25 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m7_pitch / 4}] \
-  -extend_to_boundary
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set bank_middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_cell} {
+    set box [$inst getBBox]
+    lappend bank_middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+foreach middle $bank_middles {
+  set phase [expr {fmod($middle - [lindex $bank_middles 0], $m7_pitch)}]
+  if {abs($phase) > 0.001 && abs($phase - $m7_pitch) > 0.001} {
+    error "bank middle at $middle um is off the M7 pattern by $phase um"
+  }
+}
+set start [expr {fmod([lindex $bank_middles 0] + $m7_group_offset - $core_x, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $start \
+  -nets $m7_group_nets -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -37,7 +54,6 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch $v6_cut_pitch
 # The core grid would run its M6 straps through the banks' M6 bands, which
 # the abstract leaves open for the top's buses. The banks are closed on M6
 # while the grid is built.
-set block [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]
 set closures {}
 foreach inst [$block getInsts] {

@@ -20,6 +20,44 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_max_delay $bank_input_budget -to [get_pins -of_objects [get_cells -filter "ref_name == $bank_cell"] \
   -filter "direction == input && name != clk_core && name != scan_en"]
 
+# spine buses
+# Nets that span 50 um or more after the first placement are the spine's
+# buses and the wires to the banks. They are given the upper layers, where a
+# wire has under half of M2's resistance, and repeaters at a planned
+# spacing, so that repair does not buffer them for slew on estimates of the
+# lower layers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+  if {$span >= $spine_span} {
+    lappend spine_nets [$net getName]
+  }
+}
+assign_net_layers $spine_layers [get_nets $spine_nets]
+puts "place: [llength $spine_nets] spine nets of $spine_span um or more on $spine_layers"
+
 # global placement
 # Spreading for routes as well as timing clears the hot spots at the spine's
 # edges under the first bank column, next to the crossbar.
@@ -34,7 +72,7 @@ buffer_ports
 set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 
 # repair
-repair_design
+repair_design -max_wire_length $spine_repeater_spacing
 repair_timing -setup -setup_margin $setup_margin
 
 # legal placement
@@ -63,3 +101,4 @@ report_design_area >> $results/5_place.timing
 
 # congestion
 global_route -allow_congestion -verbose -congestion_report_file $results/5_place.congestion
+report_cell_usage > $results/5_place.cells
