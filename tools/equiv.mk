@@ -1,4 +1,4 @@
-# Equivalence of the placed bank with its RTL, included by the Makefile at the root
+# Equivalence of netlists with their RTL, included by the Makefile at the root
 
 EQUIV_LIBS = $(filter-out %_FAKE.lib,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -11,3 +11,25 @@ equiv-bank: $(BANK)/5_place.v
 	  $(addprefix --lib ,$(EQUIV_LIBS)) $(BANK_RTL) > $(BANK)/equiv.log 2>&1 \
 	  || { tail -20 $(BANK)/equiv.log; exit 1; }
 	@tail -1 $(BANK)/equiv.log
+
+# Equivalence of the top's netlist with the present and the frozen RTL
+# The base top differs from the RTL frozen at b27e86c only where a tie cell
+# holds the allocator's priority select at the ascending order. The netlist is
+# proved equal to both, so the two RTL revisions are equal as well.
+RTL_FREEZE = b27e86c
+FROZEN_RTL = $(TOP)/frozen
+TOP_EQUIV = $(PIN) python3 tools/equiv.py --top quelea_agg --clock clk_core --clock clk_noc --threads $(THREADS) \
+  --blackbox agg_bank --blackbox fakeregfile_128x64 $(addprefix --lib ,$(EQUIV_LIBS))
+
+.PHONY: equiv-alloc-base
+
+equiv-alloc-base: $(TOP)/1_synth.v
+	rm -rf $(FROZEN_RTL)
+	mkdir -p $(FROZEN_RTL)
+	git archive $(RTL_FREEZE) rtl | tar -x -C $(FROZEN_RTL)
+	$(TOP_EQUIV) --netlist $< --stages $(TOP)/1_synth.stages --out $(TOP)/equiv_present $(TOP_RTL) \
+	  > $(TOP)/equiv_present.log 2>&1 || { tail -20 $(TOP)/equiv_present.log; exit 1; }
+	@echo "present RTL: $$(tail -1 $(TOP)/equiv_present.log)"
+	$(TOP_EQUIV) --netlist $< --stages $(TOP)/1_synth.stages --out $(TOP)/equiv_frozen $(FROZEN_RTL)/rtl/*.sv \
+	  > $(TOP)/equiv_frozen.log 2>&1 || { tail -20 $(TOP)/equiv_frozen.log; exit 1; }
+	@echo "frozen RTL ($(RTL_FREEZE)): $$(tail -1 $(TOP)/equiv_frozen.log)"
