@@ -35,7 +35,8 @@
       "rtl/quelea_control.sv",
       "rtl/quelea_hash_lane.sv",
       "rtl/quelea_lane_fifo.sv",
-      "rtl/quelea_allocator.sv",
+      "rtl/quelea_tie_low.sv",
+  "rtl/quelea_allocator.sv",
       "rtl/quelea_merge_slice.sv",
       "rtl/quelea_crossbar.sv",
       "rtl/quelea_spine_stage.sv",

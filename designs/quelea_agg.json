@@ -3,6 +3,7 @@
   "files": [
     "rtl/quelea_pkg.sv",
     "rtl/quelea_clock_gate.sv",
+    "rtl/quelea_tie_low.sv",
     "rtl/agg_sram_2p.sv",
     "rtl/agg_bank_port.sv",
     "rtl/agg_bank_control.sv",
