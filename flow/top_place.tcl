@@ -58,6 +58,12 @@ foreach net [$block getNets] {
 assign_net_layers $spine_layers [get_nets $spine_nets]
 puts "place: [llength $spine_nets] spine nets of $spine_span um or more on $spine_layers"
 
+# room for the allocator ECO
+# The ECO replaces the allocator's tie cell with a flop and two gates, which
+# go where the tie stands, among the loads of the order select. Padding on
+# the tie keeps those sites free through every legal placement.
+set_placement_padding -instances [get_cells $eco_tie_cells] -left $eco_tie_padding -right $eco_tie_padding
+
 # global placement
 # Spreading for routes as well as timing clears the hot spots at the spine's
 # edges under the first bank column, next to the crossbar.
