@@ -151,7 +151,34 @@ puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental
 
 # detailed route
+# The router cannot move the wires of nets that the ECO left alone, so where
+# a new wire still meets one of them, every net in the fault loses its wires
+# and both are routed again, for up to three more rounds.
 detailed_route -output_drc $results/final_route.drc -verbose 1
+for {set round 1} {$round <= 3} {incr round} {
+  set faulty {}
+  set report [open $results/final_route.drc]
+  foreach line [split [read $report] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend faulty $name
+    }
+  }
+  close $report
+  set faulty [lsort -unique $faulty]
+  if {![llength $faulty]} {
+    break
+  }
+  puts "eco: round $round routes [llength $faulty] nets of faults again"
+  global_route -start_incremental
+  foreach name $faulty {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $results/final_route.drc -verbose 1
+}
 
 # fill and final files
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
