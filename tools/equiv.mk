@@ -13,9 +13,11 @@ equiv-bank: $(BANK)/5_place.v
 	@tail -1 $(BANK)/equiv.log
 
 # Equivalence of the top's netlist with the present and the frozen RTL
-# The base top differs from the RTL frozen at b27e86c only where a tie cell
-# holds the allocator's priority select at the ascending order. The netlist is
-# proved equal to both, so the two RTL revisions are equal as well.
+# The base top differs from the RTL frozen at b27e86c only in the allocator's
+# priority register, which loads 0 in every cycle. The netlist is proved equal
+# to the present RTL register by register. Its copy for the frozen RTL holds
+# that register's output at 0, once the script has seen its D tied low, so
+# from the first clock edge on the netlist acts as the frozen RTL.
 RTL_FREEZE = b27e86c
 FROZEN_RTL = $(TOP)/frozen
 TOP_EQUIV = $(PIN) python3 tools/equiv.py --top quelea_agg --clock clk_core --clock clk_noc --threads $(THREADS) \
@@ -30,6 +32,6 @@ equiv-alloc-base: $(TOP)/1_synth.v
 	$(TOP_EQUIV) --netlist $< --stages $(TOP)/1_synth.stages --out $(TOP)/equiv_present $(TOP_RTL) \
 	  > $(TOP)/equiv_present.log 2>&1 || { tail -20 $(TOP)/equiv_present.log; exit 1; }
 	@echo "present RTL: $$(tail -1 $(TOP)/equiv_present.log)"
-	$(TOP_EQUIV) --netlist $< --stages $(TOP)/1_synth.stages --out $(TOP)/equiv_frozen $(FROZEN_RTL)/rtl/*.sv \
+	$(TOP_EQUIV) --hold u_allocator.descending --netlist $< --stages $(TOP)/1_synth.stages --out $(TOP)/equiv_frozen $(FROZEN_RTL)/rtl/*.sv \
 	  > $(TOP)/equiv_frozen.log 2>&1 || { tail -20 $(TOP)/equiv_frozen.log; exit 1; }
 	@echo "frozen RTL ($(RTL_FREEZE)): $$(tail -1 $(TOP)/equiv_frozen.log)"

@@ -8,6 +8,21 @@ import subprocess
 import sys
 
 
+def hold_register(body, name):
+    """Replace a flop whose D is tied low by a tie-high on its QN, after checking the tie"""
+    flop = re.search(r"^\s*(DFFHQNx\d_ASAP7_75t_\w+)\s+(\\%s\$\S*)\s*\((.*?)\);" % re.escape(name),
+                     body, flags=re.M | re.S)
+    if not flop:
+        sys.exit("equiv: no flop %s to hold" % name)
+    pins = dict(re.findall(r"\.(\w+)\(([^)]*)\)", flop.group(3)))
+    data, output = pins.get("D", "").strip(), pins.get("QN", "").strip()
+    if not re.search(r"TIELOx\d_ASAP7_75t_\w+\s+\S+\s*\(\s*\.L\(%s\)" % re.escape(data), body) and data != "1'b0":
+        sys.exit("equiv: D of %s is not tied low" % name)
+    tie = "  TIEHIx1_ASAP7_75t_R %s  (\n    .H(%s)\n  );" % (flop.group(2), output)
+    print("equiv: %s held at 0, its D tied low" % name)
+    return body[:flop.start()] + "\n" + tie + body[flop.end():]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -19,6 +34,9 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--budget", type=int, default=900)
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--mode", default="replace")
+    parser.add_argument("--hold", action="append", default=[],
+                        help="register whose D is tied low in the netlist; its output is held at 0")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -47,6 +65,8 @@ def main():
     body = re.sub(r"^\s*output\s+(\[[^]]*\]\s*)?scan_out\s*;", r" wire \1scan_out;", body, count=1, flags=re.M)
     if "wire" not in body.split("scan_out", 1)[0][-40:]:
         sys.exit("equiv: scan_out declaration not found in " + args.netlist)
+    for name in args.hold:
+        body = hold_register(body, name)
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(header + ";" + body)
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "st"))
@@ -60,7 +80,7 @@ def main():
 verilog_design1_top: '{args.top}'
 verilog_design2_top: '{args.top}'
 liberty_files: [{libs}]
-mode: replace
+mode: {args.mode}
 golden_x: free
 coarse_cells: true
 clock: [{clocks}]

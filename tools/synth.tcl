@@ -51,15 +51,6 @@ link_design $top
 # places it, also one whose enable is always on.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-# tie cells
-# The allocator's priority select comes from the tie wrapper's u_tie, and the
-# priority ECO replaces that one cell on the routed top, so it must never be
-# folded into its loads. The bank has none.
-set ties [get_cells -quiet -hierarchical *u_tie]
-if {[llength $ties]} {
-  set_dont_touch $ties
-}
-
 # constraints
 read_sdc -read_dir /opt/signoff $sdc
 
