@@ -437,8 +437,8 @@ A core reset alone clears the intake, the lanes, the allocator, the crossbar,
 the banks (followed by the valid clear), the spill chains, the collector and
 the write side of the output FIFO. ``row_tready`` is low from the moment
 ``rst_core_n`` falls (not one clock later) until the valid clear of every
-bank has ended, which takes at most 140 core cycles after ``rst_core_n``
-rises. Configuration returns to its reset values and the table is empty.
+bank has ended. Configuration returns to its reset values and the table is
+empty.
 
 A NoC reset alone clears the output register and the read side of the FIFO.
 ``res_tvalid`` is low from the moment ``rst_noc_n`` falls until after the
@@ -452,19 +452,121 @@ blocked until the reset has ended and the pointers agree again. While the
 write side is blocked, partials and flush beats wait in the spill chains and
 back up to ``row_tready``.
 
-What is lost. A core reset loses every row taken and not yet in the FIFO,
-the table, and the FIFO's words. A NoC reset loses the beat in the output
-register and the FIFO's words (at most eight beats); every beat that the
-collector has not yet written into the FIFO is kept and sent after the reset.
-A beat lost this way may be a trailer, so a flush cut by a NoC reset may end
-without a ``res_tlast``.
+The recovery times below count rising edges of one clock, starting after the
+reset input rises (or falls, where stated), and an event takes effect at the
+edge given. They hold exactly in simulation. In silicon a synchronizer whose
+input changes right at its sampling edge can take one edge more.
 
-Minimum length. Each reset must stay asserted for at least 16 cycles of
-``clk_core`` and 16 cycles of ``clk_noc``, with both clocks running. This
-covers the two synchronizers, the spine's reset pipeline and the FIFO's
-handshake in both directions. Both resets may be asserted together, in any
-order and overlap. The first beat may be offered in the first cycle after a
-reset ends; it is taken once ``row_tready`` rises.
+Recovery after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - clk_core edges after ``rst_core_n`` rises
+   * - the core synchronizer releases the top
+     - 2
+   * - ``rst_n`` of every bank rises, through the spine's reset pipeline
+     - 4
+   * - ``ctl_idle`` of every bank rises (129 edges after its ``rst_n``)
+     - 133
+   * - ``row_tready`` rises
+     - 136
+
+The bank spends one edge in its port register and 128 on the valid clear, and
+the last clear write counts as done in its own cycle. The idle flags take two
+more edges back along the spine, and the control needs one to leave its
+start state and set ``row_tready``. A beat offered in the first cycle after
+the reset is therefore taken at edge 137, the first edge at which
+``row_tready`` is high.
+
+The output FIFO's handshake closes about ten ``clk_core`` cycles after
+``rst_core_n`` rises, long before ``row_tready`` does, so the first rows after
+a core reset see the latency given under "Throughput and latency".
+
+While the core side is in reset, the read side goes on taking FIFO words into
+the output register until the core side's request reaches it, at the second
+``clk_noc`` edge after the first ``clk_core`` edge after ``rst_core_n`` falls.
+After that edge, and until the core reset ends, ``res_`` offers only the beat
+then in the output register, held until it is taken. The words still in the
+FIFO are lost.
+
+Recovery after a NoC reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result stream comes back through the FIFO's handshake, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - edges
+   * - the NoC synchronizer releases the read side
+     - clk_noc
+     - 2 after ``rst_noc_n`` rises
+   * - the write side's answer arrives
+     - clk_noc
+     - 2 more
+   * - the read side clears its pointer
+     - clk_noc
+     - 1 more, none if the pointer is zero
+   * - the read side withdraws its request
+     - clk_noc
+     - 1 more
+   * - the write side sees this and opens
+     - clk_core
+     - 3 after the withdrawal
+   * - the first waiting beat is written into the FIFO
+     - clk_core
+     - 1 more
+   * - that beat is on ``res_`` (``res_tvalid`` high)
+     - clk_noc
+     - 3 after the write
+
+So with a beat waiting, ``res_tvalid`` rises at the third ``clk_noc`` edge
+after the fourth ``clk_core`` edge after the sixth ``clk_noc`` edge after
+``rst_noc_n`` rises, or after the fifth ``clk_noc`` edge when the read pointer
+is zero. It never rises earlier. With the nominal clocks this is 11.4 to
+16.5 ns after ``rst_noc_n`` rises, depending on the phase of the clocks. In
+silicon each of the four synchronizers on this path can add one edge, which
+makes it at latest the fourth ``clk_noc`` edge after the fifth ``clk_core``
+edge after the eighth ``clk_noc`` edge (the seventh with a zero pointer).
+
+The read pointer is zero when the number of words that the read side has taken
+from the FIFO since the FIFO was last emptied is a multiple of 16. Every beat
+that has appeared on ``res_`` counts, including one on offer when the reset
+begins. If the FIFO holds a word as ``rst_noc_n`` falls, the read side can take
+it at the first ``clk_noc`` edge of the reset, and then it counts too and is
+lost.
+
+While the NoC side is in reset, the write side reports full from the second
+``clk_core`` edge after the first ``clk_noc`` edge after ``rst_noc_n`` falls
+until the handshake above has closed. Rows are still taken. Rows whose
+updates spill nothing go at the usual rate (peak, for a peak stream), while
+partials and flush beats wait in the spill chains and, once these are full,
+hold back ``row_tready``.
+
+What is lost
+~~~~~~~~~~~~
+
+A core reset loses every row taken and not yet in the FIFO, the table, and
+the FIFO's words. A NoC reset loses the beat in the output register and the
+FIFO's words (at most eight beats). Every beat that the collector has not yet
+written into the FIFO is kept and sent after the reset. A beat lost this way
+may be a trailer, so a flush cut by a NoC reset may end without a
+``res_tlast``.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must stay asserted for at least 16 cycles of ``clk_core`` and 16
+cycles of ``clk_noc``, with both clocks running. This covers the two
+synchronizers, the spine's reset pipeline and the FIFO's handshake in both
+directions. Both resets may be asserted together, in any order and overlap.
+The first beat may be offered in the first cycle after a reset ends, and it
+is taken once ``row_tready`` rises.
 
 Scan
 ----
@@ -473,3 +575,68 @@ In functional mode ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode`` high
 the reset ports drive the registers' resets directly. With ``scan_en`` high
 every scan register shifts on its clock and the clock gates are open. The
 reset synchronizers' own flops are the only flops outside the chains.
+
+ECO revision: alternating allocator priority
+--------------------------------------------
+
+When updates of different keys aim at one bank in the same cycle, one of them
+goes and the others wait at the heads of their lane FIFOs. In the base
+revision the lowest lane always goes first. The ECO revision adds one toggle
+flop that chooses the order each ``clk_core`` cycle: ascending (lowest lane
+first) while it is 0 and descending while it is 1. Nothing else changes at the
+ports. The totals, the latency, the reset times and the result beats stay as
+above. Only the order in which contending updates reach a bank differs, which
+shows in the order of their partials and in which of two new keys takes way 0
+of an index (free in both revisions).
+
+The core reset clears the toggle flop to 0 and holds it there. The first
+``clk_core`` cycle after the core synchronizer releases (two edges after
+``rst_core_n`` rises) uses the ascending order, and the order then flips at
+every edge, whether or not updates are waiting. A NoC reset does not touch
+it.
+
+Each row's updates are spread over the lanes that follow the previous row's
+last lane, so with eight active sets and eight lanes the update of set *s*
+always travels in lane *s*. The bounds below are for that case, with the
+conditions given in each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - bound
+     - base
+     - ECO
+   * - sets 0 and 7 send every update to one bank, which has a credit in
+       every cycle
+     - an update of either set is overtaken by at most one update of the
+       other set from a later row
+     - no (set 7 by up to five)
+     - yes
+   * - every set sends every update to one bank
+     - an update reaches the bank before any update of the row taken six rows
+       after its own
+     - yes
+     - yes
+
+The first bound comes from the toggle. The lowest and the highest of the
+contending lanes each go first in every second cycle, so each waits at most
+one cycle. The second comes from the lane FIFOs. A row enters the lanes only
+while each of them has room, and a lane holds six updates. A lane sends its
+second update ahead of its oldest only when the two aim at different banks,
+so here lane *s* still holds the update of row *r* when row *r* + 5 enters,
+and row *r* + 6 cannot enter.
+
+The ECO bounds only the lanes at the ends. A lane between two others that
+keep updates for its bank waiting (sets 1 to 6) goes only once all lanes on
+one side of it are empty. If meanwhile its later updates go to other banks
+past it, nothing bounds its wait, just as for every lane above lane 0 in the
+base revision. When every update into a bank spills, the bank takes an update
+only every second cycle, as fast as its partials can leave, and those cycles
+keep one parity of the toggle flop. One order then holds for
+the whole burst, ascending or descending depending on when the burst began
+after the core reset, and the ECO adds nothing to the six-row bound. For
+example, with one hot key in all eight sets and every update spilling, set 7
+gets 2 of the first 48 updates in the base revision and 6 or 8 in the ECO
+revision, and after that seven of the sets fall five rows behind in either
+revision.

@@ -24,13 +24,58 @@ The run ``test=drain`` was added at the same time for the message model's
 counterexample (partials still in flight when a flush beat arrives); alone
 it catches 39 of the 50 drawn mutants.
 
+Survivor 17 clears the read pointer during the NoC reset instead of after the
+write side's answer. The write side is already blocked by then, so every beat
+is the same, but when the pointer was not zero the read side withdraws its
+request one ``clk_noc`` edge early and the first beat after the reset comes
+one or two edges early. The specification now gives the recovery after each
+reset edge by edge (Quelea-AGG interface, "Resets"), and the bench holds every
+NoC reset to the earliest edge. ``test=reset_noc`` adds eight NoC resets of an
+empty FIFO with a partial waiting, after a varying number of beats, which are
+also held to the latest edge. With the mutant applied by hand to a scratch
+copy of the RTL, ``test=reset_noc`` fails for all eight seeds tried (6 to 9
+and 21 to 24), for example::
+
+   BENCH FAIL res_tvalid rose 14658 ps after rst_noc_n, before the earliest 15990 ps (1571 beats read)
+
+``reset_core``, ``reset_min`` and ``reset_sweep`` still pass with it, since
+their NoC resets may meet a word in the FIFO, and then the bench only knows
+the earlier of the two possible edges. The mutant run of the sign-off command
+has not been repeated.
+
+Each new check was seen to fail once on a bad input, built by hand in a
+scratch copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - run and message
+   * - ``row_tready`` at edge 136 after a core reset
+     - survivor 107 (drain timer wraps)
+     - all four reset runs: rose after 137 edges
+   * - nothing new on ``res_`` once the core reset has blocked the read side
+     - synchronizers four flops deep
+     - ``reset_core``: 2 beats left, 1 was on offer
+   * - first beat after a NoC reset by the latest edge
+     - synchronizers four flops deep
+     - ``reset_noc``: no beat within 21,322 ps
+   * - first beat after a NoC reset not before the earliest edge
+     - survivor 17
+     - ``reset_noc``, as above
+   * - peak row rate during a NoC reset
+     - a spilling pool in place of the resident one
+     - ``reset_noc``: row rate 0.0%
+   * - no set more than five rows behind (``skewed``)
+     - lane FIFOs eight deep
+     - set 1 fell 7 rows behind
+   * - sets 0 and 7 alternate (``skewed``, ECO only)
+     - base RTL run with ``+revision=eco``
+     - set 7 overtaken 5 times, at most 1 allowed
+
 The other survivors stay, for these reasons:
 
-- 17: with the mutant, the read pointer is cleared during the NoC reset
-  instead of after the write side's answer. The write side is already
-  blocked by then, so every beat is the same and some arrive one
-  ``clk_noc`` cycle earlier. The specification bounds no recovery time
-  after a NoC reset, so nothing at the ports differs.
 - 19: bit 58 of a sum needs at least 2^26 = 67,108,864 rows of one key, all
   in bank 6 way 1, about 74.6 ms of simulated time, or about an hour of
   simulation against 40 s for the whole bench.

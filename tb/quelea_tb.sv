@@ -5,16 +5,33 @@ module quelea_tb;
   localparam longint NOC_PERIOD_PS = 1333;
   localparam int ROW_QUEUE_DEPTH = 32;
   localparam int STALL_LIMIT = 20000;
-  localparam int READY_RETURN_LIMIT = 140;
+
+  // recovery after a reset
+  localparam int CORE_READY_EDGES = 136;
+  localparam int RESET_QUIET_CORE_CYCLES = 40;
 
   // eight masks, none of them empty
   localparam setup_t WORK_SETUP = '{masks: 32'h5c37_bdef, sets: 4'd8};
 
   // run options
   string test_name = "workload";
+  string revision = "base";
   int seed = 1;
   int lanes = 8;
   real period_ns = 1.111;
+
+  // tests of the run, separated by commas
+  string tests [$];
+
+  function automatic void split_tests();
+    int first = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == ",") begin
+        tests.push_back(test_name.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+  endfunction
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -59,9 +76,11 @@ module quelea_tb;
   // options and clock phases
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("revision=%s", revision));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("period_ns=%f", period_ns));
+    split_tests();
     void'($urandom(seed));
     core_period_ps = longint'(period_ns * 1000.0);
     core_start_ps = 1000 + longint'($urandom_range(int'(core_period_ps) - 1));
@@ -236,6 +255,12 @@ module quelea_tb;
   logic [255:0] held_data = '0;
   logic held_last = 1'b0;
 
+  // partials of the hot key in the skewed run, in order of arrival
+  bit hot_watch = 1'b0;
+  logic [50:0] hot_keys [SETS];
+  int hot_sets [$];
+  int hot_rows [$];
+
   function automatic bit next_ready();
     case (ready_mode)
       READY_RANDOM: return $urandom_range(99) < ready_pct;
@@ -274,6 +299,11 @@ module quelea_tb;
         if (kind == KIND_PARTIAL) begin
           partials_taken++;
           if (beat.count <= 8) partials_of_count[beat.count]++;
+          if (hot_watch && key == hot_keys[key[50:48]]) begin
+            expect_that(beat.count == 1, $sformatf("hot key %h merged %0d rows", key, beat.count));
+            hot_sets.push_back(int'(key[50:48]));
+            hot_rows.push_back(int'(beat.sum));
+          end
           // a partial after a flush that a NoC reset cut means its last trailer was lost
           if (record.flushing && !record.exact() && output_number < input_number) begin
             close_output_period();
@@ -302,6 +332,8 @@ module quelea_tb;
       if (res_tvalid && res_tready && rst_noc_n) begin
         take_result(res_tdata, res_tlast);
         if (close_after_beat) drop_cut_periods();
+        if (old_beat_held) old_beat_held = 1'b0;
+        else fifo_reads++;
       end
     end
     result_held = result_checks && rst_noc_n && res_tvalid && !res_tready;
@@ -310,12 +342,103 @@ module quelea_tb;
     res_tready <= next_ready();
   end
 
+  // clock edges
+  // The bench's clocks never stop, so the count-th rising edge after a time
+  // follows from their phases. An earliest bound takes a margin of -4 ps, so
+  // that an edge racing the event counts as after it, and a latest bound +4 ps.
+  function automatic longint edge_after(longint time_ps, bit core_clock, int count, int margin_ps);
+    longint start_ps;
+    longint period_ps;
+    longint first_ps;
+    start_ps = core_clock ? core_start_ps : noc_start_ps;
+    period_ps = core_clock ? core_period_ps : NOC_PERIOD_PS;
+    time_ps += margin_ps;
+    if (time_ps < start_ps) first_ps = start_ps;
+    else first_ps = start_ps + ((time_ps - start_ps) / period_ps + 1) * period_ps;
+    return first_ps + (count - 1) * period_ps;
+  endfunction
+
+  // reset bookkeeping
+  // fifo_reads counts the beats that the read side has taken from the FIFO
+  // since it was last emptied. A beat still on res_ when a core reset ends was
+  // taken before that and is not counted.
+  int fifo_reads = 0;
+  bit old_beat_held = 1'b0;
+  longint core_fall_ps = 0;
+  longint core_release_ps = 0;
+  longint noc_fall_ps = 0;
+  int noc_reset_reads = 0;
+  bit noc_recovery_exact = 1'b0;
+
+  // Once the core side's request has crossed, the read side takes no more
+  // words, so only the beat then in the output register can still leave.
+  task automatic check_core_reset_output();
+    longint blocked_ps;
+    int taken_before;
+    int allowed;
+    blocked_ps = edge_after(edge_after(core_fall_ps, 1'b1, 1, 4), 1'b0, 3, 4);
+    #((blocked_ps - now_ps() + 1) * 1ps);
+    if (rst_core_n || !rst_noc_n) return;
+    allowed = res_tvalid ? 1 : 0;
+    taken_before = results_taken;
+    while (!rst_core_n) begin
+      @(posedge clk_noc);
+      #1ps;
+      if (!rst_noc_n) return;
+    end
+    expect_that(results_taken - taken_before <= allowed,
+                $sformatf("%0d beats left on res_ during the core reset, %0d was on offer", results_taken - taken_before, allowed));
+  endtask
+
+  task automatic check_core_recovery();
+    int edges = 0;
+    while (!row_tready && edges <= CORE_READY_EDGES) begin
+      @(posedge clk_core);
+      #1ps;
+      if (!rst_core_n) return;
+      edges++;
+    end
+    expect_that(edges == CORE_READY_EDGES,
+                $sformatf("row_tready rose %0d clk_core edges after rst_core_n, %0d expected", edges, CORE_READY_EDGES));
+  endtask
+
+  // The read side withdraws its request an edge later when its pointer is not
+  // zero yet. It may take one more word in the first edge of the reset, so the
+  // pointer is known only when the FIFO was empty then, and only such a reset,
+  // with a beat waiting, is also held to the latest bound.
+  task automatic check_noc_recovery(longint release_ps, int reads, bit exact);
+    int withdraw_edge;
+    longint earliest_ps;
+    longint latest_ps;
+    bit risen = 1'b0;
+    withdraw_edge = exact && reads % 16 != 0 ? 6 : 5;
+    earliest_ps = edge_after(edge_after(edge_after(release_ps, 1'b0, withdraw_edge, -4), 1'b1, 4, -4), 1'b0, 3, -4);
+    latest_ps = edge_after(edge_after(edge_after(release_ps, 1'b0, withdraw_edge + 2, 4), 1'b1, 5, 4), 1'b0, 4, 4);
+    while (!risen && now_ps() < latest_ps) begin
+      @(posedge clk_noc);
+      #1ps;
+      if (!rst_noc_n || !rst_core_n) return;
+      if (res_tvalid) begin
+        risen = 1'b1;
+        expect_that(now_ps() > earliest_ps,
+                    $sformatf("res_tvalid rose %0d ps after rst_noc_n, before the earliest %0d ps (%0d beats read)",
+                              now_ps() - release_ps, earliest_ps - release_ps, reads));
+      end
+    end
+    if (exact)
+      expect_that(risen, $sformatf("no beat on res_ within %0d ps of the NoC reset with one waiting", latest_ps - release_ps));
+  endtask
+
   // resets
   task automatic assert_core_reset();
     step_off_edges();
     rst_core_n = 1'b0;
+    core_fall_ps = now_ps();
     foreach (periods[number]) periods[number].cut = 1'b1;
     open_period(RESET_SETUP);
+    fork
+      check_core_reset_output();
+    join_none
     #1ps;
     expect_that(!row_tready, "row_tready still high after rst_core_n fell");
   endtask
@@ -326,12 +449,22 @@ module quelea_tb;
   task automatic release_core_reset();
     step_off_edges();
     rst_core_n = 1'b1;
+    core_release_ps = now_ps();
+    fifo_reads = 0;
+    old_beat_held = res_tvalid && rst_noc_n;
     if (res_tvalid && rst_noc_n) close_after_beat = 1'b1;
     else drop_cut_periods();
+    fork
+      check_core_recovery();
+    join_none
   endtask
 
   task automatic assert_noc_reset();
     step_off_edges();
+    noc_reset_reads = fifo_reads + (res_tvalid && !old_beat_held ? 1 : 0);
+    fifo_reads = 0;
+    old_beat_held = 1'b0;
+    noc_fall_ps = now_ps();
     rst_noc_n = 1'b0;
     foreach (periods[number]) periods[number].loss_budget += NOC_RESET_LOSS;
     if (close_after_beat) drop_cut_periods();
@@ -339,9 +472,19 @@ module quelea_tb;
     expect_that(!res_tvalid, "res_tvalid still high after rst_noc_n fell");
   endtask
 
+  // The recovery is checked only for a NoC reset alone, with the last core
+  // reset's handshake long closed.
   task automatic release_noc_reset();
     step_off_edges();
     rst_noc_n = 1'b1;
+    if (rst_core_n && noc_fall_ps - core_release_ps > RESET_QUIET_CORE_CYCLES * core_period_ps)
+      fork
+        automatic longint release_ps = now_ps();
+        automatic int reads = noc_reset_reads;
+        automatic bit exact = noc_recovery_exact;
+        check_noc_recovery(release_ps, reads, exact);
+      join_none
+    noc_recovery_exact = 1'b0;
   endtask
 
   // the specification's minimum: 16 cycles of each clock
@@ -381,14 +524,8 @@ module quelea_tb;
     join
   endtask
 
-  // row_tready must come back once the valid clear is over
-  task automatic check_ready_returns();
-    int cycles = 0;
-    while (!row_tready && cycles < READY_RETURN_LIMIT) begin
-      @(posedge clk_core);
-      cycles++;
-    end
-    expect_that(row_tready, $sformatf("row_tready still low %0d cycles after the core reset", READY_RETURN_LIMIT));
+  task automatic wait_ready();
+    while (!row_tready) @(posedge clk_core);
   endtask
 
   task automatic check_row_offered();
@@ -770,6 +907,7 @@ module quelea_tb;
   task automatic test_reset_core();
     logic [47:0] pool [$];
     logic [47:0] base;
+    logic [47:0] target;
     make_pool(512, 1'b0, WORK_SETUP, pool);
 
     // in mid-traffic
@@ -784,7 +922,7 @@ module quelea_tb;
           pulse_core_reset($urandom_range(0, 100));
           fork
             check_row_offered();
-            check_ready_returns();
+            wait_ready();
           join
           repeat (200) @(posedge clk_core);
           stream_stop = 1'b1;
@@ -822,17 +960,28 @@ module quelea_tb;
       ready_mode = READY_ALWAYS;
       fork
         check_row_offered();
-        check_ready_returns();
+        wait_ready();
       join
       settle();
       stream_rows(pool, 300);
       flush_table();
     end
+
+    // The FIFO's handshake has closed long before row_tready rises, so the
+    // first partial after a core reset keeps to the usual latency.
+    pulse_core_reset($urandom_range(0, 40));
+    target = random_key();
+    send_row(colliding_key(target, 0, RESET_SETUP), random_measure());
+    send_row(colliding_key(target, 0, RESET_SETUP), random_measure());
+    settle();
+    check_partial_latency(target);
   endtask
 
   task automatic test_reset_noc();
     logic [47:0] pool [$];
     logic [47:0] base;
+    logic [47:0] target;
+    real percent;
     make_pool(512, 1'b0, WORK_SETUP, pool);
 
     // in mid-traffic, one of them for 1 us
@@ -883,6 +1032,40 @@ module quelea_tb;
       settle();
       flush_table();
     end
+
+    // recovery with a partial waiting, after a varying number of beats
+    for (int round = 0; round < 8; round++) begin
+      target = random_key();
+      send_row(colliding_key(target, 0, RESET_SETUP), random_measure());
+      send_row(colliding_key(target, 0, RESET_SETUP), random_measure());
+      repeat ($urandom_range(0, 12)) send_row(target, random_measure());
+      settle();
+      #($urandom_range(1, 1000) * 1ps);
+      assert_noc_reset();
+      send_row(target, random_measure());
+      hold_minimum();
+      repeat ($urandom_range(30, 60)) @(posedge clk_noc);
+      noc_recovery_exact = 1'b1;
+      release_noc_reset();
+      settle();
+      if (round % 4 == 3) flush_table();
+    end
+
+    // rows that spill nothing keep the peak rate through a NoC reset
+    load_setup(WORK_SETUP);
+    make_pool(64, 1'b1, WORK_SETUP, pool);
+    foreach (pool[row]) send_row(pool[row], random_measure());
+    drain_rows();
+    assert_noc_reset();
+    fork
+      measure_rate(pool, 100, 600, percent);
+      begin
+        repeat (750) @(posedge clk_core);
+        release_noc_reset();
+      end
+    join
+    expect_that(percent >= peak_percent() - 0.1, $sformatf("row rate %0.1f%% during a NoC reset", percent));
+    settle();
   endtask
 
   // Random traffic whose last configuration beat comes early enough that its
@@ -987,6 +1170,7 @@ module quelea_tb;
     logic [47:0] target;
 
     // one set
+    load_setup(RESET_SETUP);
     for (int round = 0; round < 12; round++) begin
       target = random_key();
       send_row(colliding_key(target, 0, RESET_SETUP), random_measure());
@@ -1020,6 +1204,7 @@ module quelea_tb;
     logic [47:0] target;
     logic [47:0] other_keys [2];
     int merged;
+    load_setup(RESET_SETUP);
     for (int round = 0; round < 4; round++) begin
       target = random_key();
       other_keys[0] = colliding_key(target, 0, RESET_SETUP);
@@ -1098,17 +1283,122 @@ module quelea_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // Rows of one hot key, whose updates of all eight sets meet in bank 0. Set s
+  // keeps the dimensions whose code banks cancel the bank bits of its set
+  // number. A set whose index is full of other keys spills every update, so its
+  // partials show the order in which it reaches the bank, and each row's
+  // measure is its number.
+  localparam setup_t HOT_SETUP = '{masks: 32'h1a69_4b7c, sets: 4'd8};
+  localparam logic [2:0] HOT_CODE_BANKS [4] = '{3'd2, 3'd4, 3'd0, 3'd0};
+  localparam int HOT_ROWS = 240;
+  localparam int SHARE_WINDOW = 48;
+  localparam int LAG_LIMIT = 5;
+  localparam int END_OVERTAKE_LIMIT = 1;
+
+  task automatic stream_hot_rows(logic [47:0] hot, logic [SETS-1:0] spilling);
+    logic [47:0] others [2];
+    for (int set_index = 0; set_index < SETS; set_index++) begin
+      if (!spilling[set_index]) continue;
+      others[0] = colliding_key(hot, set_index, HOT_SETUP);
+      do others[1] = colliding_key(hot, set_index, HOT_SETUP);
+      while (tagged_key(set_index, others[1], HOT_SETUP) == tagged_key(set_index, others[0], HOT_SETUP));
+      foreach (others[way]) send_row(others[way], random_measure());
+    end
+    settle();
+
+    hot_sets.delete();
+    hot_rows.delete();
+    hot_watch = 1'b1;
+    for (int row = 1; row <= HOT_ROWS; row++) send_row(hot, row);
+    drain_rows();
+    settle();
+    hot_watch = 1'b0;
+    expect_that(hot_sets.size() == $countones(spilling) * HOT_ROWS,
+                $sformatf("%0d partials of the hot key, %0d expected", hot_sets.size(), $countones(spilling) * HOT_ROWS));
+  endtask
+
+  // Every update of a set aims at bank 0, so no lane sends its second entry
+  // ahead of its oldest. A row enters the lanes only while each of them has
+  // room, so with six entries a lane holds an update of row r until row r + 5
+  // at most.
+  task automatic check_lag();
+    int newest = 0;
+    int largest [SETS] = '{default: 0};
+    foreach (hot_rows[position]) begin
+      if (newest - hot_rows[position] > largest[hot_sets[position]])
+        largest[hot_sets[position]] = newest - hot_rows[position];
+      if (hot_rows[position] > newest) newest = hot_rows[position];
+    end
+    $display("skewed: rows behind the newest, sets 0 to 7: %p", largest);
+    foreach (largest[set_index])
+      expect_that(largest[set_index] <= LAG_LIMIT,
+                  $sformatf("set %0d fell %0d rows behind the newest row in its bank", set_index, largest[set_index]));
+  endtask
+
+  // the most updates of set other, from later rows, that reach the bank ahead
+  // of one update of set set_index
+  function automatic int overtaken(int set_index, int other);
+    int worst = 0;
+    int count;
+    foreach (hot_sets[position]) begin
+      if (hot_sets[position] != set_index) continue;
+      count = 0;
+      for (int earlier = 0; earlier < position; earlier++)
+        if (hot_sets[earlier] == other && hot_rows[earlier] > hot_rows[position]) count++;
+      if (count > worst) worst = count;
+    end
+    return worst;
+  endfunction
+
+  task automatic test_skewed();
+    logic [47:0] hot;
+    int set7_early = 0;
+    int set7_behind;
+    int set0_behind;
+    load_setup(HOT_SETUP);
+    hot = random_key();
+    for (int dim = 0; dim < 4; dim++)
+      while (bank_of({3'd0, hot & (48'hfff << (12*dim))}) != HOT_CODE_BANKS[dim]) hot[12*dim +: 12] = 12'($urandom);
+    for (int set_index = 0; set_index < SETS; set_index++) begin
+      hot_keys[set_index] = tagged_key(set_index, hot, HOT_SETUP);
+      expect_that(bank_of(hot_keys[set_index]) == 3'd0, $sformatf("hot key of set %0d is not in bank 0", set_index));
+    end
+
+    // every set spilling, so the bank takes an update every second cycle
+    stream_hot_rows(hot, 8'hff);
+    for (int position = 0; position < SHARE_WINDOW; position++)
+      if (hot_sets[position] == SETS - 1) set7_early++;
+    $display("FIGURE skewed_set7_share_pct %0.1f", 100.0 * set7_early / SHARE_WINDOW);
+    check_lag();
+    flush_table();
+
+    // sets 0 and 7 spilling, the others adding up in the table
+    stream_hot_rows(hot, 8'h81);
+    check_lag();
+    set7_behind = overtaken(SETS - 1, 0);
+    set0_behind = overtaken(0, SETS - 1);
+    $display("skewed: set 7 overtaken by %0d later updates of set 0, set 0 by %0d of set 7", set7_behind, set0_behind);
+    if (revision == "eco")
+      expect_that(set7_behind <= END_OVERTAKE_LIMIT && set0_behind <= END_OVERTAKE_LIMIT,
+                  $sformatf("alternating order: set 7 overtaken %0d times and set 0 %0d times, at most %0d allowed",
+                            set7_behind, set0_behind, END_OVERTAKE_LIMIT));
+    flush_table();
+  endtask
+
   // watchdog at about three times a passing run
   initial begin
-    int limit_us;
+    int limit_us = 0;
     wait (clocks_ready);
-    case (test_name)
-      "workload", "drain": limit_us = 60;
-      "peak", "latency", "merge": limit_us = 40;
-      "config", "backpressure", "reset_noc": limit_us = 100;
-      "reset_sweep": limit_us = 200;
-      default: limit_us = 150;
-    endcase
+    foreach (tests[number]) begin
+      case (tests[number])
+        "workload", "drain": limit_us += 60;
+        "peak", "latency", "merge", "skewed": limit_us += 40;
+        "config", "backpressure": limit_us += 100;
+        "reset_noc": limit_us += 150;
+        "reset_sweep": limit_us += 200;
+        default: limit_us += 150;
+      endcase
+    end
     #(limit_us * 1us);
     bench_fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
     $finish;
@@ -1130,7 +1420,7 @@ module quelea_tb;
     release_noc_reset();
     release_core_reset();
 
-    case (test_name)
+    foreach (tests[number]) case (tests[number])
       "workload": test_workload();
       "peak": test_peak();
       "config": test_config();
@@ -1143,7 +1433,8 @@ module quelea_tb;
       "latency": test_latency();
       "merge": test_merge();
       "drain": test_drain();
-      default: bench_fail($sformatf("unknown test %s", test_name));
+      "skewed": test_skewed();
+      default: bench_fail($sformatf("unknown test %s", tests[number]));
     endcase
 
     settle();
