@@ -38,8 +38,7 @@ scan-shift-bank:
 # four-state reset of the RTL
 # The RTL's clock gates are the kit's cell, so its model is read too.
 RESET_X_RTL ?= rtl/quelea_pkg.sv $(filter-out rtl/quelea_pkg.sv,$(TOP_RTL))
-RESET_X_FILES = $(RESET_X_RTL) rtl/macros/fakeregfile_128x64.sv $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v tb/reset_x_tb.sv
+RESET_X_FILES = $(RESET_X_RTL) rtl/macros/fakeregfile_128x64.sv $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/reset_x_tb.sv
 
 reset-x:
 	@mkdir -p $(CHECKS)/reset_x

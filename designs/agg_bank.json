@@ -35,7 +35,6 @@
       "rtl/quelea_control.sv",
       "rtl/quelea_hash_lane.sv",
       "rtl/quelea_lane_fifo.sv",
-      "rtl/quelea_tie_low.sv",
   "rtl/quelea_allocator.sv",
       "rtl/quelea_merge_slice.sv",
       "rtl/quelea_crossbar.sv",
@@ -62,9 +61,9 @@
       "+test=reset_noc +seed=7",
       "+test=reset_min +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=latency +seed=10",
-      "+test=merge +seed=11",
-      "+test=drain +seed=12"
+      "+test=latency,merge +seed=10",
+      "+test=drain +seed=12",
+      "+test=skewed +seed=13"
     ],
     "instance": "dut.g_bank[0].u_bank"
   },

@@ -61,9 +61,9 @@
       "+test=reset_noc +seed=7",
       "+test=reset_min +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=latency +seed=10",
-      "+test=merge +seed=11",
-      "+test=drain +seed=12"
+      "+test=latency,merge +seed=10",
+      "+test=drain +seed=12",
+      "+test=skewed +seed=13"
     ],
     "instance": "dut.g_bank[0].u_bank"
   },

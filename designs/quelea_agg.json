@@ -3,7 +3,6 @@
   "files": [
     "rtl/quelea_pkg.sv",
     "rtl/quelea_clock_gate.sv",
-    "rtl/quelea_tie_low.sv",
     "rtl/agg_sram_2p.sv",
     "rtl/agg_bank_port.sv",
     "rtl/agg_bank_control.sv",
@@ -74,9 +73,9 @@
       "+test=reset_noc +seed=7",
       "+test=reset_min +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=latency +seed=10",
-      "+test=merge +seed=11",
-      "+test=drain +seed=12"
+      "+test=latency,merge +seed=10",
+      "+test=drain +seed=12",
+      "+test=skewed +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

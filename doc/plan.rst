@@ -168,26 +168,25 @@ The first attempt at the priority ECO on the routed top needed some 700
 copied gates, because synthesis had folded the fixed order into logic fed
 straight from the lane FIFOs' registers. The base allocator therefore carries
 the ECO's logic already. Each stage finds its winners for the ascending order
-(the lowest lane wins) and for the descending order, and one net,
+(the lowest lane wins) and for the descending order, and one register,
 ``u_allocator.descending``, selects between the two sets. In the base revision
-a tie-low cell drives that net, placed through the wrapper ``quelea_tie_low``
-as ``u_priority_tie``.
+that register loads 0 in every cycle, so the select is 0 from the first clock
+edge on and every winner is the ascending one. The base function is therefore
+that of the RTL frozen at b27e86c, and ``make equiv-alloc-base`` proves the
+synthesized top equal to both the present and the frozen RTL (the latter
+after the register has settled).
 
-With the select at 0 every winner is the ascending one, so the base function
-is exactly that of the RTL frozen at b27e86c. ``make equiv-alloc-base`` proves
-the synthesized top equal to both the present and the frozen RTL. A constant
-written in the RTL would not serve, because synthesis would fold it and drop
-the descending logic. The tie cell is an instance that synthesis keeps, and
-the select and both sets of winners stay named nets. The ECO then replaces
-the tie cell by the toggle flop and its next-state gate, and the select keeps
-its routed loads.
+A constant written in the RTL would not serve, because synthesis would fold
+it and drop the descending logic. A tie cell would keep the logic, but static
+timing then takes the select for a constant and times none of the descending
+paths, so the base would say nothing of the ECO's timing. The register is
+kept by synthesis like every register of the RTL, its output is timed as any
+other, and it is already a scan flop on a clock leaf. The ECO then changes
+only the logic at its input, to the inverse of its output while the core
+domain is out of reset, and adds no flop.
 
-The second order costs cells in the base. Synthesis gives the tie-low top
-53,254 standard cells against 52,553 for the frozen RTL (701 more, 0.7% more
-area), and the patched RTL 52,758. About 300 of the extra cells sit in the
-crossbar's merged sums, which read none of the allocator's logic, so we read
-most of the growth as synthesis trading spare time for area differently
-rather than as the size of the descending logic.
+A tie-low form cost 701 cells at synthesis (53,254 against 52,553 for the
+frozen RTL). The register form's count is in runs/alloc_base.rst.
 
 Crossbar and update buses
 -------------------------

@@ -77,11 +77,11 @@ set tap_distance 25
 set spine_span 50
 set spine_layers M4-M7
 set spine_repeater_spacing 100
-# The allocator ECO puts a scan flop (25 sites), an inverter and an OR gate
-# (9 sites) where the tie cell stands, so the tie keeps 18 free sites on
-# each side in its row.
-set eco_tie_cells {*u_tie}
-set eco_tie_padding 18
+# The allocator ECO puts a gate or two (up to 12 sites) at the input of the
+# priority register, so the register keeps 6 free sites on each side in its
+# row.
+set eco_room_cells {u_allocator.descending*}
+set eco_room_padding 6
 set place_density 0.60
 set place_routability_target 0.9
 set setup_margin 0

@@ -68,7 +68,7 @@ report_clock_skew -include_internal_latency -digits 1 >> $results/6_cts.balance
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
-set_placement_padding -instances [get_cells $eco_tie_cells] -left $eco_tie_padding -right $eco_tie_padding
+set_placement_padding -instances [get_cells $eco_room_cells] -left $eco_room_padding -right $eco_room_padding
 detailed_placement
 optimize_mirroring
 check_placement

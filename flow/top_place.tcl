@@ -59,10 +59,10 @@ assign_net_layers $spine_layers [get_nets $spine_nets]
 puts "place: [llength $spine_nets] spine nets of $spine_span um or more on $spine_layers"
 
 # room for the allocator ECO
-# The ECO replaces the allocator's tie cell with a flop and two gates, which
-# go where the tie stands, among the loads of the order select. Padding on
-# the tie keeps those sites free through every legal placement.
-set_placement_padding -instances [get_cells $eco_tie_cells] -left $eco_tie_padding -right $eco_tie_padding
+# The ECO adds a gate or two at the input of the allocator's priority
+# register. Padding on the register keeps sites free beside it through every
+# legal placement.
+set_placement_padding -instances [get_cells $eco_room_cells] -left $eco_room_padding -right $eco_room_padding
 
 # global placement
 # Spreading for routes as well as timing clears the hot spots at the spine's

@@ -49,7 +49,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
-set_placement_padding -instances [get_cells $eco_tie_cells] -left $eco_tie_padding -right $eco_tie_padding
+set_placement_padding -instances [get_cells $eco_room_cells] -left $eco_room_padding -right $eco_room_padding
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -5,8 +5,8 @@
 // key merge into its update. The second entry of a lane whose oldest lost may then
 // take a bank that nobody took, if it aims at another bank than its own oldest.
 // Both stages take their order from lane_beats alone. Each stage finds its
-// winners for the ascending and the descending order, and the select descending
-// picks one set. In this revision a tie cell holds it low (ascending order).
+// winners for the ascending and the descending order, and the register descending
+// picks one set. In this revision it always loads 0 (ascending order).
 module quelea_allocator
   import quelea_pkg::*;
 #(
@@ -42,9 +42,9 @@ module quelea_allocator
     return (other < lane) != descending;
   endfunction
 
-  // The select and both stages' winners stay named nets, where the priority ECO
+  // The select and both stages' winners stay named, where the priority ECO
   // joins the routed top.
-  (* keep *) logic descending;
+  logic descending;
   logic [1:0][LANES-1:0] blocked_oldest_by_order;
   logic [1:0][LANES-1:0] blocked_second_by_order;
   logic [1:0][LANES-1:0] win_oldest_by_order;
@@ -185,11 +185,16 @@ module quelea_allocator
   assign pop_second = win_second;
 
   // priority order
-  // A tie cell rather than a constant, so that synthesis keeps both orders and
-  // the alternating priority ECO only replaces this one cell.
-  quelea_tie_low u_priority_tie (
-    .low(descending)
-  );
+  // A register that loads 0 rather than a constant, so that synthesis keeps
+  // and times both orders, and the alternating priority ECO changes only the
+  // logic at its input.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      descending <= 1'b0;
+    end else begin
+      descending <= 1'b0;
+    end
+  end
 
   // update credits
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_credit

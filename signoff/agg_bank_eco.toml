@@ -1,5 +1,5 @@
 # Bank partition, ECO revision: the saturating sum on the routed base bank
-include = "signoff/agg_bank.limits.toml"
+include = ["signoff/agg_bank.limits.toml", "signoff/agg_bank.supply.toml"]
 name = "agg_bank-eco"
 design = "designs/agg_bank_eco.json"
 

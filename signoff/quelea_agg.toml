@@ -1,5 +1,5 @@
 # Top level: implementation side of the sign-off configuration
-include = "signoff/quelea_agg.limits.toml"
+include = ["signoff/quelea_agg.limits.toml", "signoff/quelea_agg.supply.toml"]
 design = "designs/quelea_agg.json"
 
 [files]
@@ -45,29 +45,6 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "rst_*"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
-
-# supply points
-# Bumps 50 um apart feed the M7 straps: every fifth strap of each net, 54 um
-# apart, takes a point every 50 um along its length.
-[power]
-sources.VDD = [
-  ["M7", 26.276, 22.0], ["M7", 26.276, 72.0], ["M7", 26.276, 122.0], ["M7", 26.276, 172.0],
-  ["M7", 80.276, 22.0], ["M7", 80.276, 72.0], ["M7", 80.276, 122.0], ["M7", 80.276, 172.0],
-  ["M7", 134.276, 22.0], ["M7", 134.276, 72.0], ["M7", 134.276, 122.0], ["M7", 134.276, 172.0],
-  ["M7", 188.276, 22.0], ["M7", 188.276, 72.0], ["M7", 188.276, 122.0], ["M7", 188.276, 172.0],
-  ["M7", 242.276, 22.0], ["M7", 242.276, 72.0], ["M7", 242.276, 122.0], ["M7", 242.276, 172.0],
-  ["M7", 296.276, 22.0], ["M7", 296.276, 72.0], ["M7", 296.276, 122.0], ["M7", 296.276, 172.0],
-  ["M7", 350.276, 22.0], ["M7", 350.276, 72.0], ["M7", 350.276, 122.0], ["M7", 350.276, 172.0]
-]
-sources.VSS = [
-  ["M7", 25.380, 22.0], ["M7", 25.380, 72.0], ["M7", 25.380, 122.0], ["M7", 25.380, 172.0],
-  ["M7", 79.380, 22.0], ["M7", 79.380, 72.0], ["M7", 79.380, 122.0], ["M7", 79.380, 172.0],
-  ["M7", 133.380, 22.0], ["M7", 133.380, 72.0], ["M7", 133.380, 122.0], ["M7", 133.380, 172.0],
-  ["M7", 187.380, 22.0], ["M7", 187.380, 72.0], ["M7", 187.380, 122.0], ["M7", 187.380, 172.0],
-  ["M7", 241.380, 22.0], ["M7", 241.380, 72.0], ["M7", 241.380, 122.0], ["M7", 241.380, 172.0],
-  ["M7", 295.380, 22.0], ["M7", 295.380, 72.0], ["M7", 295.380, 122.0], ["M7", 295.380, 172.0],
-  ["M7", 349.380, 22.0], ["M7", 349.380, 72.0], ["M7", 349.380, 122.0], ["M7", 349.380, 172.0]
-]
 
 # crossings
 [[crossing]]

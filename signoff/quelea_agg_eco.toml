@@ -1,5 +1,5 @@
 # Top level, ECO revision: alternating priority on the routed base top, with the ECO bank
-include = "signoff/quelea_agg.limits.toml"
+include = ["signoff/quelea_agg.limits.toml", "signoff/quelea_agg.supply.toml"]
 name = "quelea_agg-eco"
 design = "designs/quelea_agg_eco.json"
 
@@ -48,55 +48,32 @@ name = "rst_*"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 
-# supply points
-# Bumps 50 um apart feed the M7 straps: every fifth strap of each net, 54 um
-# apart, takes a point every 50 um along its length.
-[power]
-sources.VDD = [
-  ["M7", 26.276, 22.0], ["M7", 26.276, 72.0], ["M7", 26.276, 122.0], ["M7", 26.276, 172.0],
-  ["M7", 80.276, 22.0], ["M7", 80.276, 72.0], ["M7", 80.276, 122.0], ["M7", 80.276, 172.0],
-  ["M7", 134.276, 22.0], ["M7", 134.276, 72.0], ["M7", 134.276, 122.0], ["M7", 134.276, 172.0],
-  ["M7", 188.276, 22.0], ["M7", 188.276, 72.0], ["M7", 188.276, 122.0], ["M7", 188.276, 172.0],
-  ["M7", 242.276, 22.0], ["M7", 242.276, 72.0], ["M7", 242.276, 122.0], ["M7", 242.276, 172.0],
-  ["M7", 296.276, 22.0], ["M7", 296.276, 72.0], ["M7", 296.276, 122.0], ["M7", 296.276, 172.0],
-  ["M7", 350.276, 22.0], ["M7", 350.276, 72.0], ["M7", 350.276, 122.0], ["M7", 350.276, 172.0]
-]
-sources.VSS = [
-  ["M7", 25.380, 22.0], ["M7", 25.380, 72.0], ["M7", 25.380, 122.0], ["M7", 25.380, 172.0],
-  ["M7", 79.380, 22.0], ["M7", 79.380, 72.0], ["M7", 79.380, 122.0], ["M7", 79.380, 172.0],
-  ["M7", 133.380, 22.0], ["M7", 133.380, 72.0], ["M7", 133.380, 122.0], ["M7", 133.380, 172.0],
-  ["M7", 187.380, 22.0], ["M7", 187.380, 72.0], ["M7", 187.380, 122.0], ["M7", 187.380, 172.0],
-  ["M7", 241.380, 22.0], ["M7", 241.380, 72.0], ["M7", 241.380, 122.0], ["M7", 241.380, 172.0],
-  ["M7", 295.380, 22.0], ["M7", 295.380, 72.0], ["M7", 295.380, 122.0], ["M7", 295.380, 172.0],
-  ["M7", 349.380, 22.0], ["M7", 349.380, 72.0], ["M7", 349.380, 122.0], ["M7", 349.380, 172.0]
-]
-
 # crossings
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_output_fifo.read_gray", "u_output_fifo.read_request", "u_output_fifo.read_answer",
         "u_output_fifo.write_gray", "u_output_fifo.write_request", "u_output_fifo.write_answer"]
-reason = "Gray-coded FIFO pointers and the reset handshake's request and answer, one bit into each two-flop synchronizer"
+reason = "Gray-coded FIFO pointers, and the reset handshake's request and answer in both directions, one bit into each two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_output_fifo.g_word[*].value"]
 to = ["u_output.data", "u_output.res_tlast"]
-reason = "FIFO words are read only behind the write pointer that the read side takes through its synchronizer, and hold still until the read pointer passes them"
+reason = "FIFO words are read only behind the write pointer that the read side takes through its synchronizer, and hold still until the read pointer passes them. A reset of either side alone clears the pointers only once both ports are blocked, so no word is read while it changes"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through its two-flop synchronizer"
+reason = "core reset, asserted asynchronously, alone or with the NoC reset, and released through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_noc_n"]
 to = ["u_noc_reset_sync.first_stage", "u_noc_reset_sync.second_stage"]
 modes = ["func"]
-reason = "NoC reset, asserted asynchronously and released through its two-flop synchronizer"
+reason = "NoC reset, asserted asynchronously, alone or with the core reset, and released through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -147,13 +124,13 @@ names = [
 ]
 reason = "row beats use bits 79 to 0, and the specification ignores the rest of the 128-bit stream"
 
-# The ECO starts from the base top's routed layout. The priority toggle is the
-# one new flop, and it joins an existing clock leaf and scan chain.
+# The ECO starts from the base top's routed layout. The priority register is
+# the base's own; the ECO changes only the logic at its input.
 [frozen]
 start = "build/quelea_agg/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["u_allocator.descending*"]
-reason = "the priority toggle is the ECO's new register, a sink added to a leaf of the unchanged tree"
+reason = "the priority register keeps its place, clock leaf and scan position; it is listed in case the ECO's legal placement moves it beside its new gate"
 
 # ECO limits of the specification
 [[goal]]
