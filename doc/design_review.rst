@@ -12,6 +12,15 @@ the fixes are part of the plan and of the Quelea-AGG interface.
 A second review of the same kind, on the resets and the port budgets, added
 DR-21 and DR-22.
 
+A third review added DR-23 to DR-32. It covered two later changes: the
+allocator's base revision, made for the priority ECO, and the supply grids of
+both levels with the chip's M8 contract. It read the RTL, the flow and
+sign-off settings, the scripts and the run records. Apart from a static
+timing check of a few of the kit's cells (DR-24), it ran no flow, sign-off,
+proof or simulation. The cases of DR-25 were worked by hand from the RTL. The
+drops and currents of DR-28 and DR-32 come from a nodal solution of the
+planned grid. The fixes of these ten findings are proposed and not yet made.
+
 Bench runs are named by their ``test`` plusarg. Own scripts are the project's
 checks beside the sign-off command, and sign-off checks are named as the
 command names them.
@@ -238,3 +247,200 @@ command names them.
        edge.
      - Port budget checks of the whole sign-off run after the clock tree
        (sdc, slack and clocks).
+   * - DR-23
+     - serious
+     - The allocator's RTL was changed after the freeze at b27e86c (both
+       orders and a tie-low select), although the ECO rules keep the frozen
+       RTL and scripts so that make rebuilds the frozen database. The base
+       top grows by 701 cells (53,254 against 52,553) that serve no function
+       of the base, and the ECO is then counted as a flop and two gates
+       against it, where the same change on the frozen top needed about 700. The bank's
+       grid and clock tree and the top's grid also changed after the bank ECO
+       was signed off on the earlier bank. The record "RTL freeze" still says
+       that the ECOs change the RTL only as patches.
+     - The new revision becomes the frozen base by record. The RTL freeze
+       record, the README and the hand-off name it and its 701 extra cells,
+       both base levels are built and signed off again, and both ECOs are run
+       again on the new databases. Whether the customer accepts ECO logic
+       moved into the base is stated in the integration notes.
+     - ``make equiv-alloc-base`` (the new base equals b27e86c). Sign-off of
+       both base levels and of the ECO revision on the new databases, none
+       run yet.
+   * - DR-24
+     - serious
+     - Static timing takes the tie cell's output as a constant (its Liberty
+       function is "0") and disables every arc that the constant makes
+       insensitive. On the kit's cells, an AO22 with one input tied low
+       through TIELOx1 gave no path through that input, and
+       ``report_disabled_edges`` listed it as ``constant A2=0``. In the base
+       the descending-order logic and the select are therefore untimed in
+       synthesis, in every repair of the layout and in sign-off, and never
+       sized. The base's slack bounds nothing in the ECO, whose earlier
+       layout run missed by 282 ps in this cone (at the lane FIFOs' clock
+       gate enables). The function of the descending logic is unchecked too,
+       because both equivalence proofs see the select at 0, scan cannot set
+       it and no mutant lies in it. Synthesis may simplify it under the
+       constant, and the ECO top's proof, after the layout, would be the
+       first to notice.
+     - The select comes from a kept register that holds 0 instead of the
+       tie (52,633 cells in the record "Allocator base revision for the
+       priority ECO"). Timing then sees both orders, the flop already sits on
+       a clock leaf and in a chain, and the ECO changes only its D input. The
+       proof against b27e86c then needs that register held at 0.
+     - Missing. An equivalence proof of the base netlist, synthesized and
+       placed, with the select opened into a free input, against the patched
+       RTL with ``descending`` opened the same way. Setup and hold in the ECO
+       revision's sign-off, today the only timing of this logic.
+   * - DR-25
+     - serious
+     - Two cases keep an update waiting for as long as the traffic lasts.
+       (1) At eight sets, sets 0 and 7 (lanes 0 and 7) each carry one hot
+       key, both keys hash to bank b, and rows come at half of peak or more.
+       Lane 0 takes bank b in every ascending cycle and lane 7 in every
+       descending one, so an update of sets 1 to 6 for bank b stays at the
+       head of its lane. Younger entries of that lane leave through the
+       second stage, so the lane never fills and rows keep being taken.
+       (2) A hot key that is the third key of its index pair spills on every
+       update, and its bank's credits come back only as its partials leave.
+       The chain stage loads its output register only while it is empty, so
+       it forwards the bank's beats at most every second cycle, every grant
+       to that bank falls on the same value of the toggle, and that bank
+       keeps one fixed order. The ECO revision's interface says that the
+       high lanes are then not held back behind the low ones.
+     - The alternation is the one that the requirements give, so the text
+       changes. The ECO revision's interface states what alternation
+       guarantees (the lowest and the highest contender for a bank with a
+       credit win within two cycles) and these two cases, and the
+       integration notes put them before the group that approves the ECO.
+       The interface also drops "starting with the lowest after a core
+       reset", which a testbench cannot use, because the reset synchronizer
+       leaves the parity of every later cycle uncertain by one.
+     - Missing. A bench run on the ECO revision with both cases that reports
+       the longest wait of each set. A bound taken from the six-entry lane
+       FIFO does not hold, because the second stage lets younger entries
+       pass a lane's oldest.
+   * - DR-26
+     - serious
+     - The bench checks totals per key, and the interface leaves the order
+       free, so no bench run fails if the patched RTL never alternates. A
+       mutant that makes ``lane_beats`` ignore ``descending`` survives every
+       committed run, and the ECO top's equivalence proof only shows that its
+       netlist matches the patched RTL. The bench has not run on the ECO RTL
+       of the new base either (lint and synthesis only).
+     - The ECO revision's bench checks the order that its interface states.
+       When two lanes contend for one bank with a credit in two consecutive
+       cycles, the winners follow the toggle.
+     - Missing. The bench of ``signoff/quelea_agg_eco.toml`` with such a
+       check, run on the ECO RTL of the new base, and a mutant in
+       ``lane_beats`` that it must be seen to kill.
+   * - DR-27
+     - serious
+     - The top's sign-off does not feed its grid at the contract's
+       crossings. ``signoff/quelea_agg.toml`` and
+       ``signoff/quelea_agg_eco.toml`` still hold the 28 points a net of the
+       earlier 10.8 um grid (VDD at x = 26.276 + 54 k um). On the present
+       grid 11 of their 14 columns lie 0.47 to 3.0 um from the centre of the
+       nearest 0.544 um strap of their net, off the wires where sign-off
+       wants its sources. ``make supply-points`` writes the 3,924 crossings a
+       net to ``signoff/quelea_agg.supply.toml``, which no configuration
+       includes, and no sign-off target depends on it.
+       ``signoff/agg_bank_eco.toml`` includes no supply points, so the ECO
+       bank is fed along its whole straps. The integration notes say that
+       sign-off feeds the top at the crossings and that runs/ holds the
+       current of each. No run exists on the present grids, and the bank's
+       1.05% in the README was measured on its earlier 0.288 um straps.
+     - Both top configurations include the generated points, the bank ECO's
+       configuration includes the bank's, and the sign-off target of every
+       level depends on ``supply-points``. The README and the pending row
+       take the figures of the first runs on the present grids.
+     - Sign-off ir checks of the bank (1.2%), the top (0.8%) and both ECO
+       levels on the present grids. None has run.
+   * - DR-28
+     - serious
+     - The top's share has no margin. A nodal solution of the planned grid
+       (M6 at 0.38 and M7 at 0.401 ohm a square, 49 V6 cuts of 8.2 ohm at
+       each crossing, ideal M8 at the contract's crossings, and 9.64 mA drawn
+       at the middle of each of a bank's ten VDD straps, as the top's
+       sign-off draws it) gives 5.67 mV at the worst strap of a north bank
+       and 5.60 mV in a south bank. That is 0.81% and 0.80% against 0.8%,
+       before the top's own cells draw anything. The plan says that the M7
+       part stays under the third of the budget left for it. Both strap
+       widths are already the last entry of their width tables.
+     - The bank is measured on its present grid first. If its ten wide
+       straps leave it well under 1.2%, the plan moves part of the bank's
+       share to the top. Otherwise each M7 group over the banks needs a
+       fourth pair, or the chip a denser M8.
+     - Sign-off ir check of the top once DR-27 is fixed, and of the bank on
+       its present grid.
+   * - DR-29
+     - minor
+     - The M6 band is sized by counting the tracks whose centre lies more
+       than 0.048 um (the minimum spacing plus half a wire) outside each
+       strap. Beside a 0.544 um strap the M6 spacing table asks 0.072 um,
+       so a track must lie 0.088 um outside it. The present bank's band then
+       holds 280 usable tracks instead of 283, 33.0% of 848 against the
+       third that the requirements keep for the top. The own check counts
+       the same way and passes.
+     - The power grid script and the own check take the spacing for the
+       strap's width from the layer's spacing table. The band then reaches
+       22.13 um instead of 21.94 um.
+     - Own check ``check-floorplan-bank`` (``m6_band``), which must be seen
+       to fail once on the present bank.
+   * - DR-30
+     - minor
+     - Each M7 group is six 0.544 um straps 0.072 um apart, 3.62 um of every
+       9.984 um, and signal wires keep 0.072 um from them. On the present
+       top grid the 218 straps block 2,181 of the 5,778 M7 tracks (37.7%),
+       not the 25% in the plan. The same change moved nets of 50 um or more
+       onto M4 to M7, so the 5% of M7 that the top's signals used in the last
+       pass no longer holds either.
+     - The plan's figure is corrected, and the top's global route on the
+       present grid decides whether M7 has room.
+     - Global route of the top with no overflow, with its congestion map in
+       runs/. Not run on this grid.
+   * - DR-31
+     - minor
+     - The contract asks for M8 straps at least 1.0 um wide, a VDD and a VSS
+       strap every 2.7 um. By the M8 spacing table a 1.0 um wire needs
+       1.0 um to any wire that runs beside it for 1.8 um or more, so no chip
+       wire can run along M8 over the unit, and straps wider than 1.7 um
+       break the spacing between the two nets. The contract says neither,
+       and it gives no current (0.80 A a net at 561 mW and 0.7 V, 96 mA into
+       each bank).
+     - The contract gives the width as 1.0 to 1.7 um, says that M8 over the
+       unit carries only these straps, and gives each net's current and the
+       current of a V7 array (about 0.2 mA at 3,924 crossings a net).
+     - No run of the unit can check the chip's side. The integration notes
+       are checked against the technology LEF's M8 rules whenever the
+       contract changes.
+   * - DR-32
+     - minor
+     - Current density is checked at neither level. Sign-off leaves the
+       current of each segment in its ir files without judging it, the kit
+       states no limit, and no own check reads them. In the top's model the
+       nodal solution of DR-28 puts up to 6.4 mA on a 0.544 um M6 segment
+       (11.7 mA per um of width), 4.9 mA on an M7 segment and 4.8 to 5.4 mA
+       through one V6 array (about 0.1 mA a cut). Spread over a bank's 210
+       VDD crossings, as the bank's own check feeds it, it is about 0.46 mA
+       an array.
+     - The integration notes state that current density is not checked and
+       give the current per strap and per via array from the first runs on
+       the present grids, so that the chip can hold them to its own rules.
+     - None. The ir check's current files of those runs give the figures.
+
+The third review found no fault in the strap widths (0.544 um is in the M6
+and M7 width tables, 0.288 um and 0.12 um in those of M6 and M5), in the
+spacing between straps (0.072 and 0.096 um, where the tables ask 0.072 um),
+or in the V6 arrays (7 x 7 cuts at 46 nm spacing on each 0.544 um crossing,
+3,360 of them over the banks, where the rule deck asks 45 nm). The bank's
+supply points, written again from its present layout, match the committed
+file. In the base the select cannot be 1, because the tie cell is a constant
+that scan cannot load, and the four-state reset check now reads the kit's
+model of it. The new flop of the ECO joins the nearest ungated ``clk_core``
+leaf and the chain of its nearest scan flop, and the top keeps free sites
+beside the tie cell.
+
+The third review did not run the design to confirm its findings, did not
+compare the resistances with the kit's extraction rules (it used the plan's
+figures), did not run the rule deck on the new grids, and did not review how
+the ECO script places and repairs the new cells.
