@@ -80,3 +80,55 @@ layout (``final.insertion``).
 
 Not checked here: the register files' timing rests on their typical-only
 view, so every figure through them is an estimate.
+
+Closure pass: a shorter tree, fewer hold buffers
+------------------------------------------------
+
+The first tree took 201 ps at SS over the 79 x 54 um bank. Its clock path
+ran through RVT buffers of four to six stages, and every gated branch passed
+an ICGx1 driving a BUFx24. The tree is now built from LVT buffers (BUFx8 to
+BUFx16f, a BUFx24 root) with sink clusters of 30 within 40 um and a skew aim
+of 15 ps, and the RTL's ICGx1 gates are sized to ICGx5 before the tree. After
+the tree, the scan chains are reordered by clock leaf (``flow/scan_reorder.tcl``,
+record "Scan chains reordered by clock leaf"). Trials of the tree options
+were run on copies of the placed bank; the table keeps the ones that
+decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - mean insertion SS / FF
+     - hold buffers after the tree
+     - hold buffers at routing
+     - setup / hold WNS (routed)
+   * - stock options (first pass)
+     - 201 / 105 ps
+     - 1,322
+     - 417
+     - +69 / +10 ps
+   * - LVT buffers, BUFx24 root
+     - 173 / 100 ps
+     - 845
+     - -
+     - -
+   * - and ICGx5, clusters of 30 within 40 um
+     - 162 / 96 ps
+     - 472
+     - 469
+     - +106 / +8 ps
+   * - and skew aim 15 ps (the routed skew at SS went from 26.6 to under
+       25 ps by the project's clock figures)
+     - 163 / 98 ps
+     - 539
+     - 469
+     - +106 / +8 ps
+   * - and the scan reorder (kept)
+     - 163 / 98 ps
+     - 281
+     - 31
+     - +90.5 / +10.1 ps
+
+The kept tree passes the plan's clock figures at SS, TT and FF in both modes
+(``make clock-metrics-bank``). The routed layout's figures come from the
+finish step of the build at commit ``0de2738``.
