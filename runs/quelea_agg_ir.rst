@@ -46,3 +46,53 @@ needs a mesh above M7, which the top does not route, or supply points as
 dense as the mesh's vias. The third row shows what is left even then, and a
 top strap over the middle of each bank would take the largest part of it.
 The committed points stay, and the figure stays open.
+
+Closure pass: a grid planned from the current
+---------------------------------------------
+
+The grid was redesigned from the banks' current (the plan, "Power grid").
+Each bank now has ten M6 straps of each net at 0.544 um. The top repeats a
+group of six M7 straps every 9.984 um, with a group over the middle of every
+bank, and the chip's M8 straps cross the top every 5.4 um for each net (the
+integration notes, "Supply"). Sign-off feeds the top at those 3,924 crossings
+a net (``signoff/quelea_agg.supply.toml``, written by ``make
+supply-points``). Before the layout, a model of the eight banks on the top's
+M7 grid in OpenROAD's power-grid analyzer was used to choose among strap
+counts, group sizes and M8 pitches; it is not committed.
+
+The first layout of this grid (netlist with the tie-cell select, routed
+06:45) was checked with ``signoff run signoff/quelea_agg.toml --only
+power,ir,slack,electrical,clocks``:
+
+::
+
+   PASS  power        4 of 4 items passed
+         note: each agg_bank counts with the 67.63 mW of its own run
+   PASS  ir           drop/VDD: 0.54171 % (at most 0.8), 3.79 mV at g_bank[0].u_bank (49.896, 160.264)
+                      drop/VSS: 0.40871 % (at most 0.8), 2.86 mV at g_bank[4].u_bank (49.896, 34.506)
+   figures: power_mw=561.13
+
+The worst point on each net is a bank's supply terminal, where sign-off draws
+its current. The pending row came off with this run. The top's own cells
+drop far less (``doc/images/quelea_agg_ir.png`` once the whole run has been
+made).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - supply points a net
+     - worst drop, VDD / VSS
+   * - M7 straps every 10.8 um, bump-like points (earlier passes)
+     - 28
+     - 39.6% / 39.5%
+   * - the same, points along every strap's length
+     - 102 straps
+     - 8.5%
+   * - closure grid, M8 crossings every 5.4 um
+     - 3,924
+     - 0.54% / 0.41%
+
+Current density is not judged by sign-off, and the kit gives no limit. The
+largest segment current that the run reports on VDD is 14.4 mA, in the top's
+M7 straps over a bank.
