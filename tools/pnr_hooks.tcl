@@ -5,6 +5,11 @@ proc assign_net_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
 
+# Routing layers of a list of nets given back to the design's range.
+proc clear_net_layers {nets} {
+  set_net_routing -reset $nets
+}
+
 # Mean clock arrival at a clock's registers in one corner, in ps.
 proc register_clock_mean {clock corner} {
   return [mean_clock_arrival $clock $corner]
