@@ -26,35 +26,8 @@ set_max_delay $bank_input_budget -to [get_pins -of_objects [get_cells -filter "r
 # wire has under half of M2's resistance, and repeaters at a planned
 # spacing, so that repair does not buffer them for slew on estimates of the
 # lower layers.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set spine_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
-  }
-  if {[llength $xs] < 2} {
-    continue
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
-  if {$span >= $spine_span} {
-    lappend spine_nets [$net getName]
-  }
-}
+source flow/spine_nets.tcl
+set spine_nets [spine_nets $spine_span]
 assign_net_layers $spine_layers [get_nets $spine_nets]
 puts "place: [llength $spine_nets] spine nets of $spine_span um or more on $spine_layers"
 

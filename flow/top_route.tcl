@@ -19,6 +19,24 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
+# spine buses
+# Repair and the tree leave many short nets behind buffers that took over
+# their driver's layers. Each net is given back the design's layers, and the
+# upper layers again only if it still spans the spine length; held to the
+# upper layers, the short ones needed via stacks at every pin and left the
+# router's first pass with over 100,000 faults.
+source flow/spine_nets.tcl
+set routed_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    lappend routed_nets [$net getName]
+  }
+}
+clear_net_layers [get_nets $routed_nets]
+set spine_nets [spine_nets $spine_span]
+assign_net_layers $spine_layers [get_nets $spine_nets]
+puts "route: [llength $spine_nets] spine nets of $spine_span um or more on $spine_layers"
+
 # shift mode
 # The flow's constraints are the functional ones with the test inputs free.
 # Shift mode is timed beside them, because there the reset ports reach the
