@@ -50,14 +50,14 @@ pdngen
 # any blockage. Its height leaves free tracks for a third of all M6 tracks.
 set die [$block getDieArea]
 set m6 [[ord::get_db_tech] findLayer M6]
-set m6_keepout [expr {[$m6 getSpacing] + [$m6 getWidth] / 2}]
 set m6_tracks [[$block findTrackGrid $m6] getGridY]
 set straps {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [$wire getTechLayer] eq $m6} {
-        lappend straps [list [expr {[$wire yMin] - $m6_keepout}] [expr {[$wire yMax] + $m6_keepout}]]
+        set keepout [expr {[$m6 findV55Spacing [$wire getDY] 0] + [$m6 getWidth] / 2}]
+        lappend straps [list [expr {[$wire yMin] - $keepout}] [expr {[$wire yMax] + $keepout}]]
       }
     }
   }

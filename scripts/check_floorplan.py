@@ -344,7 +344,8 @@ def check_band(report, design, library, settings):
         if wire.layer == "M6" and wire.width:
             for (x0, y0), (x1, y1) in zip(wire.points, wire.points[1:]):
                 if y0 == y1:
-                    reach = wire.width / 2 + (layer.spacing + layer.width / 2) * design.dbu
+                    spacing = layer.spacing_beside(wire.width / design.dbu)
+                    reach = wire.width / 2 + (spacing + layer.width / 2) * design.dbu
                     straps.append((y0 - reach, y0 + reach))
     in_band = [start + index * step for index in range(count) if band[1] < start + index * step < band[3]]
     free = [track for track in in_band if not any(low < track < high for low, high in straps)]

@@ -100,6 +100,12 @@ class Layer:
     pitch: float = 0.0
     width: float = 0.0
     spacing: float = 0.0
+    spacing_table: list = field(default_factory=list)
+
+    def spacing_beside(self, width):
+        """Spacing that a wire of the given width asks of its neighbours, by the spacing table"""
+        rows = [spacing for row_width, spacing in self.spacing_table if row_width <= width]
+        return max(rows) if rows else self.spacing
 
 
 @dataclass
@@ -180,6 +186,17 @@ def parse_layer(tokens, index, library):
             layer.width = float(tokens[index + 1])
         elif keyword == "SPACING" and not layer.spacing:
             layer.spacing = float(tokens[index + 1])
+        elif keyword == "SPACINGTABLE":
+            end = skip_statement(tokens, index)
+            row = index + 1
+            while row < end:
+                if tokens[row] == "WIDTH":
+                    layer.spacing_table.append((float(tokens[row + 1]), float(tokens[row + 2])))
+                    row += 3
+                else:
+                    row += 1
+            index = end
+            continue
         index = skip_statement(tokens, index)
     library.layers[name] = layer
     return index + 2
