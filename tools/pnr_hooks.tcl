@@ -14,3 +14,8 @@ proc clear_net_layers {nets} {
 proc register_clock_mean {clock corner} {
   return [mean_clock_arrival $clock $corner]
 }
+
+# Timing repair on extracted wires of a routed design, routing what it changes.
+proc repair_after_route {setup_margin hold_margin extract_args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extract_args
+}
