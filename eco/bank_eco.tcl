@@ -180,6 +180,12 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $results/final_route.drc -verbose 1
 }
 
+# last violations
+# On extracted wires the saturating sum can come out a few ps short of the
+# placement's estimate. A repair on those wires mends it and routes what it
+# changes, before the fill.
+repair_after_route 5 5 [list -ext_model_file $platform/rcx_patterns.rules]
+
 # fill and final files
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
