@@ -426,17 +426,23 @@ The chip must feed these straps from M8, in this pattern:
      - one every 5.4 um, VDD centred at y = 1.35 + 5.4 k um and VSS at
        y = 4.05 + 5.4 k um from the unit's origin, over its whole height
    * - strap width
-     - at least 1.0 um
+     - 1.0 to 1.7 um; by the M8 spacing rule a 1.0 um strap keeps 1.0 um
+       from a long neighbour, so M8 over the unit carries only these straps
    * - vias
      - a V7 array at every crossing of an M8 strap with an M7 strap of the
        same net, at least 6 x 12 cuts on the 0.544 um by 1.0 um crossing
    * - drop up to the M7 straps
      - the chip's own share; the unit's 2% a rail starts at the M7 straps
 
-Sign-off feeds the top's grid at exactly these crossings (about 3,900 a
-net), and feeds each bank at the crossings of the top's M7 straps with the
-bank's M6 straps, which are its pins. Current per crossing and per strap
-from the last top run is in runs/, with the drop that it gives.
+Sign-off feeds the top's grid at exactly these crossings (3,924 a net), and
+feeds each bank at the crossings of the top's M7 straps with the bank's M6
+straps, which are its pins (210 a net). The unit draws 561 mW, 0.80 A on
+each net, 96 mA of it into each bank. Spread over the crossings that is
+about 0.2 mA a V7 array on average; the largest segment current in the top's
+grid is 14.4 mA, on an M7 strap over a bank. Neither sign-off nor the kit
+gives a current-density limit, so current density is not checked here and
+the chip must hold these figures to its own rules. The drops that the
+contract gives are in the README's targets table.
 
 If the chip cannot lay M8 this densely over the unit, the drop at the banks
 grows with the distance between M8 straps, roughly with its square, and the

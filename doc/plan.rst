@@ -667,15 +667,17 @@ the 5.6 mV goes to M7. The plan follows from that:
 
 * The bank has ten M6 straps of each net, 0.544 um wide. In the band a pair
   runs every 8.64 um, as before, so the band still leaves a third of its M6
-  tracks free and reaches 21.9 um. Above the band a second set doubles them
+  tracks free and reaches 22.1 um, counting the 72 nm that a wire keeps
+  from a wide strap. Above the band a second set doubles them
   to one pair every 4.32 um. That takes 28% of the M6 above the band, where
   the bank's own wires cross the register files, and the bank still routes
   with no overflow on M6.
 * The top repeats a group of three M7 pairs every 9.984 um. A bank column is
   89.856 um, nine repeats, so every bank sits at the same place in the
   pattern, with its middle between the group's second VSS strap and second
-  VDD strap, 0.308 um from each. The groups take 25% of M7, whose tracks
-  were 5% used by the top's signals in the last pass.
+  VDD strap, 0.308 um from each. The groups block 38% of the M7 tracks
+  (3.62 um of straps and their spacing in every 9.984 um), and the top
+  still routes with no overflow and no router fault.
 * The chip's M8 straps cross the top every 5.4 um for each net. At 2.7 um
   to the nearest crossing, the M7 part of a path stays under the third of
   the budget that is left for it.

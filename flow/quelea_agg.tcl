@@ -93,8 +93,10 @@ set bank_input_budget 500
 set max_skew 25
 set max_slew 50
 # As in the bank, low-threshold buffers and clock gates sized for their
-# fanout shorten the tree.
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# fanout shorten the tree. The top's trunk spans the die, and with BUFx8 in
+# the list the builder took it for most stages, which put 60 to 80 ps more
+# on every register (mean 427 against 386 ps at SS).
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_gate_cell ICGx5_ASAP7_75t_L
 set cts_setup_margin 20

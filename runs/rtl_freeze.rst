@@ -22,3 +22,18 @@ bars pass at both levels. From the freeze on, CI runs coverage and mutants
 with the bench, and an RTL change needs a reason from a report, a review or a
 failing test. The two ECOs change the RTL only as patches in ``eco/`` that
 make applies to a copy.
+
+Base revision after the freeze
+------------------------------
+
+One change was made to the frozen RTL, with the failed allocator ECO on the
+routed top as its reason (records "Top ECO: alternating allocator priority"
+and "Allocator base revision for the priority ECO"). At commit ``7614db6``
+the allocator finds its winners for both lane orders, and a register that
+loads 0 in every cycle selects the ascending ones. That revision is the base
+from which both levels are built and signed off, and against which both
+ECOs are made. It is 80 cells larger than the frozen RTL at synthesis
+(52,633 against 52,553), and ``make equiv-alloc-base`` proves its netlist
+equal to the RTL of b27e86c once that register is held at its 0. The RTL
+of the bank is unchanged since the freeze. The ECOs still change the RTL
+only as patches in ``eco/``; ECO 1 now changes the register's input alone.
