@@ -2,18 +2,18 @@ name,figure,value
 agg_bank,bench_peak_rows_pct,100
 agg_bank,bench_skewed_set7_share_pct,4.2
 agg_bank,bench_sustained_rows_pct,57.9
-agg_bank,cell_area_um2,1342.16
+agg_bank,cell_area_um2,1350.79
 agg_bank,core_area_um2,4007.05
 agg_bank,die_area_um2,4290.37
 agg_bank,excepted_endpoints,0
 agg_bank,exceptions,2
-agg_bank,hold_slack_ns,0.010037
+agg_bank,hold_slack_ns,0.011847
 agg_bank,period_ns,1.111
-agg_bank,power_mw,67.6344
-agg_bank,setup_slack_ns,0.097236
+agg_bank,power_mw,67.6965
+agg_bank,setup_slack_ns,0.08535
 agg_bank,synth_cells,5496
 agg_bank,timed_endpoints,10866
-agg_bank,wire_length_um,65564.7
+agg_bank,wire_length_um,65666.8
 agg_bank-eco,bench_peak_rows_pct,100
 agg_bank-eco,bench_sustained_rows_pct,62.4
 agg_bank-eco,cell_area_um2,1441.58
