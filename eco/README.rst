@@ -17,50 +17,77 @@ the base databases.
    * - ``bank_saturate.patch``
      - saturating 64-bit sum and overflow flag in the bank's accumulate stage
    * - ``alloc_alternate.patch``
-     - toggle flop and both priority orders in the allocator
+     - the toggle of the allocator's priority register
    * - ``interface.patch``
      - the interface of the ECO revision: saturation, the overflow flag and
        the alternating priority
    * - ``bank_saturate.sby``, ``bank_saturate_check.sv``
      - proof of the patched accumulate stage
    * - ``cones.tcl``
-     - cone copy from a resynthesized netlist into a routed database
-   * - ``match.py``
-     - cuts and borders where the top's copied cones join the routed top
+     - cone copy from a resynthesized netlist into the routed bank
    * - ``bank_eco.tcl``, ``top_eco.tcl``
      - the ECO scripts on the bank and on the top
+   * - ``count.py``
+     - cells added, removed and moved by an ECO, held to the specification's
+       limits
    * - ``eco.mk``
      - make targets of the revision
 
 How an ECO is made
 ------------------
 
-No tool computes a functional patch, so each ECO script takes the patched
-RTL's synthesized netlist and copies into the routed database the logic that
-the patch changed. Registers pair by name in both netlists. The copy stops at
-registers, ports, blocks and border nets, which stand for nets that the
-database already has.
+No tool computes a functional patch, so each ECO is a script that edits a
+copy of the base database, places the new cells with every other cell
+locked, and routes again only the nets whose pins changed. The equivalence
+proof of the finished netlist against the patched RTL checks the edit.
 
-In the bank, the patched RTL keeps the adder's wrapped total as a net of its
-own (``sum_total``). Its database counterpart is what each history register
+In the bank, the script takes the patched RTL's synthesized netlist and
+copies into the routed database the logic that the patch changed. Registers
+pair by name in both netlists, and the copy stops at registers, ports,
+blocks and border nets, which stand for nets that the database already has.
+The patched RTL keeps the adder's wrapped total as a net of its own
+(``sum_total``). Its database counterpart is what each history register
 takes in the base revision, so the saturation gates are copied behind the
 routed adder. Where a copied gate feeds exactly what a buffer tree of the
-database feeds, it drives the tree's root in place of the old driver, and the
-tree and its wires stay as they are.
+database feeds, it drives the tree's root in place of the old driver, and
+the tree and its wires stay as they are. The script then removes the gates
+that lost their loads, joins each new flop to the nearest clock leaf and
+scan chain of its clock, and repairs only its own cells and nets.
 
-In the top, the patched RTL keeps the winners of both arbitration stages
-(``win_oldest``, ``win_second``). ``match.py`` simulates both netlists on the
-same random register values to find the routed net that each winner equals
-while the toggle flop holds its reset value. That net becomes a cut, which
-the copied cone drives from then on. Border nets are found the same way. A
-winner with no routed counterpart passes its role on to the nets that it
-feeds.
+In the top, the base allocator already has its priority register
+(``u_allocator.descending``), which loads 0 in every cycle from a tie-low
+cell, and both orders' logic behind it. Synthesis keeps the register's
+polarity, so its QN pin carries the inverse of the select. ``top_eco.tcl``
+finds the register by name and its tie by type, through any buffers that
+repair put on the tie's net. It then gives the register its toggle with one
+AND gate (``u_allocator.descending_toggle``), whose inputs are the core reset
+(``rst_n``) and the register's QN and whose output
+(``u_allocator.descending_next``) takes the register's D. The gate clears
+the register in the core domain's synchronous reset, and otherwise the
+register inverts in every cycle.
 
-Every script then removes the gates that lost their loads, places the new
-cells with every other cell locked, joins each new flop to the nearest clock
-leaf and scan chain of its clock, repairs only its own cells and nets, and
-routes again the nets whose pins changed. The equivalence proof of the
-finished netlist against the patched RTL checks every pairing made on the way.
+The reset net is found from the core reset synchronizer. Its second stage
+holds QN high in reset, and the script follows that net through the scan
+bypass gate and the buffers and inverters behind it, keeping track of the
+polarity by the cells' names. It takes the active-low net with a load
+nearest the register. The register keeps its place, clock leaf and scan
+chain position. The tie cell goes if the register was its only load.
+
+The flow pads the register with six free sites on each side of its row, so
+the gate (six sites) finds room beside it. The script takes the fill out of
+those sites, starts the gate next to the register and locks every other
+cell while the placer legalizes it. On the routed top, the nets that gained
+or lost a pin lose their wires inside an incremental global route and are
+routed again. Fill, the final files and the timing reports then follow the
+flow's finish step.
+
+``count.py`` compares the components of the start and result DEFs. A cell
+that is only in the result is added, one that is only in the start is
+removed, and one whose place or orientation differs is moved. Fill cells
+are counted on a line of their own and are not held to the limits. It
+prints ``eco: added N removed M moved K`` and fails above the
+``cells_added`` and ``cells_moved`` goals of the ECO's sign-off
+configuration, or on a DEF that it cannot read.
 
 Make targets
 ------------
@@ -82,8 +109,11 @@ Make targets
      - abstract and timing views of the ECO bank in ``build/eco/views``
    * - ``signoff-eco-bank``
      - sign-off of the ECO bank (``signoff/agg_bank_eco.toml``)
+   * - ``eco-top-trial``
+     - the top ECO on a copy of the placed base top, with its count, in
+       ``build/eco/quelea_agg/trial``
    * - ``eco-top``, ``eco-top-equiv``
-     - ECO top database and GDS, and its equivalence, in
+     - ECO top database and GDS, with its count, and its equivalence, in
        ``build/eco/quelea_agg``
    * - ``signoff-eco-top``
      - sign-off of the ECO top with the ECO bank's views
@@ -98,6 +128,5 @@ pass fails the target. The installed Yices can pass a false property on a
 the ports, because a key's count wraps first (DR-10), so the proof stands in
 for it at the accumulate stage.
 
-The top ECO does not fit the specification's 250 added cells on the present
-base top, and its layout run does not route. The run records in ``runs/``
-give the figures.
+The record "Top ECO: alternating allocator priority" in ``runs/`` gives the
+top ECO's counts and timing.

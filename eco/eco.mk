@@ -10,6 +10,7 @@ ECO_BANK_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(BANK_RTL))
 ECO_BANK_VIEWS = $(ECO)/views/agg_bank
 ECO_BANK_SIGNOFF = signoff/agg_bank_eco.toml
 ECO_TOP = $(ECO)/quelea_agg
+ECO_TOP_TRIAL = $(ECO_TOP)/trial
 ECO_TOP_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
 ECO_TOP_SIGNOFF = signoff/quelea_agg_eco.toml
 
@@ -104,14 +105,13 @@ signoff-eco-bank: $(ECO_BANK)/final.def $(ECO_BANK)/final.gds $(ECO_BANK)/1_synt
 	$(PIN) signoff run $(ECO_BANK_SIGNOFF) -j $(THREADS) --out $(ECO)/signoff/agg_bank
 
 # top synthesis, with the bank as a black box
-ECO_TARGETS = 'u_allocator.win_oldest\[*\]' 'u_allocator.win_second\[*\]'
-MATCH_LIBS = $(filter-out %_FAKE.lib,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_*.lib*)))
-
-.PHONY: eco-top eco-top-equiv signoff-eco-top
+# The ECO top is not made from this netlist. Sign-off reads it as the
+# revision's synthesis, and equivalence takes its hints.
+.PHONY: eco-top eco-top-trial eco-top-equiv signoff-eco-top
 
 eco-top: $(ECO_TOP)/final.gds
+eco-top-trial: $(ECO_TOP_TRIAL)/placed.odb
 eco-top-equiv: $(ECO_TOP)/equiv.log
-
 
 $(ECO_TOP)/1_synth.stamp: $(ECO)/rtl/patched FORCE
 	$(call stamp,$@,$(ECO_TOP_RTL) $(SYNTH_SCRIPT) $(KIT) constraints/quelea_agg_func.sdc,$(SYNTH_RUN) $(SYNTH_VERSION))
@@ -120,25 +120,37 @@ $(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.stamp
 	$(SYNTH_RUN) quelea_agg $(ECO_TOP) constraints/quelea_agg_func.sdc -blackbox agg_bank $(ECO_TOP_RTL) > $(ECO_TOP)/1_synth.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/1_synth.log; exit 1; }
 
-# cuts and borders
-# The allocator's winners are where the new cones join the base top's logic.
-$(ECO_TOP)/matches.stamp: $(ECO_TOP)/1_synth.v $(TOP)/final.v FORCE
-	$(call stamp,$@,$(ECO_TOP)/1_synth.v $(TOP)/final.v eco/match.py,$(ECO_TARGETS))
+# top ECO
+# eco/top_eco.tcl gives the allocator's priority register its toggle on a
+# copy of a base top database, and eco/count.py then holds the cells added
+# and moved to the specification's limits. The trial runs on the placed top
+# with its own bank views, the ECO on the routed top with the ECO bank's.
+ECO_TOP_COUNT = $(PYTHON) eco/count.py --config $(ECO_TOP_SIGNOFF)
 
-$(ECO_TOP)/matches.tcl: $(ECO_TOP)/matches.stamp
-	$(PIN) python3 eco/match.py --new $(ECO_TOP)/1_synth.v --base $(TOP)/final.v $(addprefix --lib ,$(MATCH_LIBS)) \
-	  $(addprefix --target ,$(ECO_TARGETS)) --out $@ > $(ECO_TOP)/matches.log 2>&1 || { tail -20 $(ECO_TOP)/matches.log; exit 1; }
-	@cat $(ECO_TOP)/matches.log
+$(ECO_TOP_TRIAL)/placed.stamp: $(TOP)/5_place.odb FORCE
+	$(call stamp,$@,$(TOP)/5_place.odb $(TOP)/5_place.def $(TOP)/agg_bank_ss.lib $(TOP)/agg_bank_ff.lib eco/top_eco.tcl eco/count.py $(ECO_TOP_SIGNOFF) $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
 
-# top ECO, on a copy of the base top's final database and with the ECO bank's views
-$(ECO_TOP)/final.stamp: $(ECO_TOP)/matches.tcl $(TOP)/final.odb $(ECO_BANK_VIEWS)/agg_bank_SS.lib $(ECO_BANK_VIEWS)/agg_bank_FF.lib FORCE
-	$(call stamp,$@,$(TOP)/final.odb $(ECO_TOP)/1_synth.v $(ECO_TOP)/matches.tcl $(ECO_BANK_VIEWS)/agg_bank_SS.lib $(ECO_BANK_VIEWS)/agg_bank_FF.lib eco/top_eco.tcl eco/cones.tcl $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
+$(ECO_TOP_TRIAL)/placed.odb: $(ECO_TOP_TRIAL)/placed.stamp
+	cp $(TOP)/5_place.odb $(ECO_TOP_TRIAL)/start.odb
+	RESULTS=$(ECO_TOP_TRIAL) ROUTE=0 BANK_SLOW_LIB=$(TOP)/agg_bank_ss.lib BANK_FAST_LIB=$(TOP)/agg_bank_ff.lib \
+	  $(PNR_RUN) eco/top_eco.tcl > $(ECO_TOP_TRIAL)/placed.log 2>&1 || { tail -20 $(ECO_TOP_TRIAL)/placed.log; exit 1; }
+	@grep "^eco:" $(ECO_TOP_TRIAL)/placed.log
+	$(ECO_TOP_COUNT) $(TOP)/5_place.def $(ECO_TOP_TRIAL)/placed.def > $(ECO_TOP_TRIAL)/count.log \
+	  || { cat $(ECO_TOP_TRIAL)/count.log; exit 1; }
+	@tail -1 $(ECO_TOP_TRIAL)/count.log
+
+$(ECO_TOP_TRIAL)/placed.def $(ECO_TOP_TRIAL)/placed.v: $(ECO_TOP_TRIAL)/placed.odb ;
+
+$(ECO_TOP)/final.stamp: $(TOP)/final.odb $(ECO_BANK_VIEWS)/agg_bank_SS.lib $(ECO_BANK_VIEWS)/agg_bank_FF.lib FORCE
+	$(call stamp,$@,$(TOP)/final.odb $(TOP)/final.def $(ECO_BANK_VIEWS)/agg_bank_SS.lib $(ECO_BANK_VIEWS)/agg_bank_FF.lib eco/top_eco.tcl eco/count.py $(ECO_TOP_SIGNOFF) $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/final.stamp
 	cp $(TOP)/final.odb $(ECO_TOP)/start.odb
-	RESULTS=$(ECO_TOP) NETLIST=$(ECO_TOP)/1_synth.v MATCHES=$(ECO_TOP)/matches.tcl BANK_VIEWS=$(ECO_BANK_VIEWS) \
+	RESULTS=$(ECO_TOP) ROUTE=1 BANK_SLOW_LIB=$(ECO_BANK_VIEWS)/agg_bank_SS.lib BANK_FAST_LIB=$(ECO_BANK_VIEWS)/agg_bank_FF.lib \
 	  $(PNR_RUN) eco/top_eco.tcl > $(ECO_TOP)/final.log 2>&1 || { tail -20 $(ECO_TOP)/final.log; exit 1; }
 	@grep "^eco:" $(ECO_TOP)/final.log
+	$(ECO_TOP_COUNT) $(TOP)/final.def $(ECO_TOP)/final.def > $(ECO_TOP)/count.log || { cat $(ECO_TOP)/count.log; exit 1; }
+	@tail -1 $(ECO_TOP)/count.log
 
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb ;
 

@@ -1,153 +1,269 @@
-# Top ECO: alternating allocator priority on a copy of the routed top
+# Top ECO: the allocator's priority register toggles
 
 source flow/asap7.tcl
 source flow/quelea_agg.tcl
-source eco/cones.tcl
 set results $::env(RESULTS)
-set netlist $::env(NETLIST)
-set bank_views $::env(BANK_VIEWS)
+set route [expr {$::env(ROUTE) ne "0"}]
+set stage [expr {$route ? "final" : "placed"}]
 
 read_db $results/start.odb
+set db [ord::get_db]
 set block [ord::get_db_block]
 
-# corners, with the ECO bank's timing views
+# corners
 define_corners ss ff
 foreach lib $slow_libs {
   read_liberty -corner ss $lib
   read_liberty -corner ff [string map {_SS_ _FF_} $lib]
 }
-read_liberty -corner ss $bank_views/${bank_cell}_SS.lib
-read_liberty -corner ff $bank_views/${bank_cell}_FF.lib
+read_liberty -corner ss $::env(BANK_SLOW_LIB)
+read_liberty -corner ff $::env(BANK_FAST_LIB)
 set_mode func
-set ::clock_tree_built 1
+if {$route} {
+  set ::clock_tree_built 1
+}
 read_sdc $flow_sdc
-set_propagated_clock [all_clocks]
+if {$route} {
+  set_propagated_clock [all_clocks]
+}
 
 # shift mode
-# Timed beside the functional one, so that hold repair sees the new flop's
-# scan input.
 set_mode shift
-define_scene ss_shift -mode shift -liberty [concat $slow_libs $bank_views/${bank_cell}_SS.lib]
-define_scene ff_shift -mode shift -liberty [concat [string map {_SS_ _FF_} $slow_libs] $bank_views/${bank_cell}_FF.lib]
+define_scene ss_shift -mode shift -liberty [concat $slow_libs $::env(BANK_SLOW_LIB)]
+define_scene ff_shift -mode shift -liberty [concat [string map {_SS_ _FF_} $slow_libs] $::env(BANK_FAST_LIB)]
 read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
+if {$route} {
+  set_propagated_clock [all_clocks]
+}
 set_mode func
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-remove_fillers
-set base_cells {}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
+# The kit's cell names tell whether a gate inverts.
+proc inverts {inst} {
+  set name [master_of $inst]
+  if {[regexp {^(INV|NAND|NOR|AOI|OAI)} $name]} {
+    return 1
+  }
+  if {[regexp {^(BUF|HB|AND|OR|AO|OA)} $name]} {
+    return 0
+  }
+  error "eco: no polarity known for [$inst getName] ($name)"
+}
+
+# priority register
+# Synthesis keeps the RTL's polarity, so the base register loads 0 from a
+# tie-low cell, and QN carries the inverse of the order select. Repair may
+# have buffered the tie's net on its way to the register.
+set registers {}
 foreach inst [$block getInsts] {
-  set base_cell([$inst getName]) 1
-  lappend base_cells [$inst getName]
-}
-set base_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    lappend base_nets [$net getName]
+  if {[string match u_allocator.descending* [$inst getName]] && [string match SDF* [master_of $inst]]} {
+    lappend registers $inst
   }
 }
-global_route -start_incremental
-
-# new netlist, cuts and borders
-set eco::prefix eco_priority
-eco::read_netlist $netlist
-eco::index_registers $block
-source $::env(MATCHES)
-
-# new registers
-set new_registers [eco::new_registers]
-foreach name $new_registers {
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $eco::master($name) -> size vt]} {
-    error "eco: no scan twin for $name ($eco::master($name))"
-  }
-  eco::add_register $block $name SDFHx${size}_ASAP7_75t_$vt
+if {[llength $registers] != 1} {
+  error "eco: [llength $registers] priority registers in the allocator, one expected"
 }
-puts "eco: new registers: $new_registers"
+set register [lindex $registers 0]
+set state_n [[$register findITerm QN] getNet]
+if {$state_n eq "NULL"} {
+  error "eco: [$register getName] has no QN net"
+}
+set constant [[$register findITerm D] getNet]
+set source $constant
+set tie [driver_of $source]
+while {$tie ne "" && [regexp {^(BUF|HB)} [master_of [$tie getInst]]]} {
+  set source [[[$tie getInst] findITerm A] getNet]
+  set tie [driver_of $source]
+}
+if {$tie eq "" || ![string match TIELO* [master_of [$tie getInst]]]} {
+  error "eco: [$register getName] loads from [$source getName], not from a tie-low cell"
+}
+set tie [$tie getInst]
+set register_place [center $register]
+puts "eco: [$register getName] ([master_of $register]) loads 0 from [$tie getName] through [$constant getName]"
 
-# cones
-eco::split_cuts $block
-eco::connect_points $block $eco::points
-eco::drive_cuts $block
-set removed [eco::sweep $block]
-puts "eco: [llength $eco::cuts] cuts, [llength $eco::points] register inputs"
-puts "eco: [llength $eco::added] cells added, $removed swept"
+# core reset
+# The second stage of the core reset synchronizer holds QN high in reset.
+# Behind the scan bypass gate, buffers and inverters spread the reset, and
+# the new gate takes the active-low net with a load nearest the register.
+set stages {}
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset_sync.second_stage* [$inst getName]]} {
+    lappend stages $inst
+  }
+}
+if {[llength $stages] != 1} {
+  error "eco: [llength $stages] second stages in the core reset synchronizer"
+}
+set bypass {}
+foreach iterm [[[[lindex $stages 0] findITerm QN] getNet] getITerms] {
+  if {[$iterm isInputSignal] && ![regexp {^(DFF|SDF|ASYNC)} [master_of [$iterm getInst]]]} {
+    lappend bypass [$iterm getInst]
+  }
+}
+set bypass [lsort -unique $bypass]
+if {[llength $bypass] != 1} {
+  error "eco: the core reset synchronizer feeds [llength $bypass] gates, one expected"
+}
+set bypass [lindex $bypass 0]
 
-# places
-eco::seed_places $eco::added
-foreach name $new_registers {
-  puts "eco: $name on clock leaf [eco::join_clock $block $name CLK]"
-  puts "eco: $name follows [eco::join_chain $block $name] in its scan chain"
+set front [list [list [output_net $bypass] [expr {1 - [inverts $bypass]}]]]
+set reset_net ""
+set reset_distance {}
+while {[llength $front]} {
+  lassign [lindex $front end] net high
+  set front [lrange $front 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [master_of $inst]]} {
+      lappend front [list [output_net $inst] [expr {$high ^ [inverts $inst]}]]
+    } elseif {!$high} {
+      set gap [distance [center $inst] $register_place]
+      if {$reset_distance eq "" || $gap < $reset_distance} {
+        set reset_net $net
+        set reset_distance $gap
+      }
+    }
+  }
+}
+if {$reset_net eq ""} {
+  error "eco: no active-low core reset net behind [$bypass getName]"
+}
+puts "eco: core reset [$reset_net getName] behind [$bypass getName] ([master_of $bypass])"
+
+# routing session
+# The incremental router follows every net whose pins change from here on.
+if {$route} {
+  global_route -start_incremental
+}
+
+# edit
+# Next state: rst_n AND QN, so the register clears in reset and toggles
+# otherwise.
+set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] u_allocator.descending_toggle]
+set next_state [odb::dbNet_create $block u_allocator.descending_next]
+[$register findITerm D] disconnect
+[$register findITerm D] connect $next_state
+[$gate findITerm A] connect $reset_net
+[$gate findITerm B] connect $state_n
+[$gate findITerm Y] connect $next_state
+set removed {}
+set touched [list $next_state $state_n $reset_net]
+set loads 0
+foreach iterm [$constant getITerms] {
+  if {[$iterm isInputSignal]} {
+    incr loads
+  }
+}
+if {$loads == 0 && $source eq $constant} {
+  lappend removed [$tie getName]
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $constant
+} else {
+  lappend touched $constant
 }
 global_connect
+puts "eco: added [$gate getName] ([master_of $gate]), removed [llength $removed] ([join $removed {, }])"
 
-# repair of the new nets
-# Every cell and net that was there before is dont_touch for the repair, so
-# buffers and sizes go only to the ECO's own cells and nets.
-set kept_cells {}
-foreach name $base_cells {
-  if {[$block findInst $name] ne "NULL"} {
-    lappend kept_cells $name
+# places
+# The flow keeps free sites beside the register in its row. Fill there goes
+# first, the gate starts right of the register, and every other cell is
+# locked while the placer legalizes it, so nothing else moves.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set box [$register getBBox]
+set room_left [expr {[$box xMin] - $eco_room_padding * $site_width}]
+set room_right [expr {[$box xMax] + $eco_room_padding * $site_width}]
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [master_of $inst]]} {
+    continue
+  }
+  set fill [$inst getBBox]
+  if {[$fill yMin] < [$box yMax] && [$fill yMax] > [$box yMin] && [$fill xMin] < $room_right && [$fill xMax] > $room_left} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
   }
 }
-set kept_nets {}
-foreach name $base_nets {
-  if {[$block findNet $name] ne "NULL"} {
-    lappend kept_nets $name
-  }
-}
-set kept_cells [get_cells $kept_cells]
-set kept_nets [get_nets $kept_nets]
-set_dont_touch $kept_cells
-set_dont_touch $kept_nets
+puts "eco: $fill_removed fill cells taken out beside the register"
 
-# legal places
-# Unchanged cells are locked, so only the ECO's cells move. Repair runs
-# again on the legal places, which lie further apart than the first ones.
+$gate setOrient [$register getOrient]
+$gate setLocation [$box xMax] [$box yMin]
+$gate setPlacementStatus PLACED
 set locked {}
 foreach inst [$block getInsts] {
-  if {[info exists base_cell([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ne $gate && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-foreach round {1 2} {
-  estimate_parasitics -placement
-  repair_design
-  repair_timing -setup -setup_margin $route_setup_margin
-  repair_timing -hold -hold_margin $route_hold_margin
-  detailed_placement
-}
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
-unset_dont_touch $kept_cells
-unset_dont_touch $kept_nets
+set dbu [$block getDbUnitsPerMicron]
+puts [format "eco: %s at %s, %.2f um from the register" [$gate getName] [$gate getLocation] \
+  [expr {double([distance [center $gate] $register_place]) / $dbu}]]
+
+# timing through the register
+estimate_parasitics -placement
+set report $results/$stage.eco_timing
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_checks -path_delay max -scenes ss -from [get_cells [$register getName]] -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay max -scenes ss -to [get_pins [$register getName]/D] -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -scenes ff -to [get_pins [$register getName]/D] -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+if {!$route} {
+  write_db $results/$stage.odb
+  write_def $results/$stage.def
+  write_verilog $results/$stage.v
+  exit
+}
 
 # touched nets
-# Every net with a pin that the ECO added, removed or moved loses its wires
-# and is routed again from its new guides.
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {![info exists base_cell([[$iterm getInst] getName])]} {
-      lappend touched $net
-      break
-    }
-  }
-}
-foreach name $eco::detached_names {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    lappend touched $net
-  }
-}
-set touched [lsort -unique $touched]
+# Every net that gained or lost a pin loses its wires and is routed again.
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -155,11 +271,10 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental
-
-# detailed route
 detailed_route -output_drc $results/final_route.drc -verbose 1
 
 # fill and final files
+# Extraction drops the router's patches, so the files are written first.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
@@ -180,8 +295,9 @@ foreach corner {ss ff ss_shift ff_shift} {
     report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end -digits 1 >> $results/final.timing
   }
 }
+report_checks -path_delay max -scenes ss -from [get_cells [$register getName]] -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/final.timing
+report_checks -path_delay min -scenes ff -to [get_pins [$register getName]/D] -format full_clock_expanded -digits 1 >> $results/final.timing
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/final.timing
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $results/final.timing
-report_checks -path_delay max -scenes ss -through [get_nets eco_priority_*] -format full_clock_expanded -digits 1 >> $results/final.timing
 report_design_area >> $results/final.timing
 report_cell_usage > $results/final.cells

@@ -1,107 +1,182 @@
 Top ECO: alternating allocator priority
 =======================================
 
-The allocator ECO could not be made within the specification's 250 added
-cells on the routed base top (``final.odb`` of 23:52), and the one layout run
-that was made did not route. The patched RTL passes the testbench, and the
-revision's top is not signed off.
+The allocator ECO is now one AND gate at the input of the base top's
+priority register, placed beside it with every other cell locked. On the
+routed top it adds 1 cell, removes none and moves none, routes with no
+violation, leaves the worst setup and hold slack as they were, and its
+netlist is equal to the patched RTL. The sign-off of ``quelea_agg-eco`` has
+not run.
 
-Patch and testbench
--------------------
+Earlier attempts
+----------------
 
-``eco/alloc_alternate.patch`` adds the toggle flop ``descending`` (0 after
-reset) and has each stage find its winners for both orders, with
-``lane_beats`` returning ``(other < lane) != descending``, and pick one set by
-the flop. Written this way, synthesis of the patched top gives 52,564 cells
-against 52,553 for the base, 11 more. The form that folds the flop into
-``lane_beats`` alone gave 53,050 (497 more). The testbench passes on the
-patched RTL (``signoff run signoff/quelea_agg_eco.toml --only
-lock,design,bench``): 16 of 16 items, sustained 62.4% of peak, peak 100%. No
-testbench check of starvation under skewed keys was added.
+The first approach copied the changed logic from the patched RTL's
+synthesized netlist into the routed top, up to nets that the top already
+had. The frozen allocator folded its fixed priority into sums of products
+of the lane FIFOs' registers, so the descending order had to be rebuilt
+from those registers: 629 gates were copied and 711 cells added, against
+the specification's 250, and the layout run left 17,226 detailed route
+violations, a setup WNS of -262 ps and a netlist that was not equal to the
+patched RTL. The base RTL was then changed to compute both orders
+(the record "Allocator base revision for the priority ECO"), first with a
+tie-low cell on the order select.
 
-Why the cones are large
------------------------
+We tried the tie-cell base on its placed top before routing, with a
+script that put a scan flop, an AND gate and an inverter in place of the
+tie. The edit was small, but the base was no longer what synthesis had
+written:
 
-A layout ECO copies the changed logic up to nets that the routed top already
-has. ``eco/match.py`` simulates both netlists on the same random register
-values and pairs nets with equal values. The routed top holds the first
-stage's eight winners and the second stage's winners of lanes 3, 4 and 7
-only. It holds no net for a pairwise contest, a blocked vector or a bank
-request, because synthesis folded the fixed priority into sums of products
-of the FIFO heads' registers. The descending order must therefore be built
-again from registers, and the five missing winners pass their role on to the
-FIFO pop and bank mask logic that they feed.
+- Timing treats a tie cell's output as a constant, so no path through the
+  descending order was ever timed, in synthesis or in layout. Once the
+  select toggles, those paths are live and far too long:
+
+  ::
+
+     worst slack max -1932.6
+     tns max -276619.4
+     Startpoint: u_allocator.descending$_DFF_P_
+     Endpoint: u_allocator.credit_count[20]$_DFF_P_
+                                 -1711.0   slack (VIOLATED)
+
+- The placement's repair had given 18 of the select's 24 loads tie cells of
+  their own, and had replaced the inverter of the select (``_057649_``, 16
+  loads) by tie-high cells, so the constant was built into the logic.
+  Equivalence checking found the placed base equal to its own RTL, but the
+  ECO netlist, with the copies taken back onto the select, not equal to the
+  patched RTL ("the designs differ at ``g_bank[3].u_bank.upd_valid`` in
+  frame 78").
+
+The base now holds the select in a register that loads 0 in every cycle.
+Timing and repair see an ordinary register, so both orders are timed and
+kept, and the ECO only changes the register's input.
 
 .. list-table::
    :header-rows: 1
 
-   * - attempt
-     - gates to copy
-   * - flop folded into ``lane_beats``, cut at the first routed net past it
-     - 658
-   * - the same, with the blocked vectors kept as targets
-     - 779
-   * - both orders and a select, winners as targets
-     - 700 (141 for the first stage, 559 for the second)
-   * - the same, with every register input checked after the cut
-     - 1,877 (596 register inputs)
+   * - base
+     - cells added
+     - removed
+     - moved
+     - setup WNS, placed (ps)
+     - equal to patched RTL
+   * - frozen RTL, cones copied (routed)
+     - 711
+     - 261
+     - -
+     - -262 (base +36.2)
+     - no
+   * - tie-low select (placed)
+     - 3
+     - 19
+     - 0
+     - -1,932.6 (base +46.9)
+     - no
+   * - register that loads 0 (placed)
+     - 1
+     - 0
+     - 0
+     - +44.9 (base +44.9)
+     - yes
 
-Layout run
-----------
+Trial on the placed top
+-----------------------
 
-``make eco-top`` with the third form copied 629 gates and removed 261 of the
-base, and with its repair buffers it added 711 cells. The second stage's logic lengthens the
-path from the lane FIFOs' heads to their clock gate enables, and the new
-cells crowd the crossbar, where the base top is already at its densest.
+``make eco-top-trial`` ran ``eco/top_eco.tcl`` on a copy of the placed
+register base and counted the change with ``eco/count.py``:
 
 ::
 
-   0 | -282.058 | -18510.2 | 151 | g_lane\[0\].u_fifo.g_entry\[5\].u_gate.u_icg/ENA
-   [INFO GRT-0752] Incremental routing of 1340 nets left an overflow of 708.
-   Violations left: 1860 Short on M2, 1342 Lef58EolKeepOut on M4, 1318 Short on M4, ...
-     514 at ( 68.94 113.14 ) - ( 70.62 115.24 ): more nets than tracks
-   [ERROR RCX-0577] 1777 faults of the layout; no parasitics are kept.
+   eco: u_allocator.descending$_DFF_P_ (SDFHx2_ASAP7_75t_L) loads 0 from _091018_ through _055650_
+   eco: core reset net16344 behind _071280_ (OA222x2_ASAP7_75t_L)
+   eco: added u_allocator.descending_toggle (AND2x2_ASAP7_75t_R), removed 0 ()
+   eco: u_allocator.descending_toggle at 95796 88830, 0.86 um from the register
+   eco: added 1 removed 0 moved 0
 
-The netlist that this run wrote was not equal to the patched RTL. First a
-cut's own net stood as a border, so a buffer drove the cut from itself (a
-loop that eqcheck rejected), and ``match.py`` now skips cut nets as borders.
-A second check, by simulation, found 583 register inputs that still differ:
-the routed top repeats the old winners' function beside the cut nets, mostly
-in the selects of ``lane_key``, ``lane_measure`` and ``lane_index``.
-``match.py`` now checks every register input of the routed netlist with the
-cuts driven and hands each one that differs its own cone, which is the last
-row of the table above.
+The tie-low cell stays, because it also holds 109 other register inputs.
+The gate went into the free sites that the flow keeps beside the register,
+and the placer moved nothing else (total displacement 0.0 um). Slack from
+the register is 168.5 ps at SS and at its input 646.1 ps, and hold at its
+input is +42.1 ps at FF, with ideal clocks before the tree. Equivalence
+checking proved the trial's netlist equal to the patched RTL, with
+``scan_en`` held at 0 and the banks compared at their pins.
+
+Routed top
+----------
+
+``make eco-top`` then ran on a copy of the routed register base with the
+ECO bank's timing views. On the routed top the tie's net reaches the
+register through repair buffers, and the script follows them back to the
+tie. Six fill cells came out beside the register and three went back after
+the gate was placed. Four nets were routed again: the gate's output, the
+register's QN, the reset net and the constant net that lost the register.
+
+::
+
+   eco: u_allocator.descending$_DFF_P_ (SDFHx2_ASAP7_75t_L) loads 0 from _091018_ through net29850
+   eco: 4 nets routed again
+   eco: fill added 0 removed 3 moved 0
+   eco: added 1 removed 0 moved 0
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - base
-     - ECO run
-   * - cells added
-     - 250
-     -
-     - 711
-   * - setup WNS at SS (placement estimate)
+     - base (routed)
+     - ECO
+   * - cells added, removed, moved
+     - 250 added, 500 moved
+     - -
+     - 1, 0, 0
+   * - setup WNS at SS (ps)
      - 0
-     - +36.2 ps (routed)
-     - -262 ps
+     - +27.1
+     - +27.1
+   * - hold WNS at FF (ps)
+     - 0
+     - +10.4
+     - +10.4
+   * - setup slack from the priority register (ps)
+     - 0
+     - -
+     - +137.2
+   * - hold slack at the register's input (ps)
+     - 0
+     - -
+     - +48.3
    * - detailed route violations
      - 0
      - 0
-     - 17,226
+     - 0
+   * - scan chains (project check)
+     - pass
+     - -
+     - 32 of 32, pass
    * - equivalence with the patched RTL
-     -
-     -
-     - not equal
+     - proved
+     - -
+     - proved (``make eco-top-equiv``)
 
-Open
-----
+Timing is from extracted parasitics at SS and FF in both modes, as in the
+flow's finish step. The sign-off command's frozen check, run alone on this
+result through a copy of ``signoff/quelea_agg_eco.toml`` that points at it,
+gave the same counts (``cells_added`` 1, ``cells_moved`` 0,
+``cells_resized`` 0) and 53 rerouted nets. Beside the four above, these are
+most likely neighbours whose wires the detailed router changed while it
+cleared the two violations of its first pass. The check passed pins, pin
+order, outline and clock tree, and failed one item: the exception
+``u_allocator.descending*`` matches no change, since the register neither
+moves nor leaves its leaf. The configuration must drop that entry.
 
-The ECO needs about 140 cells for the first stage alone, and the second
-stage cannot be joined at its winners in five lanes. A top whose allocator
-keeps its contest or blocked vectors as nets (a keep in the base RTL) would
-let the ECO join there. Until the base changes, the ECO revision's top is
-not made, ``signoff/quelea_agg_eco.toml`` has passed lock, design and bench
-only, and the ECO bank has not been signed off inside a top.
+The count fails as it should. With 600 cells of a placed result shifted
+by one site, it reported ``eco: added 1 removed 0 moved 600`` and ``eco:
+FAIL 600 cells moved, at most 500`` (exit 1), and a DEF cut off in its
+component list gave ``count cannot run`` (exit 1). An equivalence proof
+also fails where it should: the tie-cell trial above was found not equal.
+
+Not run
+-------
+
+The GDS of the ECO top, its views and the sign-off of ``quelea_agg-eco``
+have not run. No testbench run checks the ECO netlist.

@@ -129,8 +129,7 @@ reason = "row beats use bits 79 to 0, and the specification ignores the rest of 
 [frozen]
 start = "build/quelea_agg/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_allocator.descending*"]
-reason = "the priority register keeps its place, clock leaf and scan position; it is listed in case the ECO's legal placement moves it beside its new gate"
+reason = "the ECO adds one gate at the priority register's input; the register keeps its place, clock leaf and scan position"
 
 # ECO limits of the specification
 [[goal]]
