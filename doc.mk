@@ -4,8 +4,8 @@
 
 doc-pictures:
 	mkdir -p doc/images
-	convert $(TOP)/7_route.png -resize 720x doc/images/quelea_agg.png
-	convert $(BANK)/7_route.png -resize 720x doc/images/agg_bank.png
+	convert $(TOP)/final.png -resize 720x doc/images/quelea_agg.png
+	convert $(BANK)/final.png -resize 720x doc/images/agg_bank.png
 	convert $(TOP)/5_place_congestion.png -resize 720x doc/images/quelea_agg_congestion.png
 
 # static IR drop maps from the last whole sign-off run of each level

@@ -428,6 +428,46 @@ command names them.
        the present grids, so that the chip can hold them to its own rules.
      - None. The ir check's current files of those runs give the figures.
 
+Status of DR-23 to DR-32 after the closure pass:
+
+* DR-23: the allocator's base revision is the frozen base by record (the
+  record "RTL freeze", commit 7614db6), now 80 cells over the frozen RTL in
+  its register form. Both base levels were rebuilt on it and signed off again
+  in whole runs, and both ECOs were made again on the new databases.
+* DR-24: fixed at the cause. The select is a register that loads 0, so the
+  descending paths are timed in the base, and ECO 1 only changes the
+  register's input. The function of the descending logic is proved by the
+  ECO top's equivalence with the patched RTL (``make eco-top-equiv``); no
+  proof of the base with the select opened was written.
+* DR-25: the ECO revision's interface states what alternation bounds and
+  what it does not (a middle lane between two persistent contenders, an
+  all-spilling burst). Bench run ``test=skewed`` reports set 7's share
+  (4.2% on the base, 16.7% on the ECO revision) and, under
+  ``+revision=eco``, checks that neither of two contending sets is overtaken
+  by more than one update of the other. No run reports the longest wait of
+  each set.
+* DR-26: the same run fails the base revision under ``+revision=eco``, so
+  it sees an RTL that does not alternate. No mutant in ``lane_beats`` was
+  drawn, so the kill is not shown.
+* DR-27: fixed. Both top configurations and the bank's include the
+  generated supply points, ``make supply-points`` writes them, and the ir
+  checks of the present grids read 0.74% for the bank and 0.54% (VDD) and
+  0.41% (VSS) for the top on its first layout of this grid. No sign-off
+  target depends on ``supply-points``; the files are committed and were
+  written again from each final layout.
+* DR-28: measured. The top's drop is 0.54% against 0.8%, and the bank's
+  0.74% against 1.2%; the shares were not moved.
+* DR-29: fixed. The grid script and the own floorplan check take the
+  spacing beside each strap from the spacing table. The check failed on the
+  earlier bank (280 tracks), and the rebuilt band is 22.13 um with 283
+  tracks free.
+* DR-30: the plan gives 38% of the M7 tracks, and the top routes with no
+  overflow and no router fault.
+* DR-31: the contract gives M8 widths of 1.0 to 1.7 um, says that M8 over
+  the unit carries only these straps, and gives the unit's current.
+* DR-32: the integration notes say that current density is not checked and
+  give the currents that the ir check reports; no own check reads them.
+
 The third review found no fault in the strap widths (0.544 um is in the M6
 and M7 width tables, 0.288 um and 0.12 um in those of M6 and M5), in the
 spacing between straps (0.072 and 0.096 um, where the tables ask 0.072 um),

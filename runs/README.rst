@@ -130,3 +130,53 @@ taps. A dash means the run did not measure it.
      - 17,226
      - -
      - ``eco_top.rst``
+   * - closure pass, bank (ten wide straps, LVT tree, band 22.13 um)
+     - bank
+     - sign-off, PASS (recorded)
+     - +85.4
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 1,351
+     - ``agg_bank_cts.rst``
+   * - closure pass, bank ECO (last repair on extracted wires)
+     - bank ECO
+     - sign-off, PASS (recorded)
+     - +31.2
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 1,361
+     - ``eco_bank.rst``
+   * - closure pass, top (register select, new grid, reordered chains)
+     - top
+     - sign-off, 29 of 29 checks pass; record failed on a stale pending row
+     - +26.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 12,713
+     - ``quelea_agg_backend.rst``, ``quelea_agg_ir.rst``
+   * - closure pass, flat timing with all eight banks
+     - top and banks
+     - own check, PASS (SS and FF, func and shift)
+     - +23.7
+     - 0
+     - +5.5
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``
+   * - ECO 1 on the routed top (one AND2 gate)
+     - top ECO
+     - finish, equivalent; sign-off running at this commit
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``eco_top.rst``

@@ -162,3 +162,15 @@ Sign-off with the record
 A whole run with ``--record`` (``signoff run signoff/agg_bank_eco.toml -j 4
 --record``) on the same ECO database gives ``SIGNOFF PASS agg_bank-eco: 29
 passed``, and its figures now stand in ``runs/signoff.csv``.
+
+Closure pass
+------------
+
+The ECO was made again on the rebuilt bank (commit e88c4b3). The patch adds
+98 cells and sweeps 2; the reroute of 233 nets left faults against wires it
+could not move, so the script now routes every net named in a fault again
+(one round cleared them), and a last repair on the extracted wires added 4
+buffers where the saturating sum came out 0.8 ps short. The ECO bank is
+equivalent to the patched RTL, the SBY proof of the saturating sum passes,
+and ``signoff run signoff/agg_bank_eco.toml --record`` gave SIGNOFF PASS
+(29 checks; setup +31.2 ps, hold +11.9 ps, 5,439 cells at synthesis).

@@ -280,3 +280,20 @@ The typical corner was not run, since hold is judged at SS and FF and setup
 at SS. A run with the bank's insertion delay ignored needs another clock
 tree at the top, so it was not done. The flat figures use the flow's SPEF,
 and sign-off's own extraction was compared in one session only.
+
+Closure pass
+------------
+
+``make flat-timing THREADS=2 CPUS=12-14 FLAT_JOBS=2`` on the final top of
+the closure pass (09:06) with the bank of 08:35, all eight banks flat:
+
+::
+
+   SS func: setup 23.7 ps (top to bank 203.1, bank to top 165.1, inside banks 81.2), hold 39.5 ps
+   SS shift: setup 3312.7 ps, hold 39.5 ps
+   FF func: setup 220.3 ps, hold 5.5 ps (top to bank 43.8, bank to top 24.4, inside banks 13.6)
+   FF shift: setup 3504.5 ps, hold 5.5 ps (top to bank 45.6, bank to top 24.4, inside banks 13.6)
+   flat timing: 4 sessions, 0 failed: PASS
+
+The hold miss at ``scan_in[31]`` of the second pass does not recur. Flat
+timing of the ECO top with the ECO banks was not run.

@@ -158,3 +158,69 @@ The hold margin of 10 ps at routing costs about 4,800 buffers for a worst
 hold of -2 ps before repair. A smaller margin was not tried. The insertion
 delay could come down if the bank pins were fed by a faster trunk, which was
 not tried either.
+
+Closure pass
+------------
+
+The top was rebuilt on the allocator's base revision (register select), the
+rebuilt bank (ten wide M6 straps a net, band 22.13 um, LVT tree) and the new
+supply grid. The changes to the back end, each tried on copies of the
+databases first:
+
+- The tree uses LVT BUFx12f and BUFx16f with a BUFx24 root, and the RTL's
+  ICGx1 gates are sized to ICGx5 before it is built. With BUFx8 in the list
+  the builder used it for most trunk stages (mean 427 ps at SS in the build
+  of 08:46); without it 370 ps.
+- The scan chains are reordered by clock leaf right after the tree
+  (``flow/scan_reorder.tcl``): 12,711 leaf changes between chain
+  neighbours fell to 1,675.
+- Nets that span 50 um or more after the first placement run on M4 to M7
+  with a repeater at least every 100 um. The routing step chooses them again
+  from the spans after the tree and repair (2,237 nets). Held to M5 to M7,
+  or to M4 to M7 from the first placement on, the detailed router's first
+  pass left 414,000 and 118,000 to 191,000 faults.
+- The allocator's priority register keeps 6 free sites on each side for
+  ECO 1 through every legal placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (finish step, extracted)
+     - third pass
+     - closure pass
+   * - mean insertion clk_core, SS / FF
+     - 421 / 230 ps
+     - 369.6 / 236.8 ps
+   * - mean insertion clk_noc, SS / FF
+     - 160 / 81 ps
+     - 128.6 / 77.2 ps
+   * - hold buffers after the tree / at routing
+     - 5,890 / 4,828 (10,834 in the layout)
+     - 248 / 1,163 (1,411)
+   * - repeaters from repair_design at placement
+     - not planned
+     - 3,840 in 2,367 nets, then 920 timing buffers
+   * - router violations
+     - 0
+     - 0
+   * - utilization
+     - 67.8%
+     - 66.9%
+   * - clock skew at SS with the banks' leaves (own figures)
+     - 63.4 ps
+     - 75.4 ps, against 75 in the plan
+
+The finish step's own report shows setup -9.9 ps at two synchronizer first
+stages in the NoC FIFO. Both paths start at ``scan_mode``, which the flow's
+constraints leave free and every sign-off mode holds by case analysis, so
+they are not paths of the design; the hold buffers that shift-mode repair
+put on them made them long. The skew figure is set by bank 2's earliest
+leaf, its register files, which the bank clocks about 25 ps ahead of its
+flops on purpose, against the latest lane FIFO flop; the top's own flops
+span 31 ps. It stays open at 0.4 ps over the plan.
+
+The build of this pass ran at ``THREADS=8`` for the top. A make call at
+another thread count later rebuilt the top's floorplan to placement stages
+in ``build/`` (the stamps hold the command line, CPU list included); the
+final files of 09:06 were not touched, and synthesis was checked to give the
+identical netlist at either count.

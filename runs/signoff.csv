@@ -15,16 +15,33 @@ agg_bank,synth_cells,5496
 agg_bank,timed_endpoints,10866
 agg_bank,wire_length_um,65666.8
 agg_bank-eco,bench_peak_rows_pct,100
+agg_bank-eco,bench_skewed_set7_share_pct,16.7
 agg_bank-eco,bench_sustained_rows_pct,62.4
-agg_bank-eco,cell_area_um2,1441.58
+agg_bank-eco,cell_area_um2,1360.66
 agg_bank-eco,core_area_um2,4007.05
 agg_bank-eco,die_area_um2,4290.37
 agg_bank-eco,excepted_endpoints,0
 agg_bank-eco,exceptions,2
-agg_bank-eco,hold_slack_ns,0.007001
+agg_bank-eco,hold_slack_ns,0.011864
 agg_bank-eco,period_ns,1.111
-agg_bank-eco,power_mw,67.6762
-agg_bank-eco,setup_slack_ns,0.031502
+agg_bank-eco,power_mw,67.8157
+agg_bank-eco,setup_slack_ns,0.031208
 agg_bank-eco,synth_cells,5439
 agg_bank-eco,timed_endpoints,10870
-agg_bank-eco,wire_length_um,62818.9
+agg_bank-eco,wire_length_um,66950.8
+quelea_agg,bench_peak_rows_pct,100
+quelea_agg,bench_skewed_set7_share_pct,4.2
+quelea_agg,bench_sustained_rows_pct,57.9
+quelea_agg,cell_area_um2,12713.5
+quelea_agg,core_area_um2,70574.3
+quelea_agg,die_area_um2,71787.7
+quelea_agg,excepted_endpoints,1128
+quelea_agg,exceptions,10
+quelea_agg,hold_slack_ns,0.006256
+quelea_agg,max_delays_ns,1.111
+quelea_agg,period_ns,1.111
+quelea_agg,power_mw,562.61
+quelea_agg,setup_slack_ns,0.026788
+quelea_agg,synth_cells,52633
+quelea_agg,timed_endpoints,71069
+quelea_agg,wire_length_um,785874
