@@ -11,6 +11,11 @@ PNR = laypnr
 PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl $(PIN) $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -1)
 
+# what a stage's stamp holds of the command: the tool, its version and the
+# thread count, which can change a result, but not the CPU list
+SYNTH_ID = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_VERSION)
+PNR_ID = $(PNR) -threads $(THREADS) $(PNR_VERSION)
+
 # simulation and equivalence
 SIM = poppy
 EQUIV = eqcheck
