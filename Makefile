@@ -41,7 +41,7 @@ endef
 
 # bank synthesis
 $(BANK)/1_synth.stamp: $(BANK_RTL) FORCE
-	$(call stamp,$@,$(BANK_RTL) $(SYNTH_SCRIPT) $(KIT) constraints/agg_bank_func.sdc,$(SYNTH_RUN) $(SYNTH_VERSION))
+	$(call stamp,$@,$(BANK_RTL) $(SYNTH_SCRIPT) $(KIT) constraints/agg_bank_func.sdc,$(SYNTH_ID))
 
 $(BANK)/1_synth.v: $(BANK)/1_synth.stamp
 	$(SYNTH_RUN) agg_bank $(BANK) constraints/agg_bank_func.sdc $(BANK_RTL) > $(BANK)/1_synth.log 2>&1 \
@@ -51,16 +51,16 @@ $(BANK)/1_synth.v: $(BANK)/1_synth.stamp
 BANK_FLOW = $(KIT) flow/agg_bank.tcl constraints/agg_bank_func.sdc constraints/agg_bank_flow.sdc
 
 $(BANK)/2_floorplan.stamp: $(BANK)/1_synth.v FORCE
-	$(call stamp,$@,$< flow/floorplan.tcl $(BANK_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< flow/floorplan.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/3_pdn.stamp: $(BANK)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< flow/pdn.tcl $(BANK_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< flow/pdn.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/4_scan.stamp: $(BANK)/3_pdn.odb FORCE
-	$(call stamp,$@,$< flow/scan.tcl $(BANK_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< flow/scan.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/5_place.stamp: $(BANK)/4_scan.odb FORCE
-	$(call stamp,$@,$< flow/place.tcl $(BANK_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< flow/place.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/2_floorplan.odb: $(BANK)/2_floorplan.stamp
 	DESIGN=agg_bank RESULTS=$(BANK) $(PNR_RUN) flow/floorplan.tcl > $(BANK)/2_floorplan.log 2>&1 \
@@ -91,7 +91,7 @@ early-bank: $(BANK)/5_place.odb
 
 # top synthesis, with the bank as a black box
 $(TOP)/1_synth.stamp: $(TOP_RTL) FORCE
-	$(call stamp,$@,$(TOP_RTL) $(SYNTH_SCRIPT) $(KIT) constraints/quelea_agg_func.sdc,$(SYNTH_RUN) $(SYNTH_VERSION))
+	$(call stamp,$@,$(TOP_RTL) $(SYNTH_SCRIPT) $(KIT) constraints/quelea_agg_func.sdc,$(SYNTH_ID))
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	$(SYNTH_RUN) quelea_agg $(TOP) constraints/quelea_agg_func.sdc -blackbox agg_bank $(TOP_RTL) > $(TOP)/1_synth.log 2>&1 \

@@ -14,14 +14,14 @@ TOP_VIEWS_DIR = build/views/quelea_agg
 ECO_TOP_VIEWS = $(ECO)/views/quelea_agg
 
 $(TOP_VIEWS_DIR)/quelea_agg.stamp: $(TOP)/final.odb FORCE
-	$(call stamp,$@,$(TOP)/final.odb flow/top_abstract.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$(TOP)/final.odb flow/top_abstract.tcl,$(PNR_ID))
 
 $(TOP_VIEWS_DIR)/quelea_agg.lef: $(TOP_VIEWS_DIR)/quelea_agg.stamp
 	DATABASE=$(TOP)/final.odb LEF=$@ $(PNR_RUN) flow/top_abstract.tcl > $(TOP_VIEWS_DIR)/quelea_agg.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS_DIR)/quelea_agg.log; exit 1; }
 
 $(ECO_TOP_VIEWS)/quelea_agg.stamp: $(ECO_TOP)/final.odb FORCE
-	$(call stamp,$@,$(ECO_TOP)/final.odb flow/top_abstract.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$(ECO_TOP)/final.odb flow/top_abstract.tcl,$(PNR_ID))
 
 $(ECO_TOP_VIEWS)/quelea_agg.lef: $(ECO_TOP_VIEWS)/quelea_agg.stamp
 	DATABASE=$(ECO_TOP)/final.odb LEF=$@ $(PNR_RUN) flow/top_abstract.tcl > $(ECO_TOP_VIEWS)/quelea_agg.log 2>&1 \

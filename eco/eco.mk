@@ -43,7 +43,7 @@ $(sort $(ECO_BANK_RTL) $(ECO_TOP_RTL)): $(ECO)/rtl/patched ;
 
 # bank synthesis
 $(ECO_BANK)/1_synth.stamp: $(ECO)/rtl/patched FORCE
-	$(call stamp,$@,$(ECO_BANK_RTL) $(SYNTH_SCRIPT) $(KIT) constraints/agg_bank_func.sdc,$(SYNTH_RUN) $(SYNTH_VERSION))
+	$(call stamp,$@,$(ECO_BANK_RTL) $(SYNTH_SCRIPT) $(KIT) constraints/agg_bank_func.sdc,$(SYNTH_ID))
 
 $(ECO_BANK)/1_synth.v: $(ECO_BANK)/1_synth.stamp
 	$(SYNTH_RUN) agg_bank $(ECO_BANK) constraints/agg_bank_func.sdc $(ECO_BANK_RTL) > $(ECO_BANK)/1_synth.log 2>&1 \
@@ -52,7 +52,7 @@ $(ECO_BANK)/1_synth.v: $(ECO_BANK)/1_synth.stamp
 # bank ECO
 # The script works on a copy of the base bank's final database.
 $(ECO_BANK)/final.stamp: $(ECO_BANK)/1_synth.v $(BANK)/final.odb FORCE
-	$(call stamp,$@,$(BANK)/final.odb $(ECO_BANK)/1_synth.v eco/bank_eco.tcl eco/cones.tcl $(BANK_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$(BANK)/final.odb $(ECO_BANK)/1_synth.v eco/bank_eco.tcl eco/cones.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(ECO_BANK)/final.odb: $(ECO_BANK)/final.stamp
 	cp $(BANK)/final.odb $(ECO_BANK)/start.odb
@@ -90,7 +90,7 @@ $(ECO_BANK)/equiv.log: $(ECO_BANK)/final.v $(ECO_BANK)/1_synth.v
 ECO_BANK_VIEW_INPUTS = $(ECO_BANK)/final.odb flow/views.tcl $(KIT) flow/agg_bank.tcl constraints/agg_bank_views.sdc
 
 $(ECO_BANK_VIEWS)/agg_bank.stamp: $(ECO_BANK)/final.odb FORCE
-	$(call stamp,$@,$(ECO_BANK_VIEW_INPUTS),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$(ECO_BANK_VIEW_INPUTS),$(PNR_ID))
 
 $(ECO_BANK_VIEWS)/agg_bank.lef $(ECO_BANK_VIEWS)/agg_bank_SS.lib &: $(ECO_BANK_VIEWS)/agg_bank.stamp
 	DESIGN=agg_bank RESULTS=$(ECO_BANK) VIEWS=$(ECO_BANK_VIEWS) CORNER=SS $(PNR_RUN) flow/views.tcl \
@@ -114,7 +114,7 @@ eco-top-trial: $(ECO_TOP_TRIAL)/placed.odb
 eco-top-equiv: $(ECO_TOP)/equiv.log
 
 $(ECO_TOP)/1_synth.stamp: $(ECO)/rtl/patched FORCE
-	$(call stamp,$@,$(ECO_TOP_RTL) $(SYNTH_SCRIPT) $(KIT) constraints/quelea_agg_func.sdc,$(SYNTH_RUN) $(SYNTH_VERSION))
+	$(call stamp,$@,$(ECO_TOP_RTL) $(SYNTH_SCRIPT) $(KIT) constraints/quelea_agg_func.sdc,$(SYNTH_ID))
 
 $(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.stamp
 	$(SYNTH_RUN) quelea_agg $(ECO_TOP) constraints/quelea_agg_func.sdc -blackbox agg_bank $(ECO_TOP_RTL) > $(ECO_TOP)/1_synth.log 2>&1 \
@@ -128,7 +128,7 @@ $(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.stamp
 ECO_TOP_COUNT = $(PYTHON) eco/count.py --config $(ECO_TOP_SIGNOFF)
 
 $(ECO_TOP_TRIAL)/placed.stamp: $(TOP)/5_place.odb FORCE
-	$(call stamp,$@,$(TOP)/5_place.odb $(TOP)/5_place.def $(TOP)/agg_bank_ss.lib $(TOP)/agg_bank_ff.lib eco/top_eco.tcl eco/count.py $(ECO_TOP_SIGNOFF) $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$(TOP)/5_place.odb $(TOP)/5_place.def $(TOP)/agg_bank_ss.lib $(TOP)/agg_bank_ff.lib eco/top_eco.tcl eco/count.py $(ECO_TOP_SIGNOFF) $(TOP_FLOW),$(PNR_ID))
 
 $(ECO_TOP_TRIAL)/placed.odb: $(ECO_TOP_TRIAL)/placed.stamp
 	cp $(TOP)/5_place.odb $(ECO_TOP_TRIAL)/start.odb
@@ -142,7 +142,7 @@ $(ECO_TOP_TRIAL)/placed.odb: $(ECO_TOP_TRIAL)/placed.stamp
 $(ECO_TOP_TRIAL)/placed.def $(ECO_TOP_TRIAL)/placed.v: $(ECO_TOP_TRIAL)/placed.odb ;
 
 $(ECO_TOP)/final.stamp: $(TOP)/final.odb $(ECO_BANK_VIEWS)/agg_bank_SS.lib $(ECO_BANK_VIEWS)/agg_bank_FF.lib FORCE
-	$(call stamp,$@,$(TOP)/final.odb $(TOP)/final.def $(ECO_BANK_VIEWS)/agg_bank_SS.lib $(ECO_BANK_VIEWS)/agg_bank_FF.lib eco/top_eco.tcl eco/count.py $(ECO_TOP_SIGNOFF) $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$(TOP)/final.odb $(TOP)/final.def $(ECO_BANK_VIEWS)/agg_bank_SS.lib $(ECO_BANK_VIEWS)/agg_bank_FF.lib eco/top_eco.tcl eco/count.py $(ECO_TOP_SIGNOFF) $(TOP_FLOW),$(PNR_ID))
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/final.stamp
 	cp $(TOP)/final.odb $(ECO_TOP)/start.odb

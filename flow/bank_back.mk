@@ -14,7 +14,7 @@ views-bank: $(BANK_VIEWS_DIR)/agg_bank.lef $(foreach corner,$(BANK_CORNERS),$(BA
 
 # clock tree
 $(BANK)/6_cts.stamp: $(BANK)/5_place.odb FORCE
-	$(call stamp,$@,$< flow/cts.tcl $(BANK_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< flow/cts.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/6_cts.odb: $(BANK)/6_cts.stamp
 	DESIGN=agg_bank RESULTS=$(BANK) $(PNR_RUN) flow/cts.tcl > $(BANK)/6_cts.log 2>&1 \
@@ -22,7 +22,7 @@ $(BANK)/6_cts.odb: $(BANK)/6_cts.stamp
 
 # routing
 $(BANK)/7_route.stamp: $(BANK)/6_cts.odb FORCE
-	$(call stamp,$@,$< flow/route.tcl $(BANK_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< flow/route.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/7_route.odb: $(BANK)/7_route.stamp
 	DESIGN=agg_bank RESULTS=$(BANK) $(PNR_RUN) flow/route.tcl > $(BANK)/7_route.log 2>&1 \
@@ -32,7 +32,7 @@ $(BANK)/7_route.def: $(BANK)/7_route.odb ;
 
 # fill and final database
 $(BANK)/final.stamp: $(BANK)/7_route.odb FORCE
-	$(call stamp,$@,$< flow/finish.tcl $(BANK_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< flow/finish.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/final.odb: $(BANK)/final.stamp
 	DESIGN=agg_bank RESULTS=$(BANK) $(PNR_RUN) flow/finish.tcl > $(BANK)/final.log 2>&1 \
@@ -52,7 +52,7 @@ $(BANK)/final.gds: $(BANK)/final_gds.stamp
 BANK_VIEW_INPUTS = $(BANK)/final.odb flow/views.tcl $(KIT) flow/agg_bank.tcl constraints/agg_bank_views.sdc
 
 $(BANK_VIEWS_DIR)/agg_bank.stamp: $(BANK)/final.odb FORCE
-	$(call stamp,$@,$(BANK_VIEW_INPUTS),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$(BANK_VIEW_INPUTS),$(PNR_ID))
 
 $(BANK_VIEWS_DIR)/agg_bank.lef $(BANK_VIEWS_DIR)/agg_bank_SS.lib &: $(BANK_VIEWS_DIR)/agg_bank.stamp
 	DESIGN=agg_bank RESULTS=$(BANK) VIEWS=$(BANK_VIEWS_DIR) CORNER=SS $(PNR_RUN) flow/views.tcl \

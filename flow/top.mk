@@ -40,7 +40,7 @@ $(BANK_VIEWS) &: $(TOP)/agg_bank.stamp
 	cp $(BANK_PUBLISHED)/agg_bank_FF.lib $(TOP)/agg_bank_ff.lib
 else
 $(TOP)/agg_bank.stamp: $(if $(BANK_DB_FOUND),,$(BANK)/5_place.odb) FORCE
-	$(call stamp,$@,$(BANK_DB) flow/bank_abstract.tcl $(KIT) flow/quelea_agg.tcl constraints/agg_bank_views.sdc,$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$(BANK_DB) flow/bank_abstract.tcl $(KIT) flow/quelea_agg.tcl constraints/agg_bank_views.sdc,$(PNR_ID))
 
 $(TOP)/agg_bank.lef $(TOP)/agg_bank_ss.lib &: $(TOP)/agg_bank.stamp
 	BANK_DB=$(BANK_DB) CORNER=SS RESULTS=$(TOP) $(PNR_RUN) flow/bank_abstract.tcl > $(TOP)/agg_bank_ss.log 2>&1 \
@@ -53,25 +53,25 @@ endif
 
 # stamps
 $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(TOP)/agg_bank.lef $(TOP)/agg_bank_ss.lib FORCE
-	$(call stamp,$@,$(TOP)/1_synth.v $(TOP)/agg_bank.lef $(TOP)/agg_bank_ss.lib flow/top_floorplan.tcl $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$(TOP)/1_synth.v $(TOP)/agg_bank.lef $(TOP)/agg_bank_ss.lib flow/top_floorplan.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/3_pdn.stamp: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< flow/top_pdn.tcl $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< flow/top_pdn.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/4_scan.stamp: $(TOP)/3_pdn.odb $(TOP)/agg_bank_ss.lib FORCE
-	$(call stamp,$@,$< $(TOP)/agg_bank_ss.lib flow/top_scan.tcl $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< $(TOP)/agg_bank_ss.lib flow/top_scan.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/5_place.stamp: $(TOP)/4_scan.odb $(TOP)/agg_bank_ss.lib FORCE
-	$(call stamp,$@,$< $(TOP)/agg_bank_ss.lib flow/top_place.tcl $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< $(TOP)/agg_bank_ss.lib flow/top_place.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/6_cts.stamp: $(TOP)/5_place.odb $(BANK_TIMING) FORCE
-	$(call stamp,$@,$< $(BANK_TIMING) flow/top_cts.tcl $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< $(BANK_TIMING) flow/top_cts.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/7_route.stamp: $(TOP)/6_cts.odb $(BANK_TIMING) FORCE
-	$(call stamp,$@,$< $(BANK_TIMING) flow/top_route.tcl $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< $(BANK_TIMING) flow/top_route.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/final.stamp: $(TOP)/7_route.odb $(BANK_TIMING) FORCE
-	$(call stamp,$@,$< $(BANK_TIMING) flow/top_finish.tcl $(TOP_FLOW),$(PNR_RUN) $(PNR_VERSION))
+	$(call stamp,$@,$< $(BANK_TIMING) flow/top_finish.tcl $(TOP_FLOW),$(PNR_ID))
 
 # The bank's GDS counts by its content only, so that it is never made here.
 $(TOP)/final_gds.stamp: $(TOP)/final.def $(TOP)/agg_bank.lef FORCE
