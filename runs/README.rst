@@ -152,7 +152,7 @@ taps. A dash means the run did not measure it.
      - ``eco_bank.rst``
    * - closure pass, top (register select, new grid, reordered chains)
      - top
-     - sign-off, 29 of 29 checks pass; record failed on a stale pending row
+     - sign-off, PASS (second whole run; the first failed only its record check on a stale pending row)
      - +26.8
      - 0
      - +6.3
