@@ -1,7 +1,15 @@
 # Quelea-AGG build: synthesis and the bank's layout steps
 
+# Thread counts. A layout stage's result depends on its thread count, so
+# each level's stages are pinned to the count that made the recorded
+# layouts; sign-off runs and checks take THREADS. CPU_FIRST moves the CPU
+# list, so that two makes can run side by side.
 THREADS ?= 8
-CPUS ?= 0-$(shell expr $(THREADS) - 1)
+BANK_THREADS ?= 4
+TOP_THREADS ?= 8
+ECO_THREADS ?= 3
+CPU_FIRST ?= 0
+CPUS ?= $(CPU_FIRST)-$(shell expr $(CPU_FIRST) + $(THREADS) - 1)
 PIN = taskset -c $(CPUS)
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -11,6 +19,8 @@ include tools/tools.mk
 
 BANK = build/agg_bank
 TOP = build/quelea_agg
+$(BANK)/% build/views/%: THREADS = $(BANK_THREADS)
+$(TOP)/%: THREADS = $(TOP_THREADS)
 
 # The register file comes from its Liberty view; rtl/macros holds its
 # simulation model only.

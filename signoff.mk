@@ -3,17 +3,51 @@
 OWN_CHECKS = check-floorplan-bank check-floorplan-top check-chains-bank check-chains-top check-vt \
   scan-shift-bank reset-x flat-timing clock-metrics-bank clock-metrics-top
 
-.PHONY: signoff
+.PHONY: signoff signoff-layouts
 
-# The bank runs first, since the top's levels check reads the bank's run.
-# One whole run at a time, and every step runs even after a failure.
+# SIGNOFF_FLAGS go to every whole run (--release for a release run), and a
+# run named in RECORD (agg_bank, agg_bank-eco, quelea_agg, quelea_agg-eco)
+# writes its figures to runs/signoff.csv. SIGNOFF_JOBS is each run's job count.
+SIGNOFF_FLAGS ?=
+RECORD ?=
+SIGNOFF_JOBS ?= $(THREADS)
+signoff_flags = $(SIGNOFF_FLAGS) $(if $(filter $(1),$(RECORD)),--record)
+
+SIGNOFF_BASE_STEPS = signoff-bank signoff-top
+SIGNOFF_ECO_STEPS = eco-bank-proof signoff-eco-bank signoff-eco-top
+
+# every layout and view that the runs read, built first by one make, so that
+# the runs never build
+signoff-layouts: $(BANK)/final.def $(BANK)/final.gds $(BANK)/1_synth.v views-bank \
+  $(TOP)/final.def $(TOP)/final.gds $(TOP)/1_synth.v \
+  $(ECO_BANK)/final.def $(ECO_BANK)/final.gds $(ECO_BANK)/1_synth.v eco-bank-views \
+  $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/1_synth.v
+
+# The bank runs before the top, since the top's levels check reads the
+# bank's run, and the ECO bank before the ECO top. With ECO_CPUS set, the
+# ECO revision's runs go side by side with the base's, on those CPUs. Every
+# step runs even after a failure.
 signoff:
-	@failed=""; \
-	for step in signoff-bank signoff-top eco-bank-proof signoff-eco-bank signoff-eco-top $(OWN_CHECKS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+	@mkdir -p build/signoff; rm -f build/signoff/failed; \
+	steps() { \
+	  extra=$$1; shift; \
+	  for step in "$$@"; do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step $$extra || echo $$step >> build/signoff/failed; \
+	  done; \
+	}; \
+	echo "=== signoff-layouts"; \
+	$(MAKE) --no-print-directory signoff-layouts || echo signoff-layouts >> build/signoff/failed; \
+	if [ -n "$(ECO_CPUS)" ]; then \
+	  steps "" $(SIGNOFF_BASE_STEPS) > build/signoff/base_steps.log 2>&1 & \
+	  steps "CPUS=$(ECO_CPUS)" $(SIGNOFF_ECO_STEPS) > build/signoff/eco_steps.log 2>&1; \
+	  wait; \
+	  cat build/signoff/base_steps.log build/signoff/eco_steps.log; \
+	else \
+	  steps "" $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS); \
+	fi; \
+	steps "" $(OWN_CHECKS); \
+	test ! -s build/signoff/failed || { echo "signoff: failed:" $$(cat build/signoff/failed); exit 1; }
 
 # supply points
 # Both levels' sign-off feeds its grid at the points that the supply contract

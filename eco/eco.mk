@@ -4,6 +4,7 @@
 include tools/eco.mk
 
 ECO = build/eco
+$(ECO)/%: THREADS = $(ECO_THREADS)
 ECO_PATCHES = eco/bank_saturate.patch eco/alloc_alternate.patch eco/interface.patch
 ECO_BANK = $(ECO)/agg_bank
 ECO_BANK_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(BANK_RTL))
@@ -102,7 +103,7 @@ $(ECO_BANK_VIEWS)/agg_bank_TT.lib $(ECO_BANK_VIEWS)/agg_bank_FF.lib: $(ECO_BANK_
 
 # sign-off of the ECO bank
 signoff-eco-bank: $(ECO_BANK)/final.def $(ECO_BANK)/final.gds $(ECO_BANK)/1_synth.v
-	$(PIN) signoff run $(ECO_BANK_SIGNOFF) -j $(THREADS) --out $(ECO)/signoff/agg_bank
+	$(PIN) signoff run $(ECO_BANK_SIGNOFF) -j $(SIGNOFF_JOBS) $(call signoff_flags,agg_bank-eco) --out $(ECO)/signoff/agg_bank
 
 # top synthesis, with the bank as a black box
 # The ECO top is not made from this netlist. Sign-off reads it as the
@@ -170,5 +171,5 @@ $(ECO_TOP)/equiv.log: $(ECO_TOP)/final.v $(ECO_TOP)/1_synth.v $(ECO_BANK_VIEWS)/
 	@tail -1 $@
 
 # sign-off of the ECO top, after the ECO bank's own run
-signoff-eco-top: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/1_synth.v
-	$(PIN) signoff run $(ECO_TOP_SIGNOFF) -j $(THREADS) --out $(ECO)/signoff/quelea_agg
+signoff-eco-top: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/1_synth.v eco-bank-views
+	$(PIN) signoff run $(ECO_TOP_SIGNOFF) -j $(SIGNOFF_JOBS) $(call signoff_flags,quelea_agg-eco) --out $(ECO)/signoff/quelea_agg

@@ -66,4 +66,4 @@ $(BANK_VIEWS_DIR)/agg_bank_TT.lib $(BANK_VIEWS_DIR)/agg_bank_FF.lib: $(BANK_VIEW
 # A whole run takes a while, so it is left to its own target and never
 # started by the layout steps.
 signoff-bank: $(BANK)/final.def $(BANK)/final.gds $(BANK)/1_synth.v
-	$(PIN) signoff run $(BANK_SIGNOFF) -j $(THREADS) --out build/signoff/agg_bank
+	$(PIN) signoff run $(BANK_SIGNOFF) -j $(SIGNOFF_JOBS) $(call signoff_flags,agg_bank) --out build/signoff/agg_bank

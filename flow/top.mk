@@ -126,5 +126,5 @@ $(TOP)/7_route.png: $(TOP)/7_route.def $(TOP)/agg_bank.lef flow/top_picture.tcl
 # sign-off
 # A whole run takes a while, so it is left to its own target and never
 # started by the layout steps.
-signoff-top: $(TOP)/final.def $(TOP)/final.gds $(TOP)/1_synth.v
-	$(PIN) signoff run $(TOP_SIGNOFF) -j $(THREADS) --out build/signoff/quelea_agg
+signoff-top: $(TOP)/final.def $(TOP)/final.gds $(TOP)/1_synth.v views-bank
+	$(PIN) signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) $(call signoff_flags,quelea_agg) --out build/signoff/quelea_agg
