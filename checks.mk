@@ -15,7 +15,7 @@ TOP_NETLIST ?= $(call latest_netlist,$(TOP))
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: check-floorplan-bank check-floorplan-top check-vt check-chains-bank check-chains-top scan-shift-bank reset-x \
-  flat-timing clock-metrics-bank clock-metrics-top
+  flat-timing flat-timing-eco clock-metrics-bank clock-metrics-top
 
 check-floorplan-bank:
 	$(PYTHON) scripts/check_floorplan.py $(BANK_PLACED).def
@@ -54,6 +54,12 @@ FLAT_JOBS ?= 2
 flat-timing:
 	$(PIN) $(PYTHON) scripts/flat_timing.py --bank-netlist $(BANK)/final.v --bank-spef $(BANK)/final.spef \
 	  --top-netlist $(TOP)/final.v --top-spef $(TOP)/final.spef --out $(CHECKS)/flat \
+	  --sta $(STA) --jobs $(FLAT_JOBS) --threads $(THREADS)
+
+# the ECO revision: the ECO top with the ECO banks
+flat-timing-eco:
+	$(PIN) $(PYTHON) scripts/flat_timing.py --bank-netlist $(ECO_BANK)/final.v --bank-spef $(ECO_BANK)/final.spef \
+	  --top-netlist $(ECO_TOP)/final.v --top-spef $(ECO_TOP)/final.spef --out $(CHECKS)/flat_eco \
 	  --sta $(STA) --jobs $(FLAT_JOBS) --threads $(THREADS)
 
 # clock trees and utilization of the routed levels against their plan

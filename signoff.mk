@@ -1,7 +1,7 @@
 # The whole sign-off: both levels and both ECOs to GDS, the command on each, then the own checks
 
 OWN_CHECKS = check-floorplan-bank check-floorplan-top check-chains-bank check-chains-top check-vt \
-  scan-shift-bank reset-x flat-timing clock-metrics-bank clock-metrics-top
+  scan-shift-bank reset-x flat-timing flat-timing-eco clock-metrics-bank clock-metrics-top
 
 .PHONY: signoff signoff-layouts
 

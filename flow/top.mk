@@ -5,18 +5,17 @@ TOP_FLOW = $(KIT) flow/quelea_agg.tcl constraints/quelea_agg_func.sdc constraint
 TOP_SIGNOFF ?= signoff/quelea_agg.toml
 
 # bank views
-# The top takes the views that the bank publishes with its final database.
-# Where the bank has published none yet, the top writes its own from the
-# bank's latest database, and only where none exists is the bank built,
-# through placement. Either way the bank's files are read as they are and
-# never made here.
+# The top takes the views that the bank publishes with its final database,
+# and make builds the bank through them first, so that the top never depends
+# on what build/ held when make started. BANK_EARLY=yes lets the top start
+# from the views that it writes itself from the bank's latest database (its
+# placement, where nothing later exists), for trials only.
 BANK_PUBLISHED = build/views/agg_bank
-BANK_PUBLISHED_VIEWS := $(wildcard $(BANK_PUBLISHED)/agg_bank.lef $(BANK_PUBLISHED)/agg_bank_SS.lib $(BANK_PUBLISHED)/agg_bank_FF.lib)
-BANK_DB_FOUND := $(or $(wildcard $(BANK)/final.odb),$(lastword $(sort $(wildcard $(BANK)/[0-9]_*.odb))))
-BANK_DB ?= $(or $(BANK_DB_FOUND),$(BANK)/5_place.odb)
+BANK_PUBLISHED_VIEWS = $(BANK_PUBLISHED)/agg_bank.lef $(BANK_PUBLISHED)/agg_bank_SS.lib $(BANK_PUBLISHED)/agg_bank_FF.lib
 BANK_VIEWS = $(TOP)/agg_bank.lef $(TOP)/agg_bank_ss.lib $(TOP)/agg_bank_ff.lib
 BANK_TIMING = $(TOP)/agg_bank_ss.lib $(TOP)/agg_bank_ff.lib
 BANK_GDS = $(BANK)/final.gds
+BANK_EARLY ?= no
 
 .PHONY: abstract-bank floorplan-top pdn-top scan-top place-top cts-top route-top finish-top gds-top signoff-top
 
@@ -30,8 +29,8 @@ route-top: $(TOP)/7_route.odb $(TOP)/7_route.png
 finish-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
-ifeq ($(words $(BANK_PUBLISHED_VIEWS)),3)
-$(TOP)/agg_bank.stamp: FORCE
+ifneq ($(BANK_EARLY),yes)
+$(TOP)/agg_bank.stamp: $(BANK_PUBLISHED_VIEWS) FORCE
 	$(call stamp,$@,$(BANK_PUBLISHED_VIEWS),cp)
 
 $(BANK_VIEWS) &: $(TOP)/agg_bank.stamp
@@ -39,6 +38,9 @@ $(BANK_VIEWS) &: $(TOP)/agg_bank.stamp
 	cp $(BANK_PUBLISHED)/agg_bank_SS.lib $(TOP)/agg_bank_ss.lib
 	cp $(BANK_PUBLISHED)/agg_bank_FF.lib $(TOP)/agg_bank_ff.lib
 else
+BANK_DB_FOUND := $(or $(wildcard $(BANK)/final.odb),$(lastword $(sort $(wildcard $(BANK)/[0-9]_*.odb))))
+BANK_DB ?= $(or $(BANK_DB_FOUND),$(BANK)/5_place.odb)
+
 $(TOP)/agg_bank.stamp: $(if $(BANK_DB_FOUND),,$(BANK)/5_place.odb) FORCE
 	$(call stamp,$@,$(BANK_DB) flow/bank_abstract.tcl $(KIT) flow/quelea_agg.tcl constraints/agg_bank_views.sdc,$(PNR_ID))
 
