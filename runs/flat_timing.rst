@@ -295,5 +295,28 @@ the closure pass (09:06) with the bank of 08:35, all eight banks flat:
    FF shift: setup 3504.5 ps, hold 5.5 ps (top to bank 45.6, bank to top 24.4, inside banks 13.6)
    flat timing: 4 sessions, 0 failed: PASS
 
-The hold miss at ``scan_in[31]`` of the second pass does not recur. Flat
-timing of the ECO top with the ECO banks was not run.
+The hold miss at ``scan_in[31]`` of the second pass does not recur.
+
+ECO revision
+------------
+
+``make flat-timing-eco THREADS=4 CPUS=11-14`` on the ECO top (09:24) with
+all eight ECO banks (08:48), both from the ECO scripts on the closure-pass
+databases, which a clean checkout rebuilds bit for bit (the top's
+``6_cts.def`` and the bank's ``final.def`` compared equal):
+
+::
+
+   SS func: setup 16.7 ps (top to bank 203.2, bank to top 165.0, inside banks 16.7), hold 39.5 ps
+   SS shift: setup 3312.7 ps, hold 39.5 ps
+   FF func: setup 220.4 ps, hold 5.5 ps (top to bank 44.0, bank to top 24.4, inside banks 13.7)
+   FF shift: setup 3504.5 ps, hold 5.5 ps (top to bank 45.7, bank to top 24.4, inside banks 13.7)
+   flat timing: 4 sessions, 0 failed: PASS
+
+The worst setup path is the saturating sum inside bank 6, from
+``u_accumulate.forward`` to the way-0 sum register file. It reads 16.7 ps
+flat against 31.2 ps in the ECO bank's own sign-off: the register file's
+typical-only view carries the 10% derate in both, but flat timing gives the
+bank's clock its arrival through the top's tree at each copy, and bank 6
+sits at the far end of the trunk. The boundary paths are those of the base
+within 0.2 ps, since ECO 1 adds one gate that is not on them.
