@@ -35,3 +35,22 @@ equiv-alloc-base: $(TOP)/1_synth.v
 	$(TOP_EQUIV) --hold u_allocator.descending --netlist $< --stages $(TOP)/1_synth.stages --out $(TOP)/equiv_frozen $(FROZEN_RTL)/rtl/*.sv \
 	  > $(TOP)/equiv_frozen.log 2>&1 || { tail -20 $(TOP)/equiv_frozen.log; exit 1; }
 	@echo "frozen RTL ($(RTL_FREEZE)): $$(tail -1 $(TOP)/equiv_frozen.log)"
+
+# Equivalence of the base top with its order select opened
+# The base never loads 1 into u_allocator.descending, so its descending order
+# is proved only with the register cut on both sides and its output driven
+# from a free input. The reference is the ECO revision's RTL, which differs
+# from the base in that register's input alone. Both the synthesized and the
+# placed netlist are proved.
+ALLOC_OPEN ?= $(CHECKS)/alloc_open
+
+.PHONY: equiv-alloc-open
+
+equiv-alloc-open: $(TOP)/1_synth.v $(TOP)/5_place.v eco-rtl
+	mkdir -p $(ALLOC_OPEN)
+	$(TOP_EQUIV) --open u_allocator.descending --netlist $(TOP)/1_synth.v --stages $(TOP)/1_synth.stages \
+	  --out $(ALLOC_OPEN)/synth $(ECO_TOP_RTL) > $(ALLOC_OPEN)/synth.log 2>&1 || { tail -20 $(ALLOC_OPEN)/synth.log; exit 1; }
+	@echo "synthesized top, select opened: $$(tail -1 $(ALLOC_OPEN)/synth.log)"
+	$(TOP_EQUIV) --open u_allocator.descending --netlist $(TOP)/5_place.v --stages $(TOP)/1_synth.stages \
+	  --out $(ALLOC_OPEN)/place $(ECO_TOP_RTL) > $(ALLOC_OPEN)/place.log 2>&1 || { tail -20 $(ALLOC_OPEN)/place.log; exit 1; }
+	@echo "placed top, select opened: $$(tail -1 $(ALLOC_OPEN)/place.log)"

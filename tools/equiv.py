@@ -23,6 +23,54 @@ def hold_register(body, name):
     return body[:flop.start()] + "\n" + tie + body[flop.end():]
 
 
+def open_port(name):
+    return "open_" + re.sub(r"\W", "_", name)
+
+
+def add_input(header, body, port):
+    header = header.rstrip()
+    if not header.endswith(")"):
+        sys.exit("equiv: no port list to take %s" % port)
+    return header[:-1] + ", %s)" % port, "\n  input %s;\n  wire %s;" % (port, port) + body
+
+
+def open_netlist(header, body, name):
+    """Drive a flop's output net from a free input, through an inverter where the flop gives QN"""
+    flops = list(re.finditer(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\%s\$\S*)\s*\((.*?)\);" % re.escape(name),
+                             body, flags=re.M | re.S))
+    if len(flops) != 1:
+        sys.exit("equiv: %d flops named %s in the netlist, 1 expected" % (len(flops), name))
+    flop = flops[0]
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", flop.group(3))}
+    port = open_port(name)
+    if pins.get("QN"):
+        driver = "  INVx1_ASAP7_75t_R %s  (\n    .A(%s),\n    .Y(%s)\n  );" % (port + "_inverter", port, pins["QN"])
+    elif pins.get("Q"):
+        driver = "  BUFx2_ASAP7_75t_R %s  (\n    .A(%s),\n    .Y(%s)\n  );" % (port + "_buffer", port, pins["Q"])
+    else:
+        sys.exit("equiv: flop %s drives no Q or QN" % name)
+    body = body[:flop.start()] + "\n" + driver + body[flop.end():]
+    print("equiv: netlist flop %s (%s) opened to input %s" % (flop.group(2), flop.group(1), port))
+    return add_input(header, body, port)
+
+
+def open_reference(text, name):
+    """Replace the reference's one-bit register of that name by a free input"""
+    header, body = text.split(";", 1)
+    cells = [cell for cell in re.finditer(r"^  (\\\$\w+)\s+#\((.*?)^  \) \S+ \((.*?)^  \);\n", body, flags=re.M | re.S)
+             if re.search(r"\.Q\(\\%s \)" % re.escape(name), cell.group(3))]
+    if len(cells) != 1:
+        sys.exit("equiv: %d registers drive %s in the reference, 1 expected" % (len(cells), name))
+    cell = cells[0]
+    if "dff" not in cell.group(1) or not re.search(r"\.WIDTH\(32'd1\)", cell.group(2)):
+        sys.exit("equiv: %s in the reference is driven by %s, not a one-bit register" % (name, cell.group(1)))
+    port = open_port(name)
+    body = body[:cell.start()] + "  assign \\%s  = %s;\n" % (name, port) + body[cell.end():]
+    print("equiv: reference register %s (%s) opened to input %s" % (name, cell.group(1), port))
+    header, body = add_input(header, body, port)
+    return header + ";" + body
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -37,6 +85,8 @@ def main():
     parser.add_argument("--mode", default="replace")
     parser.add_argument("--hold", action="append", default=[],
                         help="register whose D is tied low in the netlist; its output is held at 0")
+    parser.add_argument("--open", action="append", default=[],
+                        help="one-bit register cut on both sides; its output is driven from a free input")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -56,6 +106,13 @@ def main():
     for box in args.blackbox:
         command += ["--blackbox", box]
     subprocess.run(command + [os.path.realpath(s) for s in args.sources], check=True)
+    if args.open:
+        with open(reference) as handle:
+            text = handle.read()
+        for name in args.open:
+            text = open_reference(text, name)
+        with open(reference, "w") as handle:
+            handle.write(text)
 
     # netlist copy without its scan outputs
     with open(args.netlist) as handle:
@@ -67,6 +124,8 @@ def main():
         sys.exit("equiv: scan_out declaration not found in " + args.netlist)
     for name in args.hold:
         body = hold_register(body, name)
+    for name in args.open:
+        header, body = open_netlist(header, body, name)
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(header + ";" + body)
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "st"))
