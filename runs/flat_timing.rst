@@ -315,9 +315,9 @@ databases, which a clean checkout rebuilds bit for bit (the top's
 
 The worst setup path is the saturating sum inside bank 6, from
 ``u_accumulate.forward`` to the way-0 sum register file. It reads 16.7 ps
-flat against 31.2 ps in the ECO bank's own sign-off. The register file's
-typical-only view carries the 10% derate in both. The 14.5 ps between
-the two come from the clock arrivals that the top's tree gives each copy;
-the path's clock detail was not read further.
-The boundary paths are those of the base
+flat against 31.2 ps in the ECO bank's own sign-off. Both launch and
+capture run through the bank's own tree (capture through its register-file
+branch, 117 ps from the bank's clock pin at SS), and the path credits 25.8
+ps of reconvergence pessimism. Where the 14.5 ps between the two figures
+come from was not worked out. The boundary paths are those of the base
 within 0.2 ps, since ECO 1 adds one gate that is not on them.
