@@ -117,3 +117,4 @@ include eco/eco.mk
 include doc.mk
 include signoff.mk
 include handoff.mk
+include bench.mk

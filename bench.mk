@@ -1,0 +1,72 @@
+# Bench runs of the allocator's order on both revisions, beside sign-off's bench
+
+# defaults for make -f bench.mk; the Makefile sets its own
+THREADS ?= 8
+CPU_FIRST ?= 0
+PIN ?= taskset -c $(CPU_FIRST)-$(shell expr $(CPU_FIRST) + $(THREADS) - 1)
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+ECO ?= build/eco
+
+include tools/bench.mk
+
+BENCH_OUT ?= build/bench
+BENCH_SEEDS ?= 1 2 3
+
+.PHONY: bench-waits bench-mutant-order
+
+# sources
+# The RTL's clock gate is the kit's cell, so its model is read too. It goes
+# last, because its `timescale would otherwise carry into the benches and
+# round their 1 ps steps to 10 ps.
+BENCH_CELL_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_BASE_RTL = rtl/quelea_pkg.sv $(filter-out rtl/quelea_pkg.sv,$(sort $(wildcard rtl/*.sv))) rtl/macros/fakeregfile_128x64.sv
+BENCH_ECO_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(BENCH_BASE_RTL))
+WAIT_BENCH = tb/quelea_tb_pkg.sv tb/quelea_wait_monitor.sv tb/quelea_wait_tb.sv
+
+# longest waits per set, cases 1, 1h and 2 on each revision and seed
+# A run passes only with exit status 0 and its own BENCH PASS line.
+WAITS = $(BENCH_OUT)/waits
+
+bench-waits: $(ECO)/rtl/patched
+	@mkdir -p $(WAITS)
+	@printf '%s\n' $(BENCH_BASE_RTL) $(WAIT_BENCH) $(BENCH_CELL_MODEL) > $(WAITS)/base.f
+	@printf '%s\n' $(BENCH_ECO_RTL) $(WAIT_BENCH) $(BENCH_CELL_MODEL) > $(WAITS)/eco.f
+	@status=0; \
+	for revision in base eco; do \
+	  for seed in $(BENCH_SEEDS); do \
+	    log=$(WAITS)/$${revision}_$$seed.log; \
+	    $(call bench_run,$(WAITS)/$$revision.f,quelea_wait_tb,$$seed) +revision=$$revision +seed=$$seed > $$log 2>&1 \
+	      && grep -q "^BENCH PASS" $$log || { echo "$$log: run failed"; status=1; }; \
+	    grep "^waits\|^BENCH" $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+# fixed-order mutant of the ECO allocator
+# lane_beats ignores descending, so both orders are ascending. The ECO bench's
+# skewed run must pass on the patched RTL and end with its own BENCH FAIL line
+# on the mutant, and so must the wait bench's order check. A mutant that fails
+# to build or to run counts as a survivor.
+MUTANT_PATCH ?= tests/cases/alloc_fixed_order.patch
+MUTANT = $(BENCH_OUT)/mutant
+MUTANT_RTL = $(patsubst rtl/%,$(MUTANT)/rtl/%,$(BENCH_BASE_RTL))
+SKEWED_BENCH = $(ECO)/tb/quelea_tb_pkg.sv $(ECO)/tb/quelea_tb.sv
+SKEWED_ARGS = +test=skewed +seed=13 +revision=eco
+
+bench-mutant-order: $(ECO)/rtl/patched
+	rm -rf $(MUTANT)
+	mkdir -p $(MUTANT)
+	cp -r $(ECO)/rtl $(MUTANT)/rtl
+	patch -s -p1 -d $(MUTANT) < $(MUTANT_PATCH)
+	@printf '%s\n' $(BENCH_ECO_RTL) $(SKEWED_BENCH) $(BENCH_CELL_MODEL) > $(MUTANT)/control.f
+	@printf '%s\n' $(MUTANT_RTL) $(SKEWED_BENCH) $(BENCH_CELL_MODEL) > $(MUTANT)/skewed.f
+	@printf '%s\n' $(MUTANT_RTL) $(WAIT_BENCH) $(BENCH_CELL_MODEL) > $(MUTANT)/waits.f
+	@$(call bench_run,$(MUTANT)/control.f,quelea_tb,13) $(SKEWED_ARGS) > $(MUTANT)/control.log 2>&1 \
+	  && grep -q "^BENCH PASS" $(MUTANT)/control.log \
+	  || { echo "patched RTL fails the skewed run, see $(MUTANT)/control.log"; exit 1; }
+	@echo "patched RTL: skewed run passes"
+	@$(call bench_run,$(MUTANT)/skewed.f,quelea_tb,13) $(SKEWED_ARGS) > $(MUTANT)/skewed.log 2>&1; \
+	  grep "^BENCH FAIL" $(MUTANT)/skewed.log || { echo "mutant survives the skewed run, see $(MUTANT)/skewed.log"; exit 1; }
+	@$(call bench_run,$(MUTANT)/waits.f,quelea_wait_tb,1) +revision=eco +seed=1 +cases=1 > $(MUTANT)/waits.log 2>&1; \
+	  grep "^BENCH FAIL" $(MUTANT)/waits.log || { echo "mutant survives the wait bench, see $(MUTANT)/waits.log"; exit 1; }
+	@echo "mutant $(MUTANT_PATCH) killed"
