@@ -444,11 +444,20 @@ Status of DR-23 to DR-32 after the closure pass:
   all-spilling burst). Bench run ``test=skewed`` reports set 7's share
   (4.2% on the base, 16.7% on the ECO revision) and, under
   ``+revision=eco``, checks that neither of two contending sets is overtaken
-  by more than one update of the other. No run reports the longest wait of
-  each set.
-* DR-26: the same run fails the base revision under ``+revision=eco``, so
-  it sees an RTL that does not alternate. No mutant in ``lane_beats`` was
-  drawn, so the kill is not shown.
+  by more than one update of the other. ``make bench-waits`` reports the
+  longest wait of each set in both cases and a half-peak form of the first,
+  on both revisions (the record "Allocator order: longest waits and the
+  fixed-order mutant"): sets 1 to 6 wait up to 403 cycles on the ECO
+  revision, against at most 19 on the base, so no bound holds for them, as
+  the finding says. The interface keeps "starting with the lowest after a
+  core reset", because the reset value of the toggle is specified together
+  with the synchronizer's two edges. The run also showed that set *s* keeps
+  lane (*s* + *k*) mod 8 rather than lane *s*; the interface now says so.
+* DR-26: the same skewed run fails the base revision under
+  ``+revision=eco``, and ``make bench-mutant-order`` shows that it kills a
+  ``lane_beats`` that ignores ``descending``, as does the wait bench's order
+  check. The order check of the fix lives in that bench, not in sign-off's,
+  whose files were frozen for the release runs.
 * DR-27: fixed. Both top configurations and the bank's include the
   generated supply points, ``make supply-points`` writes them, and the ir
   checks of the present grids read 0.74% for the bank and 0.54% (VDD) and

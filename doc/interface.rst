@@ -596,9 +596,12 @@ every edge, whether or not updates are waiting. A NoC reset does not touch
 it.
 
 Each row's updates are spread over the lanes that follow the previous row's
-last lane, so with eight active sets and eight lanes the update of set *s*
-always travels in lane *s*. The bounds below are for that case, with the
-conditions given in each row.
+last lane, so with eight active sets and eight lanes each set keeps one
+lane: set *s* travels in lane (*s* + *k*) mod 8, where *k* is the lane that
+follows the last one used by the rows before the eight-set configuration. A
+configuration beat does not move the lane pointer, so *k* depends on what
+came before. The bounds below are for the sets in lanes 0 and 7, which are
+sets 0 and 7 when *k* is 0, with the conditions given in each row.
 
 .. list-table::
    :header-rows: 1
@@ -607,8 +610,8 @@ conditions given in each row.
      - bound
      - base
      - ECO
-   * - sets 0 and 7 send every update to one bank, which has a credit in
-       every cycle
+   * - the sets in lanes 0 and 7 send every update to one bank, which has
+       a credit in every cycle
      - an update of either set is overtaken by at most one update of the
        other set from a later row
      - no (set 7 by up to five)
