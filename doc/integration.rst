@@ -89,25 +89,26 @@ configurations. The ECO revision keeps every pin where it was.
      - ``row_tdata``, ``row_tuser``, ``row_tvalid``, ``row_tready``,
        ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_mode``, and
        ``scan_in`` and ``scan_out`` of chains 16 to 30, all between 65.6
-       and 128.6 um from the south edge
+       and 128.5 um from the south edge
    * - top, east
      - M4
      - ``res_tdata``, ``res_tlast``, ``res_tvalid``, ``res_tready``,
        ``clk_noc``, ``rst_noc_n``, and ``scan_in`` and ``scan_out`` of
-       chain 31, between 65.5 and 116.0 um from the south edge
+       chain 31, between 65.5 and 110.4 um from the south edge
    * - top, north and south
      - M5
      - ``scan_in`` and ``scan_out`` of chains 0 to 15, two chains beside
        each bank (north row: chains 0 to 7, south row: chains 8 to 15)
    * - top, supply
      - M7
-     - ``VDD`` and ``VSS`` straps across the whole block
+     - ``VDD`` and ``VSS``, 327 straps each across the whole block
    * - bank, south
      - M5
      - all 323 signal pins, between 8.1 and 69.6 um from the west edge
+       (pin centres 8.17 to 69.52 um)
    * - bank, supply
      - M6
-     - ``VDD`` and ``VSS``, six straps each
+     - ``VDD`` and ``VSS``, ten straps each
 
 Port budgets
 ------------
