@@ -54,21 +54,60 @@ def open_netlist(header, body, name):
     return add_input(header, body, port)
 
 
-def open_reference(text, name):
-    """Replace the reference's one-bit register of that name by a free input"""
-    header, body = text.split(";", 1)
-    cells = [cell for cell in re.finditer(r"^  (\\\$\w+)\s+#\((.*?)^  \) \S+ \((.*?)^  \);\n", body, flags=re.M | re.S)
-             if re.search(r"\.Q\(\\%s \)" % re.escape(name), cell.group(3))]
+def open_word_register(text, nets, port):
+    """Replace a one-bit word-level register that drives one of nets by an assign from port"""
+    alternatives = "|".join(re.escape(net) for net in nets)
+    cells = list(re.finditer(r"^[ \t]*\\\$\w*dff\w*\s+#\([^;]*?\.Q\(\s*(%s)\s*\)\s*\);[ \t]*\n" % alternatives,
+                             text, flags=re.M))
     if len(cells) != 1:
-        sys.exit("equiv: %d registers drive %s in the reference, 1 expected" % (len(cells), name))
+        return text, None
     cell = cells[0]
-    if "dff" not in cell.group(1) or not re.search(r"\.WIDTH\(32'd1\)", cell.group(2)):
-        sys.exit("equiv: %s in the reference is driven by %s, not a one-bit register" % (name, cell.group(1)))
-    port = open_port(name)
-    body = body[:cell.start()] + "  assign \\%s  = %s;\n" % (name, port) + body[cell.end():]
-    print("equiv: reference register %s (%s) opened to input %s" % (name, cell.group(1), port))
+    if not re.search(r"\.WIDTH\(32'd1\)", cell.group(0)):
+        sys.exit("equiv: register of %s is wider than one bit" % cell.group(1))
+    text = text[:cell.start()] + "  assign %s = %s;\n" % (cell.group(1), port) + text[cell.end():]
+    header, body = text.split(";", 1)
     header, body = add_input(header, body, port)
-    return header + ";" + body
+    return header + ";" + body, cell.group(1)
+
+
+def open_reference(path, name):
+    with open(path) as handle:
+        text = handle.read()
+    text, net = open_word_register(text, ["\\%s " % name], open_port(name))
+    if not net:
+        sys.exit("equiv: no single one-bit register %s in the reference" % name)
+    with open(path, "w") as handle:
+        handle.write(text)
+    print("equiv: reference register %s opened to input %s" % (name, open_port(name)))
+
+
+def open_stages(folder, name):
+    """Open the register in every stage of the synthesis ladder too"""
+    # Hints are not believed, but a stage without the golden's ports takes
+    # the whole ladder out, and the placed netlist was not proved without it.
+    ladder = os.path.join(folder, "ladder.txt")
+    if not os.path.exists(ladder):
+        sys.exit("equiv: no ladder.txt in " + folder)
+    with open(ladder) as handle:
+        stages = [line.split("\t")[2] for line in handle if line.startswith("stage\t")]
+    texts = {}
+    for stage in stages:
+        with open(os.path.join(folder, stage)) as handle:
+            texts[stage] = handle.read()
+
+    # early stages name the register by a hash and assign the name from it
+    nets = ["\\%s " % name]
+    for text in texts.values():
+        nets += re.findall(r"^\s*assign\s+%s\s*=\s*([\w$]+)\s*;" % re.escape("\\%s " % name), text, flags=re.M)
+    nets = sorted(set(nets))
+
+    for stage, text in texts.items():
+        text, net = open_word_register(text, nets, open_port(name))
+        if not net:
+            sys.exit("equiv: stage %s has no single register of %s among %s" % (stage, name, " ".join(nets)))
+        with open(os.path.join(folder, stage), "w") as handle:
+            handle.write(text)
+    print("equiv: %d synthesis stages opened at %s" % (len(stages), " ".join(nets)))
 
 
 def main():
@@ -106,13 +145,8 @@ def main():
     for box in args.blackbox:
         command += ["--blackbox", box]
     subprocess.run(command + [os.path.realpath(s) for s in args.sources], check=True)
-    if args.open:
-        with open(reference) as handle:
-            text = handle.read()
-        for name in args.open:
-            text = open_reference(text, name)
-        with open(reference, "w") as handle:
-            handle.write(text)
+    for name in args.open:
+        open_reference(reference, name)
 
     # netlist copy without its scan outputs
     with open(args.netlist) as handle:
@@ -129,6 +163,8 @@ def main():
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(header + ";" + body)
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "st"))
+    for name in args.open:
+        open_stages(os.path.join(inputs, "st"), name)
 
     # job
     libs = ",".join("'%s'" % lib for lib in args.lib)
