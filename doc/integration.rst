@@ -101,7 +101,7 @@ configurations. The ECO revision keeps every pin where it was.
        each bank (north row: chains 0 to 7, south row: chains 8 to 15)
    * - top, supply
      - M7
-     - ``VDD`` and ``VSS``, 327 straps each across the whole block
+     - ``VDD`` and ``VSS`` straps across the whole block, 327 pin shapes each
    * - bank, south
      - M5
      - all 323 signal pins, between 8.1 and 69.6 um from the west edge
