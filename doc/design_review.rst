@@ -434,11 +434,16 @@ Status of DR-23 to DR-32 after the closure pass:
   record "RTL freeze", commit 7614db6), now 80 cells over the frozen RTL in
   its register form. Both base levels were rebuilt on it and signed off again
   in whole runs, and both ECOs were made again on the new databases.
-* DR-24: fixed at the cause. The select is a register that loads 0, so the
-  descending paths are timed in the base, and ECO 1 only changes the
-  register's input. The function of the descending logic is proved by the
-  ECO top's equivalence with the patched RTL (``make eco-top-equiv``); no
-  proof of the base with the select opened was written.
+* DR-24: fixed at the cause, and the function is proved on the base. The
+  select is a register that loads 0, so the descending paths are timed in
+  the base, and ECO 1 only changes the register's input. ``make
+  equiv-alloc-open`` proves the base top's synthesized and placed netlists
+  equal to the patched RTL with ``u_allocator.descending`` cut on both sides
+  and driven from a free input, and a copy of the patched RTL with one
+  descending comparison changed fails both proofs (the record "Allocator
+  base revision for the priority ECO"). The toggle itself is proved by the
+  ECO top's equivalence (``make eco-top-equiv``). The routed base netlist
+  was not proved with the select opened.
 * DR-25: the ECO revision's interface states what alternation bounds and
   what it does not (a middle lane between two persistent contenders, an
   all-spilling burst). Bench run ``test=skewed`` reports set 7's share

@@ -85,3 +85,49 @@ equal those of the frozen RTL (peak 100%, sustained 57.9%).
 A mutant in the descending logic would survive on the base revision, since
 the select is never 1 there; the ECO revision's bench run ``skewed`` checks
 the alternation.
+
+Select opened
+-------------
+
+``make equiv-alloc-open`` proves the base top's synthesized and placed
+netlists (``1_synth.v``, ``5_place.v`` of the closure pass, which the clean
+checkout rebuilds identically) equal to the ECO revision's patched RTL with
+``u_allocator.descending`` cut on both sides and driven from a free input,
+so every sequence of orders is covered, the alternation among them. The
+register becomes an input port in the reference, an inverter from that port
+in the netlist in place of the flop's QN, and the same in every stage that
+guides the proof. The conditions are those of the other top proofs: mode
+replace, ``scan_en`` held at 0, the banks compared at their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (3 threads, CPUs 8-10)
+     - result
+     - time
+   * - synthesized netlist, select opened
+     - equivalent (exit 0)
+     - 31 s
+   * - placed netlist, select opened
+     - equivalent (exit 0)
+     - 32 s
+   * - synthesized, against a copy of the patched RTL whose descending
+       blocking test reads ``other > lane + 1``
+     - not equivalent (``g_bank[2].u_bank.upd_key[45]``)
+     - 110 s
+   * - placed, against the same copy
+     - not equivalent (``g_bank[1].u_bank.upd_key[15]``)
+     - 116 s
+   * - synthesized, select not opened
+     - not equivalent, the select named as the suspect
+     - 103 s
+   * - ``--open`` of a register that does not exist
+     - exit 1
+     - 1 s
+
+Without the select opened in the guiding stages too, the placed proof ended
+undecided after 760 s, which counts as a failure. ``make equiv-alloc-base``
+still passes on both proofs after the change to the script. The routed and
+final base netlists were not proved with the select opened, and the toggle
+at the register's input is proved only by the ECO top's equivalence with the
+patched RTL (``make eco-top-equiv``).
