@@ -5,8 +5,9 @@ The allocator ECO is now one AND gate at the input of the base top's
 priority register, placed beside it with every other cell locked. On the
 routed top it adds 1 cell, removes none and moves none, routes with no
 violation, leaves the worst setup and hold slack as they were, and its
-netlist is equal to the patched RTL. The sign-off of ``quelea_agg-eco`` has
-not run.
+netlist is equal to the patched RTL. ``quelea_agg-eco`` is signed off
+(SIGNOFF PASS in a whole recorded run and in a release run), and flat timing
+of the ECO top with the ECO banks passes.
 
 Earlier attempts
 ----------------
@@ -175,8 +176,68 @@ FAIL 600 cells moved, at most 500`` (exit 1), and a DEF cut off in its
 component list gave ``count cannot run`` (exit 1). An equivalence proof
 also fails where it should: the tie-cell trial above was found not equal.
 
+Sign-off
+--------
+
+The whole run of ``signoff/quelea_agg_eco.toml`` with ``--record`` read the
+ECO top and the ECO bank that a clean checkout rebuilt (record "Release 1.0:
+sign-off from a clean checkout"), with the ECO bank's views and its own
+sign-off report (commit ``7191d70``, 7 jobs, 62 minutes):
+
+::
+
+   PASS  frozen       4 of 4 items passed, 754 s
+   PASS  slack        45 of 45 items passed, 1452 s
+   PASS  ir           2 of 2 items passed, 3585 s
+   SIGNOFF PASS quelea_agg-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base top (release run)
+     - ECO top
+   * - setup slack at SS (ps)
+     - +26.8
+     - +25.9
+   * - hold slack at FF (ps)
+     - +6.3
+     - +6.3
+   * - power (mW)
+     - 562.6
+     - 565.0
+   * - IR drop, VDD
+     - 0.54%
+     - 0.54%
+   * - cells added, removed, resized, moved (frozen check)
+     - -
+     - 1, 0, 0, 0
+   * - nets rerouted (frozen check)
+     - -
+     - 39
+   * - sustained throughput (bench)
+     - 57.9%
+     - 62.4%
+   * - set 7's share of updates, skewed keys (bench)
+     - 4.2%
+     - 16.7%
+
+The power includes each bank at its own run's figure (67.8 mW for the ECO
+bank). The bench's mutant check passed with three survivors. Two are those
+of the base top (19, a register file model's output bit, and 24, a bit of
+the intake's slot mask). The third, 26, holds the clear of the ECO bank's
+overflow flag at a trailer (``'push && kind == KIND_TRAILER'`` stuck at 0 in
+``agg_bank_accumulate.sv``). No bench run sets the flag, because a sum cannot
+saturate within one (the integration notes, "ECOs"), so clearing it changes
+nothing there. The SBY proof of the saturating sum asserts the flag against
+a model that clears it at each trailer, so the clear is proved, but the
+bench has no test that kills this mutant.
+
+Flat timing of the ECO top with the eight ECO banks passes (``make
+flat-timing-eco``): SS setup +16.7 ps, inside bank 6, and FF hold +5.5 ps
+(record "Flat timing across the hierarchy").
+
 Not run
 -------
 
-The GDS of the ECO top, its views and the sign-off of ``quelea_agg-eco``
-have not run. No testbench run checks the ECO netlist.
+No testbench run checks the ECO netlist beyond sign-off's gate-level runs.

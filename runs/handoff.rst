@@ -110,5 +110,29 @@ Each step stops with an error and writes nothing on a bad input.
 
 The first four come from the scripts, the last from the manifest step.
 
-Not checked: a run of ``make handoff`` on a clean checkout, and the rules of
-the two top abstracts through make.
+Clean checkout
+--------------
+
+``make handoff CPUS=14`` ran in a clean clone at ``1f765f8`` (tree
+``19657bf``, now commit ``adea57d``), after ``make signoff-layouts`` had
+built every layout there from an empty ``build/`` (record "Release 1.0:
+sign-off from a clean checkout"). It made both top abstracts through their
+rules (2 s each) and collected the views:
+
+::
+
+   pin_order: quelea_agg: 460 signal pins (165 west, 16 south, 263 east, 16 north), 2 supply pins -> build/handoff/eco/quelea_agg/quelea_agg.pins.txt
+   port_budgets: 28 rows for modes func, shift -> build/handoff/eco/quelea_agg/quelea_agg.budgets.txt
+   handoff: 38 files in build/handoff, listed in build/handoff/MANIFEST.tsv
+
+The folder holds 704 MB: for each revision the bank's netlist, GDS, LEF,
+Liberty at SS, TT and FF, SPEF, SDC of both modes, pin order and budgets,
+and the top's netlist, merged GDS, LEF, SPEF, SDC, pin order and budgets.
+Every manifest row names commit ``1f765f8``. The pin orders of each
+revision's bank and top are equal apart from their source line, so the ECOs
+move no pin, and the base ones equal ``doc/pins`` as written again from the
+final layouts (``4d46a46``). The earlier ``doc/pins`` came from layouts
+before the supply grid's change (top die 368.06 um wide, six bank straps).
+
+Not checked: the views were not read back by another tool, apart from the
+sign-off runs that read the same files in ``build/``.

@@ -1,0 +1,134 @@
+Release 1.0: sign-off from a clean checkout
+===========================================
+
+The release runs come from a clean clone of the repository with an empty
+``build/``. ``make signoff`` built every layout and view of both levels and
+both revisions there, then ran the four whole sign-off runs with
+``--release`` and the project's own checks:
+
+::
+
+   make signoff SIGNOFF_FLAGS=--release RECORD=quelea_agg-eco ECO_CPUS=8-14 SIGNOFF_JOBS=8
+
+The clone was made at ``e876d31``. Its first try built the top from views
+that the top wrote itself from the bank's placed database, because make
+looked for the bank's published views when it started, before the bank was
+built; its clock tree differed from the recorded top (1,167 against 1,225
+tree buffers). ``87aba5b`` made the top depend on the published views, and
+the layouts were built again at that commit. The runs then went at
+``adea57d`` (the clone's hash was ``1f765f8``; the history was split later
+so that the tools' changes stand in commits of their own, and both commits
+have the tree ``19657bf``). From that commit to the release commit only
+records, documents, the pin orders, the tools' notes, a make include of
+bench runs, two new bench files and the equivalence script changed.
+
+Layouts
+-------
+
+Each level's layout steps ran at the thread count that made the recorded
+layouts (bank 4, top 8, ECO steps 3). Every final file compared equal to the
+closure pass's, byte for byte: the bank's ``final.def`` and ``final.spef``,
+its views at SS, TT and FF, the top's ``6_cts.def``, ``final.def``,
+``final.spef`` and ``final.v``, the ECO bank's and the ECO top's ``final.def``,
+the ECO top's netlists and the ECO bank's views. The GDS files differ only
+in their time stamps. By the files' times, the bank took about 2 minutes
+from synthesis to GDS and views, the top about 13 from its floorplan to
+GDS, and the two ECOs about 4.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (ps)
+     - hold (ps)
+     - power (mW)
+     - IR drop, worst rail
+     - record
+   * - ``agg_bank --release``
+     - SIGNOFF PASS, 29 checks
+     - +85.4
+     - +11.8
+     - 67.7
+     - 0.74% (limit 1.2%)
+     - 17 of 17 figures equal the record
+   * - ``quelea_agg --release``
+     - SIGNOFF PASS, 30 checks
+     - +26.8
+     - +6.3
+     - 562.6
+     - 0.54% (limit 0.8%)
+     - 18 of 18 figures equal the record
+   * - ``agg_bank-eco --release``
+     - SIGNOFF PASS, 30 checks
+     - +31.2
+     - +11.9
+     - 67.8
+     - 0.74% (limit 1.2%)
+     - 17 of 17 figures equal the record
+   * - ``quelea_agg-eco --release``
+     - SIGNOFF ERROR in this run, see below
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Sign-off refuses ``--record`` together with ``--release`` ("CI and releases
+compare figures with the record; write it in a run of your own"), and the
+ECO top had no recorded figures yet. A whole run with ``--record`` on the
+same build went first (commit ``7191d70``, out
+``build/eco/signoff/quelea_agg_record``, 7 jobs on CPUs 8-14, 62 minutes):
+SIGNOFF PASS, 30 checks, setup +25.9 ps, hold +6.3 ps, 565.0 mW, IR 0.54%,
+1 cell added, 0 removed, 0 resized, 0 moved, 39 nets rerouted. Its figures
+were committed in ``9af9a03``, and the release run of the ECO top followed
+at that commit (see "ECO top release run").
+
+Own checks
+----------
+
+The same ``make signoff`` then ran the own checks on the release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan, bank and top
+     - pass (bank 79.06 x 54.27 um, M6 band 283 of 848 tracks; top
+       channels at most 10.80 um)
+   * - scan chains, bank and top
+     - pass (2 and 32 chains, longest 1,195 and 1,131 flops)
+   * - threshold mix
+     - pass (SLVT 0% at both levels)
+   * - scan shift, bank
+     - pass (2 chains, 0 wrong bits)
+   * - four-state reset
+     - pass (``row_tready`` rose 137 core cycles after reset)
+   * - flat timing, base
+     - pass (SS setup +23.7 ps, FF hold +5.5 ps)
+   * - flat timing, ECO revision
+     - pass (SS setup +16.7 ps, FF hold +5.5 ps)
+   * - clock plan, bank
+     - pass (insertion 172.6 / 128.0 / 103.6 ps at SS / TT / FF, skew at
+       most 13.8 ps, slew at most 48.2 ps)
+   * - clock plan, top
+     - fail: ``clk_core`` skew 75.4 ps at SS against 75 ps in both modes;
+       insertion 369.6 / 236.8 ps, FF skew 53.7 ps, slew 45.2 ps
+   * - signoff-eco-top
+     - fail: the ``--record`` refusal above
+
+``make signoff`` therefore ended with ``signoff: failed: signoff-eco-top
+clock-metrics-top``. The first is replaced by the two ECO top runs of this
+record; the second is the open item of the top's clock skew.
+
+Hand-off
+--------
+
+``make handoff CPUS=14`` ran in the same clean clone after the layouts, at
+``1f765f8`` (the manifest's commit, tree ``19657bf``, now ``adea57d``): 38 files in ``build/handoff`` with their manifest (record
+"Hand-off target"). The pin orders that it wrote equal ``doc/pins`` as
+committed in ``4d46a46``.
