@@ -208,11 +208,11 @@ bank's own tree, which the bank's timing view gives, so that the bank's
 registers and the top's registers see the clock at the same time. This keeps
 hold on the top-to-bank paths, which are flop to flop over a short wire.
 
-The figures below come from the third pass of the top back end (the record
-"Top back end: scan, a tree balanced to the banks, routing and GDS") and
-from the bank's routed layout in the record "Bank clock tree: register file
-clocks". They are extracted figures of the flow's finish step, not of a
-sign-off run, and will be replaced by those of the final runs.
+The figures below are those of the released layouts. The arrivals at the
+registers come from the project's clock figures (``make clock-metrics-top``,
+``make clock-metrics-bank``; midway between early and late, one corner a
+session, extracted wires), the port registers' distance from the mean from
+sign-off's clock check, and the banks' pins from the top's finish step.
 
 .. list-table::
    :header-rows: 1
@@ -220,28 +220,37 @@ sign-off run, and will be replaced by those of the final runs.
    * - clock and sinks
      - SS
      - FF
-   * - ``clk_core``, top registers, late or early arrival
-     - 433 to 477 ps
-     - 206 to 227 ps
-   * - ``clk_core``, mean arrival at the top's registers, which is the
+   * - ``clk_core``, top registers (16,870 flops)
+     - 357.8 to 388.9 ps
+     - 228.3 to 254.0 ps
+   * - ``clk_core``, mean over the top's flops
+     - 369.6 ps
+     - 236.8 ps
+   * - ``clk_core``, mean arrival at the port registers, which is the
        reference of the port budgets
-     - 421 ps
-     - 230 ps
-   * - ``clk_core``, bank clock pins
-     - 240 to 247 ps
-     - 116 to 119 ps
-   * - ``clk_core``, bank registers (pin plus the bank's own tree)
-     - about 445 to 452 ps
-     - about 206 to 209 ps
+     - 373.8 ps
+     - 240.5 ps
+   * - ``clk_core``, earliest bank clock pin
+     - 300.0 ps (bank 6)
+     - 191.5 ps (bank 2)
    * - bank's own tree, mean from its clock pin
-     - 195 ps
-     - 102 ps
-   * - ``clk_noc``, registers
-     - 173 to 177 ps
-     - 73 to 78 ps
-   * - port registers, largest distance from the mean
-     - 9.4 ps
-     - 5.0 ps
+     - 172.5 ps
+     - 103.6 ps
+   * - ``clk_core`` skew with the banks' leaves
+     - 75.4 ps (plan 75 ps, open)
+     - 53.7 ps
+   * - ``clk_noc``, registers (210 flops)
+     - 128.0 to 129.6 ps
+     - 76.4 to 78.3 ps
+   * - port registers, largest distance from the mean, ``clk_core`` and
+       ``clk_noc``
+     - 9.5 and 0.9 ps
+     - 6.9 and 1.2 ps
+
+The worst clock slew at a register is 45.2 ps at SS (31.8 ps at FF) at the
+top and 48.2 ps in the bank. The ECO revision keeps every clock figure of
+the base: ECO 1 adds no clock sink, and ECO 2's flag flops join existing
+leaves of the bank's tree.
 
 Resets
 ------
@@ -345,11 +354,12 @@ clock leaves and scan chains, and it is proved equal to its patched RTL.
        and highest lane first in the next, so the order of partials on
        ``res_`` can differ from the base revision. The interface leaves that
        order free, and the totals are the same.
-     - One toggle flop on ``clk_core`` joins one of chains 16 to 30. The
-       new logic lies on the path from the lane FIFOs' heads to their clock
-       gate enables. The ECO top has not yet been built within the cell
-       limit (see the record "Top ECO: alternating allocator priority"), so
-       its timing is not known.
+     - No new flop. The base already holds the order select in a scan
+       flop on an existing ``clk_core`` leaf and chain, which loads 0; the
+       ECO adds one AND2 gate at its input, so that it toggles (1 cell
+       added, 0 moved). Sign-off of the ECO top: setup +25.9 ps at SS
+       (base +26.8), hold +6.3 ps at FF, 565.0 mW. Flat timing with the ECO
+       banks: setup +16.7 ps, hold +5.5 ps.
      - approval by the query-engine group
    * - saturating sum
      - bank, all eight copies
@@ -359,10 +369,11 @@ clock leaves and scan chains, and it is proved equal to its patched RTL.
        bank's previous trailer or core reset. In the base revision the bit
        is always 0.
      - One flag flop per bank, so chain 0 of every bank (top chains 0, 2,
-       ..., 14) grows to 1,196 flops. In the ECO bank's sign-off the worst
-       setup slack at SS goes from 97 ps to 32 ps, inside the bank, hold
-       stays at 7 ps, and the port registers' skew moves from 8.0 to
-       8.2 ps.
+       ..., 14) grows to 1,196 flops. In the release runs the bank's
+       worst setup slack at SS goes from 85.4 ps to 31.2 ps, inside the
+       bank, hold from 11.8 to 11.9 ps, and the port registers' skew from
+       6.3 to 6.7 ps. Flat timing of the ECO top puts the sum's path in
+       bank 6 at +16.7 ps.
      - the customer's overflow semantics
 
 Note that the overflow flag can never be set in practice. A sum saturates
@@ -378,7 +389,7 @@ Open decisions for the integrator
 ---------------------------------
 
 - Which revision to take. Each ECO waits for an approval, and the two come
-  only as a matched pair of top and bank. The ECO top is not signed off yet.
+  only as a matched pair of top and bank. Both revisions are signed off.
 - The flush interval, at most 4 s at 900 MHz, or a change to the count if
   longer intervals are needed.
 - The chip's clock tree, which must align our port registers with the
