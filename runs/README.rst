@@ -172,11 +172,31 @@ taps. A dash means the run did not measure it.
      - ``flat_timing.rst``
    * - ECO 1 on the routed top (one AND2 gate)
      - top ECO
-     - finish, equivalent; sign-off running at this commit
-     - -
-     - -
-     - -
+     - sign-off, PASS (recorded, commit 7191d70)
+     - +25.9
+     - 0
+     - +6.3
      - 0
      - 0
-     - -
+     - 12,714
      - ``eco_top.rst``
+   * - ECO revision, flat timing with all eight ECO banks
+     - top and banks
+     - own check, PASS (SS and FF, func and shift)
+     - +16.7
+     - 0
+     - +5.5
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``
+   * - release 1.0, clean checkout: layouts rebuilt identical, bank, top and bank ECO with ``--release``
+     - all
+     - sign-off, PASS (release); own checks pass except the top's clock plan
+     - as recorded
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - as recorded
+     - ``release.rst``
