@@ -191,13 +191,28 @@ Found on the way
   ``+lane_offset=3`` sets 0 and 7 ran in lanes 3 and 2. The interface now
   says so and states its bounds for the sets in lanes 0 and 7.
 - The sign-off bench's ``+test=merge,skewed +seed=13`` fails on both
-  revisions ("960 partials of the hot key, 480 expected"). That pair is not
-  in either run list; it is listed as open in the README.
+  revisions ("960 partials of the hot key, 480 expected"). The cause is in
+  the bench: ``test_skewed`` fills the hot key's index for sets 0 and 7
+  with two other keys each and then expects exactly those two sets to
+  spill, but nothing keeps the other sets' hot keys off those indexes. With
+  that seed's hot key, set 3 shares index 0x1f8 with set 0 and set 4 shares
+  0x330 with set 7, so four sets spill (240 partials each, none doubled, and
+  every total per key is right). In a sweep of ``+test=skewed`` over seeds
+  1 to 100, seeds 34, 40, 43 and 70 fail the same way on both revisions;
+  the run lists (seed 13 alone) pass. The fix is in the bench, drawing the
+  hot key again until the sets' indexes differ; the bench was frozen for
+  the release runs, so it is open (pending row ``bench_hot_index``).
 - The kit's cell model carries its ``timescale`` into any file listed after
   it, which turned the skewed run into a false failure in one file order.
   ``bench.mk`` lists the model last.
 - Every run prints "unique case: no item matches" from
-  ``rtl/quelea_control.sv`` line 81.
+  ``rtl/quelea_control.sv`` line 81, once, at time 0: the state register
+  is reset synchronously and is unknown until the first ``clk_core`` edge
+  under reset. Codes 6 and 7 of the state cannot be entered. Harmless.
+- The simulator warns that the bench uses ``old_beat_held`` and
+  ``fifo_reads`` before their declaration and that one ``initial`` block's
+  variable needs ``static``; both are harmless here and left for the
+  bench's next change.
 
 Not run
 -------

@@ -219,6 +219,19 @@ leaf, its register files, which the bank clocks about 25 ps ahead of its
 flops on purpose, against the latest lane FIFO flop; the top's own flops
 span 31 ps. It stays open at 0.4 ps over the plan.
 
+One trial after the release build rebuilt the top's tree with
+``clock_tree_synthesis -balance_levels`` on a copy of the released placement
+(8 threads, scratch folder, not committed). It changed nothing: the tree
+builder reports that branches behind clock gates are always balanced against
+the rest, and the tree came out identical (same ``6_cts.def``, mean
+insertion 385.7 ps at SS before routing, 1,225 tree buffers). Its log also
+says that it keeps back 48 ps for what cells, legalization and routing may
+add to a tree with skew on purpose (the banks' register files), which uses
+up the 25 ps limit, and that a limit of about 58 ps would leave room. That
+points at the limit that the top's tree is built to, not at the tree
+builder's options, as the next thing to try. No other change of the tree was tried, since any would re-lay
+the top and redo both top sign-offs.
+
 The build of this pass ran at ``THREADS=8`` for the top. A make call at
 another thread count later rebuilt the top's floorplan to placement stages
 in ``build/`` (the stamps hold the command line, CPU list included); the

@@ -69,13 +69,13 @@ Sign-off
      - 67.8
      - 0.74% (limit 1.2%)
      - 17 of 17 figures equal the record
-   * - ``quelea_agg-eco --release``
-     - SIGNOFF ERROR in this run, see below
-     - -
-     - -
-     - -
-     - -
-     - -
+   * - ``quelea_agg-eco --release`` (own run, below)
+     - SIGNOFF PASS, 31 checks
+     - +25.9
+     - +6.3
+     - 565.0
+     - 0.54% (limit 0.8%)
+     - 18 of 18 figures equal the record
 
 Sign-off refuses ``--record`` together with ``--release`` ("CI and releases
 compare figures with the record; write it in a run of your own"), and the
@@ -84,8 +84,22 @@ same build went first (commit ``7191d70``, out
 ``build/eco/signoff/quelea_agg_record``, 7 jobs on CPUs 8-14, 62 minutes):
 SIGNOFF PASS, 30 checks, setup +25.9 ps, hold +6.3 ps, 565.0 mW, IR 0.54%,
 1 cell added, 0 removed, 0 resized, 0 moved, 39 nets rerouted. Its figures
-were committed in ``9af9a03``, and the release run of the ECO top followed
-at that commit (see "ECO top release run").
+were committed in ``9af9a03``.
+
+ECO top release run
+-------------------
+
+``signoff run signoff/quelea_agg_eco.toml -j 7 --release`` then ran on the
+same build from a clean clone at ``9af9a03`` (CPUs 8-14, 75 minutes):
+
+::
+
+   PASS  frozen       4 of 4 items passed, 967 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS quelea_agg-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The mutant check kept the survivors of the recorded run (19, 24 and 26; see
+the record "Top ECO: alternating allocator priority").
 
 Own checks
 ----------
@@ -124,6 +138,9 @@ The same ``make signoff`` then ran the own checks on the release build:
 ``make signoff`` therefore ended with ``signoff: failed: signoff-eco-top
 clock-metrics-top``. The first is replaced by the two ECO top runs of this
 record; the second is the open item of the top's clock skew.
+
+CI (``.ci/run`` with an empty ``HOME``, ``THREADS=4 CPUS=0-3``) passed on a
+clean clone at ``8b30d8a``: 13 passed, 0 failed, in 17.5 minutes.
 
 Hand-off
 --------

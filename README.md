@@ -10,61 +10,76 @@ AXI4-Stream in the 750 MHz NoC clock through an asynchronous FIFO.
 
 ![Routed top level: eight banks in two mirrored rows around the spine](doc/images/quelea_agg.png)
 
-**Status: the bank, the bank ECO and the top are signed off (SIGNOFF PASS, whole runs, figures in `runs/signoff.csv`). The ECO top's whole run was still running when this README was written (see Open items).** Figures come from the runs recorded in `runs/`, each
-named beside its figure, on layouts built from commit `e88c4b3 (bank) and d793602 (top)` (bank layout
-08:35, top layout 09:06 of that build). The RTL is the frozen RTL of
+**Release 1.0.** Both levels and both revisions are signed off:
+`agg_bank`, `agg_bank-eco`, `quelea_agg` and `quelea_agg-eco` each end in
+SIGNOFF PASS in a whole run with `--release`, from a clean checkout whose
+`make` rebuilt every layout identical to the recorded ones (`runs/release.rst`,
+figures in `runs/signoff.csv`). One target of the project's own plan is open:
+the top's clock skew, 0.4 ps over (see Open items). The figures below come
+from the release runs at commit `adea57d` (base levels and bank ECO) and
+`9af9a03` (ECO top), on layouts built by `make` from a clean checkout; the
+layouts equal those of the closure pass. The RTL is the frozen RTL of
 `b27e86c` with the allocator's base revision of `7614db6`.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +85.4 ps; top +26.8 ps; flat +23.7 ps at SS in functional mode (top to bank +203, bank to top +165, inside banks +81) | bank and top sign-off; flat timing |
-| clk_noc | 750 MHz, asynchronous | met in both modes (slack check passes) | top sign-off |
-| scan shift | 100 MHz | met at both levels (slack check, shift mode) | bank and top sign-off |
-| hold | SS and FF, 8 ps uncertainty | bank +11.8 ps; top +6.3 ps; flat +5.5 ps at FF (the earlier -15.2 ps at `scan_in[31]` is closed) | bank and top sign-off; flat timing |
-| row I/O | 610 ps outside, in and out | within budget (sdc and slack checks) | top sign-off |
-| result I/O | 535 ps outside on clk_noc | within budget | top sign-off |
-| static IR drop | 2% a rail: bank 1.2%, top 0.8%, at the supply contract's points | bank 0.74% (5.2 mV); top 0.54% on VDD (3.79 mV, at bank 0) and 0.41% on VSS, 562.6 mW | bank and top sign-off (`doc/images/*_ir.png`) |
-| hold buffers | top under 3,000 (was 10,834) | top 1,411 (248 after the tree, 1,163 at routing); bank 312 | top and bank flow logs, `runs/scan_reorder.rst` |
-| clock insertion, mean at SS / FF | plan: top at most 490 / 255 ps, bank 220 / 110 ps | top 369.6 / 236.8 ps (was 421 / 230); bank 172.5 / 103.6 ps (was 201 / 105) | `make clock-metrics-top`, `-bank` |
-| clock skew at SS | plan: top 75 ps with the banks' leaves, bank 25 ps | top 75.4 ps (open, 0.4 ps over); bank within plan | as above |
-| spine repeaters | planned, not left to repair | nets of 50 um or more on M4 to M7, a repeater at least every 100 um: 3,840 repeaters in 2,367 nets, then 920 timing buffers | top placement log |
-| SLVT share | at most 28% of cells per level | 0% at both levels | own check check-vt |
-| bank outline | 1.5:1 at 45% starting utilization, 4,100 to 4,400 um2 | 79.06 x 54.27 um, 4,290 um2 | bank sign-off, goals |
-| M6 band | a third of the bank's M6 tracks left to the top | 283 of 848 tracks (22.13 um), wide-strap spacing counted | own check check-floorplan-bank |
-| top outline | two mirrored rows of four, channels at most 12 um, at most 75,000 um2 | 369.79 x 194.13 um (71,787 um2), channels 10.8 um | own check check-floorplan-top; top sign-off goals |
-| peak throughput | one row a cycle at eight sets | 100% (`bench_peak_rows_pct`) | bench, test=peak |
-| sustained throughput | at least half of peak | 57.9% (`bench_sustained_rows_pct`) | bench, test=workload |
-| cells | planned 5,500 (bank) and 52,500 (top), limits 11,000 and 105,000 | 5,496 and 52,633 at synthesis | sign-off size check |
-| ECO 2 (bank) | at most 250 cells added, 500 moved, proved, signed off | 98 added plus 4 repair buffers, 0 moved, SBY proof on z3, equivalent; SIGNOFF PASS (setup +31.2 ps, hold +11.9 ps) | `runs/eco_bank.rst` |
-| ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved (placed trial and routed top), equivalent to the patched RTL; whole sign-off run not finished at this commit | `runs/eco_top.rst` |
-| sign-off | SIGNOFF PASS at every level, both revisions | bank PASS; bank ECO PASS; top PASS (30 checks); top ECO: whole run not finished | `runs/signoff.csv` |
+| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +85.4 ps, bank ECO +31.2 ps; top +26.8 ps, top ECO +25.9 ps; flat +23.7 ps base, +16.7 ps ECO | release runs; flat timing (`runs/flat_timing.rst`) |
+| clk_noc | 750 MHz, asynchronous | met in both modes, both revisions | top release runs |
+| scan shift | 100 MHz | met at both levels, both revisions | release runs (shift mode) |
+| hold | SS and FF, 8 ps uncertainty | bank +11.8 ps, bank ECO +11.9 ps; top +6.3 ps, top ECO +6.3 ps; flat +5.5 ps both revisions | release runs; flat timing |
+| row I/O | 610 ps outside, in and out | within budget | top release runs (sdc, slack) |
+| result I/O | 535 ps outside on clk_noc | within budget | top release runs |
+| port-register skew | 5% of the period | top 9.5 ps (clk_core, SS), bank 6.3 ps (ECO 6.7 ps) | release runs (clocks) |
+| static IR drop | 2% a rail: bank 1.2%, top 0.8%, at the supply contract's points | bank 0.74%; top 0.54% VDD, 0.41% VSS; ECO top 0.54% | release runs (`doc/images/*_ir.png`) |
+| power | reported | top 562.6 mW, ECO top 565.0 mW; bank 67.7 mW | release runs |
+| hold buffers | top under 3,000 | top 1,411; bank 312 | flow logs, `runs/scan_reorder.rst` |
+| clock insertion, mean at SS / FF | plan: top at most 490 / 255 ps, bank 220 / 110 ps | top 369.6 / 236.8 ps; bank 172.6 / 103.6 ps | `make clock-metrics-top`, `-bank` in the release build |
+| clock skew at SS | plan: top 75 ps with the banks' leaves, bank 25 ps | **top 75.4 ps (open)**; bank 13.8 ps | as above |
+| SLVT share | at most 28% of cells per level | 0% at both levels | own check `check-vt` |
+| bank outline | 1.5:1 at 45% starting utilization, 4,100 to 4,400 um2 | 79.06 x 54.27 um, 4,290 um2 | `check-floorplan-bank`, goals |
+| M6 band | a third of the bank's M6 tracks left to the top | 283 of 848 tracks (22.13 um) | `check-floorplan-bank` |
+| top outline | two mirrored rows of four, channels at most 12 um, at most 75,000 um2 | 369.79 x 194.13 um (71,788 um2), channels 10.8 um | `check-floorplan-top`; goals |
+| peak throughput | one row a cycle at eight sets | 100% | bench, test=peak |
+| sustained throughput | at least half of peak | 57.9% base, 62.4% ECO | bench, test=workload |
+| cells | planned 5,500 (bank) and 52,500 (top), limits 11,000 and 105,000 | 5,496 and 52,633 at synthesis (ECO 5,439 and 52,564) | size check |
+| ECO 2 (bank) | at most 250 cells added, 500 moved, proved, signed off | 102 added, 2 removed, 2 resized, 0 moved; SBY proof on z3; equivalent; SIGNOFF PASS | `runs/eco_bank.rst` |
+| ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved; equivalent to the patched RTL; SIGNOFF PASS | `runs/eco_top.rst` |
+| skewed keys | lowest set's share before and after ECO 1 | set 7: 4.2% base, 16.7% ECO; longest waits per set in `runs/alloc_order_bench.rst` | bench, test=skewed; `make bench-waits` |
+| sign-off | SIGNOFF PASS at every level, both revisions | four of four, with `--release` | `runs/release.rst` |
 
 Timing through the register files rests on their typical-only Liberty,
 derated by 10%, so every figure that includes them is an estimate.
 
 ## Open items
 
-- **ECO top sign-off**: the ECO itself is one AND2 gate (1 added, 0 moved on
-  the placed and the routed top, equivalent to the patched RTL), and the
-  ECO bank is signed off. The whole run of `quelea_agg-eco` was still
-  running at this commit; `signoff/pending` keeps the row `eco_top`.
-- **Top clock skew**: 75.4 ps at SS against 75 ps in the plan, by the
-  project's clock figures, set by the banks' register files, which the bank
-  clocks early on purpose (`runs/quelea_agg_backend.rst`). `make signoff`
-  fails on it.
-- **Release**: `signoff run --release` was not run, `make signoff` from a
-  clean checkout was not run and recorded, and no release is marked.
-- **Build stamps** hold the whole command line, CPU list included, so a
-  stage run with another `CPUS` is redone. The top's floorplan to placement
-  stages in `build/` were redone once so at three threads; the final files
-  were not affected.
-- **Review findings**: DR-24 has no proof of the base with the select
-  opened, DR-25's longest wait per set is not reported, DR-26's mutant in
-  `lane_beats` was not drawn, and current density is not checked (DR-32).
-  Mutant survivors and their reasons are in `runs/bench_mutants.rst` and
-  `runs/agg_bank_signoff.rst`.
+- **Top clock skew**: 75.4 ps at SS against 75 ps in the project's own
+  plan (`flow/clock_plan.toml`; pending row `clock_plan_top`). The top's own
+  flops span 31 ps, over the 25 ps that the plan gives them, and the earliest
+  leaf is bank 2's register files, which the bank clocks early on purpose.
+  One trial with gated branches balanced by level changed nothing
+  (`runs/quelea_agg_backend.rst`); any real change re-lays the top and
+  redoes both top sign-offs, so none was made for this release. `make signoff` fails on it, and on
+  nothing else but the refusal below.
+- **`make signoff` with `--release`** cannot record the ECO top's figures in
+  the same run (sign-off refuses `--record` with `--release`); the ECO top
+  had a recorded whole run and then a release run of its own
+  (`runs/release.rst`).
+- **Bench weakness**: the skewed-key test expects exactly two spilling sets,
+  but nothing keeps the eight sets' hot keys on different indexes. Seeds 34,
+  40, 43 and 70 of 100 (and `+test=merge,skewed +seed=13`) fail on both
+  revisions with more hot partials than expected, though every total is
+  right. The committed runs (seed 13 alone) are not affected; the bench was
+  frozen for the release runs and is not yet fixed.
+- **Mutant survivors**: listed with reasons in `runs/bench_mutants.rst` and
+  `runs/eco_top.rst`; the ECO top's survivor 26 (clear of the overflow flag)
+  is proved by the SBY proof but killed by no bench run.
+- **Current density** is not checked at either level: the kit gives no
+  limit. The integration notes give the currents (DR-32).
+- A four-state warning ("unique case: no item matches",
+  `rtl/quelea_control.sv` line 81) prints once in every run, at time 0
+  before the first clock edge of reset; it was traced and is harmless.
 
 ## Using it
 
@@ -72,18 +87,22 @@ derated by 10%, so every figure that includes them is an estimate.
 |---|---|
 | `make ci` | the landing checks that `.ci/run` calls: model tests, sign-off's lock, design, bench, coverage and mutant groups, the bank's flow through placement, equivalence of the placed bank, early sign-off of both levels and the own floorplan, chain, Vt, scan-shift and reset checks |
 | `make place-bank`, `make place-top` | a level through placement; later stages are `cts-`, `route-`, `finish-`, `gds-` and, for the bank, `views-bank` |
-| `make signoff` | every level and both ECOs rebuilt to GDS, a whole sign-off run of each, then the own checks (outside CI) |
+| `make signoff` | every layout and view of both levels and both ECOs built first, a whole sign-off run of each, then the own checks (outside CI); `SIGNOFF_FLAGS=--release` for release runs, `RECORD=NAME` to record a run's figures, `ECO_CPUS=8-14` to run the ECO revision beside the base |
 | `make signoff-bank`, `make signoff-top` | a whole sign-off run of one level |
 | `make eco-bank`, `make eco-top`, `make eco-top-trial` | the two ECOs on copies of the routed databases, and ECO 1 on the placed top |
 | `make supply-points` | both levels' supply points, from the routed layouts and the supply contract |
 | `make handoff` | the hand-off views of both levels and revisions, with a manifest |
-| `make clock-metrics-bank`, `-top`, `make flat-timing` | clock figures against the plan, and timing across the hierarchy |
+| `make clock-metrics-bank`, `-top`, `make flat-timing`, `flat-timing-eco` | clock figures against the plan, and timing across the hierarchy of each revision |
+| `make bench-waits`, `make bench-mutant-order` | each set's longest wait under the allocator's two orders, and the fixed-order mutant that the ECO bench must kill |
+| `make equiv-alloc-base`, `make equiv-alloc-open` | the allocator's base against the frozen RTL, and its descending logic against the patched RTL with the select opened |
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 
 Every stage writes its database under `build/` and is redone when the
-content of its inputs changes. The scripts pin their thread count
-(`THREADS`, `CPUS`): the bank's stages were run at `THREADS=4`, the top's at
-`THREADS=8`, and a stage run at another count is a different run.
+content of its inputs changes. Each level's layout stages run at a pinned
+thread count (`BANK_THREADS=4`, `TOP_THREADS=8`, `ECO_THREADS=3`), since the
+placer's and router's results depend on it; at these counts a clean
+checkout rebuilds the recorded layouts byte for byte. `THREADS` sets the
+sign-off runs and checks, `CPUS` or `CPU_FIRST` their cores.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS counts as signed off. Synthesis, place and route,
@@ -101,5 +120,7 @@ with OpenROAD, KLayout, Verilator, SBY and rumur beside them.
 | `eco/` | the ECO patches and scripts, the ECO count and the proof of the saturating sum |
 | `signoff/` | the specification's limits (locked), the configurations, the generated supply points and the pending list |
 | `scripts/`, `checks.mk`, `ci.mk` | the project's own checks and the landing checks |
+| `bench.mk`, `tests/` | the allocator's order runs and the mutant they must kill |
+| `VERSION`, `RELEASE.rst` | the release number and its note |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
