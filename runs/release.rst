@@ -140,7 +140,9 @@ clock-metrics-top``. The first is replaced by the two ECO top runs of this
 record; the second is the open item of the top's clock skew.
 
 CI (``.ci/run`` with an empty ``HOME``, ``THREADS=4 CPUS=0-3``) passed on a
-clean clone at ``8b30d8a``: 13 passed, 0 failed, in 17.5 minutes.
+clean clone at ``8b30d8a``: 13 passed, 0 failed, in 17.5 minutes, and again
+at ``0f159c1``, the release commit before this record's last line: 13
+passed, 0 failed, in 17.9 minutes.
 
 Hand-off
 --------
