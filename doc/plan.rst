@@ -398,6 +398,15 @@ tree delay of its view. The view spans the register files, clocked 25 ps
 ahead of the bank's flops, and the flops' own 25 ps, about 50 ps in all. With
 the top's own 25 ps the top's ``clk_core`` skew may reach 75 ps.
 
+The tree builder reaches a bank pin so that the bank's latest leaf meets the
+top's registers, which puts the register files about 50 ps below them. Right
+after the tree is built, each bank pin therefore gets a delay stage of one or
+two buffers, sized so that the middle of the bank's leaves falls on the mean
+of the top's registers. The skew with the banks' leaves then comes to the
+view's own 50 ps plus the spread of the bank pins, as long as the top's
+registers stay inside the banks' span. The bank's interface paths have over
+100 ps of setup slack either way, so the later bank clock costs no repair.
+
 The bank's tree was planned at about 220 ps at SS and 110 ps at FF, and these
 stay its limits, because a slower bank pushes the top's trunk up with it, and
 with the trunk the hold buffers that its derate costs. The kit's buffers take
