@@ -12,7 +12,7 @@ include tools/bench.mk
 BENCH_OUT ?= build/bench
 BENCH_SEEDS ?= 1 2 3
 
-.PHONY: bench-waits bench-mutant-order
+.PHONY: bench-waits bench-mutant-order bench-skewed-sweep
 
 # sources
 # The RTL's clock gate is the kit's cell, so its model is read too. It goes
@@ -70,3 +70,35 @@ bench-mutant-order: $(ECO)/rtl/patched
 	@$(call bench_run,$(MUTANT)/waits.f,quelea_wait_tb,1) +revision=eco +seed=1 +cases=1 > $(MUTANT)/waits.log 2>&1; \
 	  grep "^BENCH FAIL" $(MUTANT)/waits.log || { echo "mutant survives the wait bench, see $(MUTANT)/waits.log"; exit 1; }
 	@echo "mutant $(MUTANT_PATCH) killed"
+
+# skewed-key sweep
+# Every seed runs +test=skewed and +test=merge,skewed on both revisions. Each
+# run takes one thread and THREADS of them run at once on the same CPUs. A run
+# passes only with exit status 0 and its own BENCH PASS line, and the target
+# fails when any run does not.
+SKEWED_SEEDS ?= $(shell seq 1 100)
+SKEWED_OUT ?= $(BENCH_OUT)/skewed
+SKEWED_LOGS = $(foreach revision,base eco,$(foreach test,skewed merge-skewed,$(foreach seed,$(SKEWED_SEEDS),$(SKEWED_OUT)/$(revision)_$(test)_$(seed).log)))
+comma := ,
+
+# revision, test and seed of a run, from its log's name
+skewed_field = $(word $(1),$(subst _, ,$*))
+
+$(SKEWED_LOGS): $(SKEWED_OUT)/%.log:
+	@-$(call bench_run,$(SKEWED_OUT)/$(call skewed_field,1).f,quelea_tb,$(call skewed_field,3)) \
+	  +test=$(subst -,$(comma),$(call skewed_field,2)) +seed=$(call skewed_field,3) +revision=$(call skewed_field,1) \
+	  > $@ 2>&1; echo "exit status $$?" >> $@
+
+bench-skewed-sweep: $(ECO)/rtl/patched
+	rm -rf $(SKEWED_OUT)
+	mkdir -p $(SKEWED_OUT)
+	@printf '%s\n' $(BENCH_BASE_RTL) tb/quelea_tb_pkg.sv tb/quelea_tb.sv $(BENCH_CELL_MODEL) > $(SKEWED_OUT)/base.f
+	@printf '%s\n' $(BENCH_ECO_RTL) $(SKEWED_BENCH) $(BENCH_CELL_MODEL) > $(SKEWED_OUT)/eco.f
+	-@$(MAKE) --no-print-directory -j $(THREADS) $(SKEWED_LOGS) THREADS=1 PIN='$(PIN)'
+	@for log in $(SKEWED_LOGS); do \
+	  if grep -q "^exit status 0$$" $$log && grep -q "^BENCH PASS" $$log; then result=pass; else result=FAIL; fi; \
+	  echo "$$(basename $$log .log) $$result"; \
+	done > $(SKEWED_OUT)/results.txt
+	@grep " FAIL$$" $(SKEWED_OUT)/results.txt || true
+	@echo "skewed sweep: $$(grep -c " pass$$" $(SKEWED_OUT)/results.txt) of $(words $(SKEWED_LOGS)) runs pass"
+	@! grep -q " FAIL$$" $(SKEWED_OUT)/results.txt

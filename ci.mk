@@ -1,6 +1,6 @@
 # Landing checks, run by .ci/run as `make ci`
 
-CI_STEPS = ci-model ci-function-top ci-function-bank ci-place-bank ci-sdc-match ci-equiv-bank reset-x \
+CI_STEPS = ci-model ci-function-top ci-skewed-bench ci-function-bank ci-place-bank ci-sdc-match ci-equiv-bank reset-x \
   ci-early-bank ci-early-top ci-floorplan-bank check-chains-bank check-vt scan-shift-bank
 
 .PHONY: ci $(CI_STEPS)
@@ -22,6 +22,12 @@ ci-model:
 
 ci-function-top:
 	signoff run signoff/quelea_agg.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_quelea_agg
+
+# short skewed-key sweep
+# Each of these seeds failed one of the two tests while a third set could
+# spill, so they are kept as regressions. Seed 19 also failed in Verilator.
+ci-skewed-bench:
+	$(MAKE) --no-print-directory bench-skewed-sweep SKEWED_SEEDS="13 19 34 61" SKEWED_OUT=build/bench/ci_skewed
 
 ci-function-bank:
 	signoff run signoff/agg_bank.toml --only lock,design --out build/signoff/ci_agg_bank

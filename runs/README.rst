@@ -200,3 +200,13 @@ taps. A dash means the run did not measure it.
      - 0
      - as recorded
      - ``release.rst``
+   * - skewed-key test fixed, sweep of seeds 1 to 100 (400 runs)
+     - top and top ECO
+     - bench, PASS (400 of 400; 378 before the fix)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``skewed_bench.rst``

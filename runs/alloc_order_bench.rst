@@ -199,9 +199,9 @@ Found on the way
   0x330 with set 7, so four sets spill (240 partials each, none doubled, and
   every total per key is right). In a sweep of ``+test=skewed`` over seeds
   1 to 100, seeds 34, 40, 43 and 70 fail the same way on both revisions;
-  the run lists (seed 13 alone) pass. The fix is in the bench, drawing the
-  hot key again until the sets' indexes differ; the bench was frozen for
-  the release runs, so it is open (pending row ``bench_hot_index``).
+  the run lists (seed 13 alone) pass. The bench was frozen for the release
+  runs, so the fix came after them. It is recorded in "Skewed-key test: a
+  third spilling set".
 - The kit's cell model carries its ``timescale`` into any file listed after
   it, which turned the skewed run into a false failure in one file order.
   ``bench.mk`` lists the model last.

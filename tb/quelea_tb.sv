@@ -1295,13 +1295,30 @@ module quelea_tb;
   localparam int LAG_LIMIT = 5;
   localparam int END_OVERTAKE_LIMIT = 1;
 
+  // whether an update of the row in another set lands on the index of a hot
+  // key that must not spill
+  function automatic bit blocks_hot_index(logic [47:0] key, int set_index, logic [SETS-1:0] spilling);
+    for (int other = 0; other < SETS; other++) begin
+      if (other == set_index) continue;
+      foreach (hot_keys[hot_set])
+        if (!spilling[hot_set] && hash_of(tagged_key(other, key, HOT_SETUP)) == hash_of(hot_keys[hot_set]))
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Every row of other keys also updates the seven other sets. Two such
+  // updates on the index of a set that must not spill would fill it, so a row
+  // is drawn again if any of them lands on that index.
   task automatic stream_hot_rows(logic [47:0] hot, logic [SETS-1:0] spilling);
     logic [47:0] others [2];
     for (int set_index = 0; set_index < SETS; set_index++) begin
       if (!spilling[set_index]) continue;
-      others[0] = colliding_key(hot, set_index, HOT_SETUP);
+      do others[0] = colliding_key(hot, set_index, HOT_SETUP);
+      while (blocks_hot_index(others[0], set_index, spilling));
       do others[1] = colliding_key(hot, set_index, HOT_SETUP);
-      while (tagged_key(set_index, others[1], HOT_SETUP) == tagged_key(set_index, others[0], HOT_SETUP));
+      while (tagged_key(set_index, others[1], HOT_SETUP) == tagged_key(set_index, others[0], HOT_SETUP)
+             || blocks_hot_index(others[1], set_index, spilling));
       foreach (others[way]) send_row(others[way], random_measure());
     end
     settle();
@@ -1350,19 +1367,32 @@ module quelea_tb;
     return worst;
   endfunction
 
+  function automatic bit hot_indexes_differ();
+    bit taken [logic [9:0]];
+    foreach (hot_keys[set_index]) begin
+      if (taken.exists(hash_of(hot_keys[set_index]))) return 1'b0;
+      taken[hash_of(hot_keys[set_index])] = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic test_skewed();
     logic [47:0] hot;
     int set7_early = 0;
     int set7_behind;
     int set0_behind;
     load_setup(HOT_SETUP);
-    hot = random_key();
-    for (int dim = 0; dim < 4; dim++)
-      while (bank_of({3'd0, hot & (48'hfff << (12*dim))}) != HOT_CODE_BANKS[dim]) hot[12*dim +: 12] = 12'($urandom);
-    for (int set_index = 0; set_index < SETS; set_index++) begin
-      hot_keys[set_index] = tagged_key(set_index, hot, HOT_SETUP);
+
+    // A set that shares its index with a spilling set spills as well, so the
+    // hot key is drawn again until the eight sets' indexes differ.
+    do begin
+      hot = random_key();
+      for (int dim = 0; dim < 4; dim++)
+        while (bank_of({3'd0, hot & (48'hfff << (12*dim))}) != HOT_CODE_BANKS[dim]) hot[12*dim +: 12] = 12'($urandom);
+      foreach (hot_keys[set_index]) hot_keys[set_index] = tagged_key(set_index, hot, HOT_SETUP);
+    end while (!hot_indexes_differ());
+    foreach (hot_keys[set_index])
       expect_that(bank_of(hot_keys[set_index]) == 3'd0, $sformatf("hot key of set %0d is not in bank 0", set_index));
-    end
 
     // every set spilling, so the bank takes an update every second cycle
     stream_hot_rows(hot, 8'hff);
