@@ -102,3 +102,56 @@ bench-skewed-sweep: $(ECO)/rtl/patched
 	@grep " FAIL$$" $(SKEWED_OUT)/results.txt || true
 	@echo "skewed sweep: $$(grep -c " pass$$" $(SKEWED_OUT)/results.txt) of $(words $(SKEWED_LOGS)) runs pass"
 	@! grep -q " FAIL$$" $(SKEWED_OUT)/results.txt
+
+# wide sums and the overflow flag
+# The run preloads table entries through the bench's own model of the
+# register file, so it takes tb/fakeregfile_128x64_model.sv in place of the
+# RTL model. Sign-off's bench keeps the RTL model and does not run it.
+WIDE_SEEDS ?= 1 2 3
+WIDE_OUT ?= $(BENCH_OUT)/wide_sums
+WIDE_BASE_FILES = $(filter-out rtl/macros/fakeregfile_128x64.sv,$(BENCH_BASE_RTL)) tb/fakeregfile_128x64_model.sv \
+  tb/quelea_tb_pkg.sv tb/quelea_tb.sv $(BENCH_CELL_MODEL)
+WIDE_ECO_FILES = $(filter-out $(ECO)/rtl/macros/fakeregfile_128x64.sv,$(BENCH_ECO_RTL)) $(ECO)/tb/fakeregfile_128x64_model.sv \
+  $(SKEWED_BENCH) $(BENCH_CELL_MODEL)
+
+.PHONY: bench-wide-sums bench-mutant-sums
+
+# $(call wide_run,FILE_LIST,REVISION,SEED,LOG) passes only with exit status 0
+# and the run's own BENCH PASS line
+wide_run = $(call bench_run,$(1),quelea_tb,$(3)) +test=wide_sums +seed=$(3) +revision=$(2) > $(4) 2>&1 \
+  && grep -q "^BENCH PASS" $(4)
+
+bench-wide-sums: $(ECO)/rtl/patched
+	@mkdir -p $(WIDE_OUT)
+	@printf '%s\n' $(WIDE_BASE_FILES) > $(WIDE_OUT)/base.f
+	@printf '%s\n' $(WIDE_ECO_FILES) > $(WIDE_OUT)/eco.f
+	@status=0; \
+	for revision in base eco; do \
+	  for seed in $(WIDE_SEEDS); do \
+	    log=$(WIDE_OUT)/$${revision}_$$seed.log; \
+	    if $(call wide_run,$(WIDE_OUT)/$$revision.f,$$revision,$$seed,$$log); then echo "$$revision seed $$seed: pass"; \
+	    else echo "$$log: run failed"; status=1; fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# Two mutants that sign-off's bench leaves alive must each fail the run:
+# bit 58 of every array's read data held at 0 on the base revision, and the
+# overflow flag's clear at a trailer removed on the ECO revision. A mutant
+# that fails to build or to run counts as a survivor.
+WIDE_MUTANT = $(WIDE_OUT)/mutants
+
+bench-mutant-sums: $(ECO)/rtl/patched
+	rm -rf $(WIDE_MUTANT)
+	mkdir -p $(WIDE_MUTANT)/bit58/tb $(WIDE_MUTANT)/clear
+	cp tb/fakeregfile_128x64_model.sv $(WIDE_MUTANT)/bit58/tb/
+	patch -s -p1 -d $(WIDE_MUTANT)/bit58 < tests/cases/sum_bit58_read.patch
+	cp -r $(ECO)/rtl $(WIDE_MUTANT)/clear/rtl
+	patch -s -p1 -d $(WIDE_MUTANT)/clear < tests/cases/overflow_clear_stuck.patch
+	@printf '%s\n' $(subst tb/fakeregfile_128x64_model.sv,$(WIDE_MUTANT)/bit58/tb/fakeregfile_128x64_model.sv,$(WIDE_BASE_FILES)) > $(WIDE_MUTANT)/bit58.f
+	@printf '%s\n' $(subst $(ECO)/rtl/,$(WIDE_MUTANT)/clear/rtl/,$(WIDE_ECO_FILES)) > $(WIDE_MUTANT)/clear.f
+	@$(call bench_run,$(WIDE_MUTANT)/bit58.f,quelea_tb,1) +test=wide_sums +seed=1 +revision=base > $(WIDE_MUTANT)/bit58.log 2>&1; \
+	  grep "^BENCH FAIL" $(WIDE_MUTANT)/bit58.log || { echo "bit 58 mutant survives, see $(WIDE_MUTANT)/bit58.log"; exit 1; }
+	@$(call bench_run,$(WIDE_MUTANT)/clear.f,quelea_tb,1) +test=wide_sums +seed=1 +revision=eco > $(WIDE_MUTANT)/clear.log 2>&1; \
+	  grep "^BENCH FAIL" $(WIDE_MUTANT)/clear.log || { echo "flag clear mutant survives, see $(WIDE_MUTANT)/clear.log"; exit 1; }
+	@echo "both mutants killed"

@@ -135,7 +135,8 @@ command names them.
        is built as asked and proved at the accumulate stage, and the
        integration notes raise the count wrap with the flag's meaning.
      - SBY proof of the saturating accumulate and the sticky flag, on
-       smtbmc with z3.
+       smtbmc with z3. Own bench run ``make bench-wide-sums`` on preloaded
+       entries, and ``make bench-mutant-sums``.
    * - DR-11
      - minor
      - A flag on bits that only trailers use is constant 0 in the base RTL.

@@ -125,8 +125,10 @@ reads the bank's sign-off report. Tool command lines are in ``tools/eco.mk``.
 The proof runs on SBY with smtbmc and z3, by k-induction, and any result but a
 pass fails the target. The installed Yices can pass a false property on a
 64-bit sum, so it is not used. The testbench cannot saturate a sum through
-the ports, because a key's count wraps first (DR-10), so the proof stands in
-for it at the accumulate stage.
+the ports, because a key's count wraps first (DR-10), so the proof covers the
+accumulate stage. The own bench run ``make bench-wide-sums`` saturates sums
+that it writes straight into the bench's register file models, and checks
+the flag at the top's ports.
 
 The record "Top ECO: alternating allocator priority" in ``runs/`` gives the
 top ECO's counts and timing.

@@ -210,3 +210,13 @@ taps. A dash means the run did not measure it.
      - -
      - -
      - ``skewed_bench.rst``
+   * - bench test ``wide_sums`` (preloaded entries) and its two mutants
+     - top, top ECO
+     - own bench runs, 6 of 6 pass, both mutants killed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``wide_sums_bench.rst``

@@ -316,8 +316,10 @@ module quelea_tb;
         end
       end
       KIND_TRAILER: begin
-        if (data[7:5] != 3'd0 || data[55:17] != '0 || data[183:56] != '0 || data[16:8] > 9'd256)
+        if (data[7:5] != 3'd0 || data[55:17] != '0 || data[183:57] != '0 || data[16:8] > 9'd256)
           bench_fail($sformatf("malformed trailer %h", data));
+        expect_that(data[56] == record.overflow[bank],
+                    $sformatf("trailer of bank %0d in period %0d has overflow flag %0d", bank, record.number, data[56]));
         if (record.take_trailer(bank, int'(data[16:8]), last) && record.flush_requested) close_output_period();
       end
       default: bench_fail($sformatf("result beat of kind 3: %h", data));
@@ -1236,6 +1238,207 @@ module quelea_tb;
     end
   endtask
 
+  // Sums near the top of their 64 bits
+  // Rows raise a sum by less than 2^32 a cycle, so no bench run could carry
+  // one across bit 58 through the ports. The test writes whole entries into
+  // the register file models instead, and the scoreboard starts their keys
+  // from the same totals. In round 0 every bank's way 0 sum crosses bit 58,
+  // in round 1 bit 63. The way 1 sum passes 2^64 - 1 in four banks in round 0
+  // and in the other four in round 1. The base revision wraps it, and the ECO
+  // revision holds it there and flags that bank's next trailer.
+  localparam int REGISTER_FILES = BANKS * 2 * 3;
+  localparam string ARRAY_NAMES [3] = '{"key", "sum", "count_max"};
+
+  typedef struct {
+    logic [47:0] key;
+    int bank;
+    int way;
+    totals_t start;
+  } wide_entry_t;
+
+  // number of each register file model by bank, way and array
+  int register_file_number [BANKS][2][3];
+
+  function automatic int text_position(string text, string part, int from);
+    for (int position = from; position + part.len() <= text.len(); position++)
+      if (text.substr(position, position + part.len() - 1) == part) return position;
+    return -1;
+  endfunction
+
+  // Paths differ by build: g_bank[6].u_bank.u_way1_sum.u_macro in the RTL,
+  // under the escaped bank instance u_g_bank[6].u_bank of a netlist, and as
+  // one escaped name in the flattened design of the mutant runs. Each holds
+  // the bank's number and the array's name.
+  function automatic bit place_register_file(string path, output int bank, output int way, output int array);
+    int at;
+    string name;
+    bank = -1;
+    way = -1;
+    array = -1;
+    at = text_position(path, "g_bank[", 0);
+    if (at < 0 || at + 8 >= path.len() || path[at + 8] != "]") return 1'b0;
+    bank = path[at + 7] - "0";
+    at = text_position(path, ".u_way", at);
+    if (at < 0 || at + 8 >= path.len() || path[at + 7] != "_") return 1'b0;
+    way = path[at + 6] - "0";
+    name = "";
+    for (int position = at + 8; position < path.len() && path[position] != "." && path[position] != " "; position++)
+      name = {name, path.substr(position, position)};
+    foreach (ARRAY_NAMES[index]) if (name == ARRAY_NAMES[index]) array = index;
+    return bank >= 0 && bank < BANKS && way >= 0 && way < 2 && array >= 0;
+  endfunction
+
+  function automatic bit find_register_files();
+    int bank;
+    int way;
+    int array;
+    int placed = 0;
+    foreach (register_file_number[bank_index, way_index, array_index])
+      register_file_number[bank_index][way_index][array_index] = -1;
+    foreach (register_files[number]) begin
+      if (!place_register_file(register_files[number], bank, way, array))
+        bench_fail($sformatf("register file %s is no array of a bank", register_files[number]));
+      else if (register_file_number[bank][way][array] >= 0)
+        bench_fail($sformatf("two register files for bank %0d way %0d %s", bank, way, ARRAY_NAMES[array]));
+      else begin
+        register_file_number[bank][way][array] = number;
+        placed++;
+      end
+    end
+    expect_that(placed == REGISTER_FILES && register_files.size() == REGISTER_FILES,
+                $sformatf("%0d register file models answer the bench, %0d placed, %0d expected",
+                          register_files.size(), placed, REGISTER_FILES));
+    return placed == REGISTER_FILES && register_files.size() == REGISTER_FILES;
+  endfunction
+
+  task automatic access_word(int bank, int way, int array, int address, bit write, inout logic [63:0] word);
+    @(negedge clk_core);
+    word_file = register_file_number[bank][way][array];
+    word_address = address;
+    word_write = write;
+    word_data = word;
+    -> word_request;
+    #1ps;
+    word = word_data;
+  endtask
+
+  // Both keys of a slot among base ^ j, j below 2048 (see full_table_base)
+  function automatic void slot_keys(logic [47:0] base, logic [9:0] slot, ref logic [47:0] keys [$]);
+    keys.delete();
+    for (int j = 0; j < 2048; j++)
+      if (hash_of({3'd0, base ^ 48'(j)}) == slot) keys.push_back(base ^ 48'(j));
+  endfunction
+
+  // Entries go in while the bank is idle, and each is read back, so that a
+  // model that ignores the bench fails here and not later.
+  task automatic preload_entries(int index, ref wide_entry_t entries [$]);
+    logic [63:0] words [3];
+    logic [63:0] word;
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (entries[number]) begin
+        words[0] = 64'({1'b1, 3'd0, entries[number].key});
+        words[1] = entries[number].start.sum;
+        words[2] = {entries[number].start.maximum, entries[number].start.count};
+        for (int array = 0; array < 3; array++) begin
+          word = pass == 0 ? words[array] : '0;
+          access_word(entries[number].bank, entries[number].way, array, index, pass == 0, word);
+          if (pass == 1)
+            expect_that(word == words[array], $sformatf("bank %0d way %0d %s word %0d reads %h after a preload of %h",
+                                                        entries[number].bank, entries[number].way, ARRAY_NAMES[array],
+                                                        index, word, words[array]));
+        end
+      end
+    end
+    foreach (entries[number]) input_period.expected[{3'd0, entries[number].key}] = entries[number].start;
+  endtask
+
+  task automatic test_wide_sums();
+    logic [47:0] base;
+    logic [47:0] keys [$];
+    logic [47:0] paired [$];
+    logic [47:0] single [$];
+    int indexes [3];
+    int banks [BANKS];
+    logic [BANKS-1:0] saturating;
+    logic [63:0] below;
+    wide_entry_t entry;
+    wide_entry_t entries [$];
+
+    if (!find_register_files()) return;
+    sums_saturate = revision == "eco";
+    load_setup(RESET_SETUP);
+    base = full_table_base();
+    indexes[0] = $urandom_range(INDEXES - 1);
+    do indexes[1] = $urandom_range(INDEXES - 1);
+    while (indexes[1] == indexes[0]);
+    do indexes[2] = $urandom_range(INDEXES - 1);
+    while (indexes[2] == indexes[0] || indexes[2] == indexes[1]);
+    foreach (banks[bank]) banks[bank] = bank;
+    banks.shuffle();
+
+    // fence
+    // The history register stands in for the array at the entry of the last
+    // write. One swept entry per bank at index indexes[0] keeps it away from
+    // the preloaded ones.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      slot_keys(base, {7'(indexes[0]), 3'(bank)}, keys);
+      send_row(keys[0], random_measure());
+    end
+    flush_table();
+
+    for (int round = 0; round < 2; round++) begin
+      saturating = '0;
+      for (int position = 4 * round; position < 4 * round + 4; position++) saturating[banks[position]] = 1'b1;
+      below = round == 0 ? 64'h0400_0000_0000_0000 : 64'h8000_0000_0000_0000;
+      entries.delete();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        slot_keys(base, {7'(indexes[round + 1]), 3'(bank)}, keys);
+        for (int way = 0; way < 2; way++) begin
+          entry.key = keys[way];
+          entry.bank = bank;
+          entry.way = way;
+          entry.start.maximum = $urandom;
+          if (way == 0) begin
+            entry.start.sum = below - 64'($urandom_range(1, 1 << 20));
+            entry.start.count = 32'hffff_0000 | 32'($urandom_range(16'hffff));
+          end else begin
+            if (saturating[bank]) begin
+              entry.start.sum = '1 - 64'($urandom_range(1 << 20));
+            end else begin
+              entry.start.sum = {$urandom, $urandom};
+              entry.start.sum[58] = 1'b1;
+              entry.start.sum[60] = 1'b0;
+            end
+            // the count wraps too, to 1
+            entry.start.count = 32'hffff_fffe;
+          end
+          entries.push_back(entry);
+        end
+      end
+      preload_entries(indexes[round + 1], entries);
+      $display("wide_sums round %0d: index %0d, banks %b pass 2^64 - 1", round, indexes[round + 1], saturating);
+
+      // Two rows of a key in a row take the second sum from the history
+      // register, and the third, sent later, from the array.
+      paired.delete();
+      single.delete();
+      foreach (entries[number]) begin
+        paired.push_back(entries[number].key);
+        single.push_back(entries[number].key);
+      end
+      paired.shuffle();
+      single.shuffle();
+      foreach (paired[row]) repeat (2) send_row(paired[row], $urandom_range(32'hffff_ffff, 32'h0100_0000));
+      foreach (single[row]) send_row(single[row], $urandom_range(32'hffff_ffff, 32'h0100_0000));
+      flush_table();
+      foreach (last_flush_counts[bank])
+        expect_that(last_flush_counts[bank] == 2, $sformatf("bank %0d flushed %0d entries of the preloaded two", bank, last_flush_counts[bank]));
+    end
+
+    // Every flag that round 1 set must be clear in the next trailer.
+    flush_table();
+  endtask
+
   // A partial can still be on its way to its chain stage when its credit is
   // home. A flush beat right behind spilling rows, with the chains filled by
   // res_tready stalls, must still see every partial leave before the flush.
@@ -1423,6 +1626,7 @@ module quelea_tb;
       case (tests[number])
         "workload", "drain": limit_us += 60;
         "peak", "latency", "merge", "skewed": limit_us += 40;
+        "wide_sums": limit_us += 20;
         "config", "backpressure": limit_us += 100;
         "reset_noc": limit_us += 150;
         "reset_sweep": limit_us += 200;
@@ -1464,6 +1668,7 @@ module quelea_tb;
       "merge": test_merge();
       "drain": test_drain();
       "skewed": test_skewed();
+      "wide_sums": test_wide_sums();
       default: bench_fail($sformatf("unknown test %s", tests[number]));
     endcase
 

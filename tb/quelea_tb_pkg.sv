@@ -72,9 +72,17 @@ package quelea_tb_pkg;
     return {set_index[2:0], masked_key(key, setup.masks[4*set_index +: 4])};
   endfunction
 
+  // The ECO revision holds a sum at its largest value instead of wrapping.
+  bit sums_saturate = 1'b0;
+
+  function automatic bit sum_carries(logic [63:0] base, logic [63:0] more);
+    return (65'(base) + 65'(more)) >> 64 != 0;
+  endfunction
+
   function automatic totals_t add_totals(totals_t base, totals_t more);
     totals_t result;
     result.sum = base.sum + more.sum;
+    if (sums_saturate && sum_carries(base.sum, more.sum)) result.sum = '1;
     result.count = base.count + more.count;
     result.maximum = base.maximum > more.maximum ? base.maximum : more.maximum;
     return result;
@@ -99,6 +107,22 @@ package quelea_tb_pkg;
     return data;
   endfunction
 
+  // register file access
+  // Each register file model joins here at time 0 and then serves the
+  // bench's reads and writes of single words, since the bench may not name
+  // anything inside the design.
+  string register_files [$];
+  int word_file = -1;
+  int word_address = 0;
+  bit word_write = 1'b0;
+  logic [63:0] word_data = '0;
+  event word_request;
+
+  function automatic int join_register_file(string path);
+    register_files.push_back(path);
+    return register_files.size() - 1;
+  endfunction
+
   // Both ways of an index hold other keys from the moment a partial of a key
   // leaves until the flush, so the flush must show two entries there and none
   // of that key. We check this for every partial of an exact period.
@@ -108,6 +132,7 @@ package quelea_tb_pkg;
     bit flush_requested = 1'b0;
     bit cut = 1'b0;
     int loss_budget = 0;
+    bit overflow [BANKS] = '{default: 1'b0};
 
     totals_t expected [logic [50:0]];
     totals_t observed [logic [50:0]];
@@ -140,8 +165,14 @@ package quelea_tb_pkg;
         key = tagged_key(set_index, data[47:0], setup);
         // A missing key is never read: with random start values the simulator
         // creates it on a read, with a random value that exists() then sees.
-        if (expected.exists(key)) total = add_totals(expected[key], update);
-        else total = update;
+        if (expected.exists(key)) begin
+          // Only preloaded table entries come near the limit, so a carry here
+          // is a table write, which sets the bank's flag.
+          if (sums_saturate && sum_carries(expected[key].sum, update.sum)) overflow[bank_of(key)] = 1'b1;
+          total = add_totals(expected[key], update);
+        end else begin
+          total = update;
+        end
         expected[key] = total;
       end
     endfunction
