@@ -205,14 +205,16 @@ synchronizer, 208 scan flops and two synchronizer flops.
 
 The top's tree reaches each bank's clock pin early by the delay of the
 bank's own tree, which the bank's timing view gives, so that the bank's
-registers and the top's registers see the clock at the same time. This keeps
-hold on the top-to-bank paths, which are flop to flop over a short wire.
+registers and the top's registers see the clock at about the same time. This
+keeps hold on the top-to-bank paths, which are flop to flop over a short
+wire.
 
 The figures below are those of the released layouts. The arrivals at the
 registers come from the project's clock figures (``make clock-metrics-top``,
 ``make clock-metrics-bank``; midway between early and late, one corner a
 session, extracted wires), the port registers' distance from the mean from
-sign-off's clock check, and the banks' pins from the top's finish step.
+sign-off's clock check, and the banks' pins from a session at each corner
+on the final layout, midway as well.
 
 .. list-table::
    :header-rows: 1
@@ -221,34 +223,37 @@ sign-off's clock check, and the banks' pins from the top's finish step.
      - SS
      - FF
    * - ``clk_core``, top registers (16,870 flops)
-     - 357.8 to 388.9 ps
-     - 228.3 to 254.0 ps
+     - 358.3 to 389.8 ps
+     - 228.6 to 256.8 ps
    * - ``clk_core``, mean over the top's flops
-     - 369.6 ps
-     - 236.8 ps
+     - 370.1 ps
+     - 237.4 ps
    * - ``clk_core``, mean arrival at the port registers, which is the
        reference of the port budgets
-     - 373.8 ps
-     - 240.5 ps
-   * - ``clk_core``, earliest bank clock pin
-     - 300.0 ps (bank 6)
-     - 191.5 ps (bank 2)
+     - 375.5 ps
+     - 242.1 ps
+   * - ``clk_core``, bank clock pins, behind a delay stage each
+     - 232.3 to 239.8 ps
+     - 148.5 to 155.9 ps
    * - bank's own tree, mean from its clock pin
      - 172.5 ps
      - 103.6 ps
    * - ``clk_core`` skew with the banks' leaves
-     - 75.4 ps (plan 75 ps, open)
-     - 53.7 ps
+     - 61.0 ps (plan 75 ps)
+     - 41.9 ps
    * - ``clk_noc``, registers (210 flops)
      - 128.0 to 129.6 ps
      - 76.4 to 78.3 ps
    * - port registers, largest distance from the mean, ``clk_core`` and
        ``clk_noc``
-     - 9.5 and 0.9 ps
-     - 6.9 and 1.2 ps
+     - 11.4 and 1.2 ps
+     - 10.2 and 1.8 ps
 
-The worst clock slew at a register is 45.2 ps at SS (31.8 ps at FF) at the
-top and 48.2 ps in the bank. The ECO revision keeps every clock figure of
+The worst clock slew at a register is 49.2 ps at SS (36.0 ps at FF) at the
+top and 48.2 ps in the bank. Each bank's clock pin sits behind one or two
+buffers that put the middle of the bank's leaves (its register files, about
+50 ps early, to its latest flop) on the mean of the top's registers, so the
+banks' flops are clocked up to about 30 ps after the top's at SS. The ECO revision keeps every clock figure of
 the base: ECO 1 adds no clock sink, and ECO 2's flag flops join existing
 leaves of the bank's tree.
 
@@ -354,12 +359,24 @@ clock leaves and scan chains, and it is proved equal to its patched RTL.
        and highest lane first in the next, so the order of partials on
        ``res_`` can differ from the base revision. The interface leaves that
        order free, and the totals are the same.
+
+       The ECO changes which sets wait under skewed keys. It helps the set
+       in the highest lane: with every set's hot key in one bank, set 7
+       takes 16.7% of the updates in the bench's first 48 grants, against
+       4.2% on the base, and with sets 0 and 7 hot in one bank it waits at
+       most 12 cycles from row to grant, against 32. It costs the sets in
+       between. When only one key of each of sets 1 to 6 lies in that
+       bank (case 1h of the record "Allocator order: longest waits and the
+       fixed-order mutant", about half of peak), sets 1 to 6 wait up to
+       403 cycles on the ECO revision, against at most 19 on the base, and
+       set 0 waits up to 10 cycles instead of 2. No fixed bound holds for
+       those sets on the ECO revision.
      - No new flop. The base already holds the order select in a scan
        flop on an existing ``clk_core`` leaf and chain, which loads 0; the
        ECO adds one AND2 gate at its input, so that it toggles (1 cell
-       added, 0 moved). Sign-off of the ECO top: setup +25.9 ps at SS
-       (base +26.8), hold +6.3 ps at FF, 565.0 mW. Flat timing with the ECO
-       banks: setup +16.7 ps, hold +5.5 ps.
+       added, 0 moved). Sign-off of the ECO top: setup +50.3 ps at SS
+       (base +51.1), hold +9.2 ps at FF, 565.2 mW. Flat timing with the ECO
+       banks: setup +17.4 ps, hold +8.7 ps.
      - approval by the query-engine group
    * - saturating sum
      - bank, all eight copies
@@ -372,8 +389,8 @@ clock leaves and scan chains, and it is proved equal to its patched RTL.
        ..., 14) grows to 1,196 flops. In the release runs the bank's
        worst setup slack at SS goes from 85.4 ps to 31.2 ps, inside the
        bank, hold from 11.8 to 11.9 ps, and the port registers' skew from
-       6.3 to 6.7 ps. Flat timing of the ECO top puts the sum's path in
-       bank 6 at +16.7 ps.
+       6.3 to 6.7 ps. Flat timing of the ECO top puts the sum's path
+       inside a bank at +17.4 ps.
      - the customer's overflow semantics
 
 Note that the overflow flag can never be set in practice. A sum saturates

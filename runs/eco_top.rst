@@ -241,3 +241,57 @@ Not run
 -------
 
 No testbench run checks the ECO netlist beyond sign-off's gate-level runs.
+
+ECO 1 on the re-laid top (release 1.1)
+--------------------------------------
+
+Release 1.1 lays the top out again with a delay stage at each bank's clock
+pin (record "Top back end", section "Bank leaves centred on the top's
+registers"), so ECO 1 was made again by ``make`` on the new routed top, with
+the same script and patch. The script found the priority register on the
+same leaf and put the AND2 gate 0.86 um from it:
+
+::
+
+   eco: added 1 removed 0 moved 0
+   eco: added u_allocator.descending_toggle (AND2x2_ASAP7_75t_R), removed 0 ()
+   eco: 4 nets routed again
+
+The recorded whole run (clean clone at ``6d7ffc9``, layouts of ``06e0cbd``,
+7 jobs on CPUs 8 to 14) ended SIGNOFF PASS with 30 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup at SS (ps)
+     - +25.9
+     - +50.3
+   * - hold at FF (ps)
+     - +6.3
+     - +9.2
+   * - power (mW)
+     - 565.0
+     - 565.2
+   * - cells added, moved (goals)
+     - 1, 0
+     - 1, 0
+   * - frozen pins, pin order, outline, clock tree
+     - 0 changes
+     - 0 changes
+   * - equivalence with the synthesized ECO netlist
+     - proved
+     - proved (17,080 registers, 259 outputs, 1,096 macro inputs)
+   * - mutants caught, all / control
+     - 27 of 30 / 20 of 20
+     - 27 of 30 / 20 of 20 (survivors 19, 24, 26)
+   * - flat timing with the ECO banks, SS setup / FF hold (ps)
+     - +16.7 / +5.5
+     - +17.4 / +8.7
+
+The flat setup figure is a path inside a bank, as before. Survivors 19 and
+26 keep their reasons above; the own run ``make bench-mutant-sums`` kills
+both faults (record "Bench: wide sums and the overflow flag").
+

@@ -321,3 +321,32 @@ branch, 117 ps from the bank's clock pin at SS), and the path credits 25.8
 ps of reconvergence pessimism. Where the 14.5 ps between the two figures
 come from was not worked out. The boundary paths are those of the base
 within 0.2 ps, since ECO 1 adds one gate that is not on them.
+
+Release 1.1
+-----------
+
+Both revisions on the re-laid top (bank pins behind a delay stage each),
+from the recorded build of release 1.1 (``make flat-timing flat-timing-eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - SS setup (ps)
+     - FF hold (ps)
+     - top to bank, SS setup / FF hold
+     - bank to top, SS setup / FF hold
+   * - base
+     - +41.0, inside banks +81.9
+     - +8.7, inside banks +13.6
+     - +190.0 / +33.6
+     - +121.0 / +31.4
+   * - ECO
+     - +17.4, inside a bank
+     - +8.7
+     - +190.1 / +34.4
+     - +120.9 / +31.4
+
+Every session had no unannotated driver and no unconstrained endpoint. The
+banks' flops now take the clock after the top's, so hold into the banks is
+the side that the later clock costs; it keeps 33.6 ps at FF.

@@ -237,3 +237,112 @@ another thread count later rebuilt the top's floorplan to placement stages
 in ``build/`` (the stamps hold the command line, CPU list included); the
 final files of 09:06 were not touched, and synthesis was checked to give the
 identical netlist at either count.
+
+Bank leaves centred on the top's registers
+------------------------------------------
+
+The closure pass left the top's ``clk_core`` skew with the banks' leaves at
+75.4 ps at SS, against 75 ps in the plan. Leaf by leaf on the released
+layout (one session at SS, extracted), the earliest leaf was bank 2's
+register files at 313.5 ps and the latest a lane FIFO flop at 388.9 ps. The
+top's own flops ran from 357.8 to 388.9 ps around a mean of 369.6 ps, while
+each bank's leaves ran from its pin plus 121 ps (the register files) to its
+pin plus 173 ps (its latest flop), a 52 ps span. The tree builder had put
+every bank pin where the bank's latest leaf met the top's mean, so the whole
+span of the register files hung below the top's registers. The bank pins
+themselves spread over 10 ps (banks 2, 3, 6 and 7 early), and routing added
+about 8 ps to the gated lane FIFO branches over the builder's estimate.
+
+The bank's interface had room to move its clock. On the released layout the
+paths out of the banks had 164 ps of setup slack at SS and those into them
+216 ps, and hold into the banks was 59.5 ps at FF at the least. We therefore
+left the tree as built and put a delay stage at each bank's clock pin right
+after it (``flow/top_cts.tcl``, "bank leaves"): one or two buffers per pin,
+each sized from every buffer of the kit that is allowed, so that the middle
+of the bank's leaves falls on the mean of the top's registers, with the
+view's tree delays taken at the pin's slew (``flow/bank_tree.tcl``, now
+shared with the clock figures' script). The stage's cells are kept from
+later repairs. The tree and the stages are otherwise those of the closure
+pass, at 8 threads from the same placement.
+
+The step measures late arrivals at SS with the derates set to 1, because
+the layout steps load both corners and the early arrivals are then the fast
+corner's. These run a few ps behind the midway arrivals of the clock
+figures, so each bank's middle lands about 5 to 8 ps after the top's mean,
+which the top's registers leave room for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (finish step, extracted)
+     - closure pass
+     - bank leaves centred
+   * - mean insertion ``clk_core``, SS / FF
+     - 369.6 / 236.8 ps
+     - 370.1 / 237.4 ps
+   * - skew with the banks' leaves, SS / FF
+     - 75.4 / 53.7 ps
+     - 61.0 / 41.9 ps
+   * - earliest and latest leaf at SS
+     - 313.5 (bank 2's register files), 388.9 ps (lane 5's FIFO)
+     - 345.9 (bank 3's register files), 406.9 ps (bank 5's latest flop)
+   * - top's own flops at SS, span
+     - 357.8 to 388.9 ps, 31.1 ps
+     - 358.3 to 389.8 ps, 31.5 ps
+   * - top's own flops at FF, span
+     - 228.3 to 254.0 ps, 25.7 ps
+     - 228.6 to 256.8 ps, 28.2 ps
+   * - bank pins at SS, midway
+     - 193.3 to 203.4 ps
+     - 232.3 to 239.8 ps
+   * - worst clock slew at SS (limit 50 ps)
+     - 45.2 ps
+     - 49.2 ps, the same flop
+   * - tree buffers, delay stages
+     - 1,225, none
+     - 1,225, 14 cells on 8 pins
+   * - hold buffers after the tree / at routing
+     - 248 / 1,163
+     - 262 / 522
+   * - finish step's worst setup / hold, own constraints
+     - -9.9 / +5.5 ps
+     - +42.8 / +8.7 ps
+
+The skew is now the banks' own span plus the spread of the bank pins, which
+was 1.4 ps at the tree step and 7.5 ps after routing. The top's own flops
+still span 31.5 ps at SS after routing, more than the builder's aim of
+25 ps, because the gated lane FIFO branches come out later than the tree
+step estimates. Each of them stays within 19.7 ps of the mean, and all of
+them sit inside the banks' span, so they no longer set the skew. The setup
+figure of the closure pass was a path from ``scan_mode``, which every
+sign-off mode holds by case analysis (see above); it no longer shows.
+
+Three other changes were tried on copies of the released placement first,
+each through the tree step and judged on its leaves before routing; the
+tool's own messages are quoted in the tools' notes (``tools/README.rst``,
+"Clock tree trials"):
+
+- The builder's skew limit at 58 ps, as its log proposed: 756 tree buffers
+  instead of 1,203 and 32 ps less insertion, but the top's own flops spread
+  over 32 ps already before routing and the banks' latest leaves came 15 ps
+  after the top's mean. Not taken.
+- The bank pins' offset given to the tree builder as a latency on each pin:
+  the builder then moved the whole tree 43 ps later and left the bank pins
+  15 ps apart, for 67.6 ps of skew before routing against 61.2 ps of the
+  closure pass. Not taken.
+- Clock wires estimated with the resistance of the layers that the routed
+  leaves use (25.7 ohm/um on average against 19.3 on M5) gave a layout
+  identical to the one above, since the builder prices clock wires by their
+  routing layers. A repair of the routed tree in the layout tool changed 137
+  clock cells for 0.3 ps of skew. Neither was kept.
+
+The layout above was rebuilt from a clean checkout at ``06e0cbd`` with
+``make signoff-layouts``, and its ``final.def`` is byte for byte that of the
+trial. The rebuilt bank and the top's placement equal the release's.
+
+The recorded whole run of this layout (clean clone at ``6d7ffc9``, layouts
+of ``06e0cbd``) ended SIGNOFF PASS: setup +51.1 ps at SS (row input to the
+intake, a port budget path), hold +9.2 ps, port registers within 11.4 ps of
+their mean, 562.8 mW, IR drop 0.54%. ``make clock-metrics-top`` passed with
+0 figures outside the plan, and flat timing of the base revision gave SS
+setup +41.0 ps and FF hold +8.7 ps, against +23.7 and +5.5 ps before.

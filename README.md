@@ -10,33 +10,35 @@ AXI4-Stream in the 750 MHz NoC clock through an asynchronous FIFO.
 
 ![Routed top level: eight banks in two mirrored rows around the spine](doc/images/quelea_agg.png)
 
-**Release 1.0.** Both levels and both revisions are signed off:
+**Release 1.1.** Both levels and both revisions are signed off:
 `agg_bank`, `agg_bank-eco`, `quelea_agg` and `quelea_agg-eco` each end in
-SIGNOFF PASS in a whole run with `--release`, from a clean checkout whose
-`make` rebuilt every layout identical to the recorded ones (`runs/release.rst`,
-figures in `runs/signoff.csv`). One target of the project's own plan is open:
-the top's clock skew, 0.4 ps over (see Open items). The figures below come
-from the release runs at commit `adea57d` (base levels and bank ECO) and
-`9af9a03` (ECO top), on layouts built by `make` from a clean checkout; the
-layouts equal those of the closure pass. The RTL is the frozen RTL of
-`b27e86c` with the allocator's base revision of `7614db6`.
+SIGNOFF PASS in a whole run with `--release`, on layouts that `make` rebuilt
+from a clean checkout, and `make signoff` ends with no failed step
+(`runs/release.rst`, figures in `runs/signoff.csv`). Release 1.1 re-lays the
+top with a delay stage at each bank's clock pin, which closes the top's clock
+skew against the plan (61.0 ps, plan 75), and fixes the bench's skewed-key
+test; `RELEASE.rst` lists the changes since 1.0 (commit `0f159c1`). The
+figures below come from the recorded whole runs at `70a0492` (layouts of
+`06e0cbd`) and are confirmed by the release runs that `runs/release.rst`
+names. The RTL is the frozen RTL of `b27e86c` with the allocator's base
+revision of `7614db6`.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +85.4 ps, bank ECO +31.2 ps; top +26.8 ps, top ECO +25.9 ps; flat +23.7 ps base, +16.7 ps ECO | release runs; flat timing (`runs/flat_timing.rst`) |
+| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +85.4 ps, bank ECO +31.2 ps; top +51.1 ps, top ECO +50.3 ps; flat +41.0 ps base, +17.4 ps ECO | sign-off runs; flat timing (`runs/flat_timing.rst`) |
 | clk_noc | 750 MHz, asynchronous | met in both modes, both revisions | top release runs |
 | scan shift | 100 MHz | met at both levels, both revisions | release runs (shift mode) |
-| hold | SS and FF, 8 ps uncertainty | bank +11.8 ps, bank ECO +11.9 ps; top +6.3 ps, top ECO +6.3 ps; flat +5.5 ps both revisions | release runs; flat timing |
+| hold | SS and FF, 8 ps uncertainty | bank +11.8 ps, bank ECO +11.9 ps; top +9.2 ps, top ECO +9.2 ps; flat +8.7 ps base, +8.7 ps ECO | sign-off runs; flat timing |
 | row I/O | 610 ps outside, in and out | within budget | top release runs (sdc, slack) |
 | result I/O | 535 ps outside on clk_noc | within budget | top release runs |
-| port-register skew | 5% of the period | top 9.5 ps (clk_core, SS), bank 6.3 ps (ECO 6.7 ps) | release runs (clocks) |
+| port-register skew | 5% of the period | top 11.4 ps (clk_core, SS), bank 6.3 ps (ECO 6.7 ps) | sign-off runs (clocks) |
 | static IR drop | 2% a rail: bank 1.2%, top 0.8%, at the supply contract's points | bank 0.74%; top 0.54% VDD, 0.41% VSS; ECO top 0.54% | release runs (`doc/images/*_ir.png`) |
-| power | reported | top 562.6 mW, ECO top 565.0 mW; bank 67.7 mW | release runs |
-| hold buffers | top under 3,000 | top 1,411; bank 312 | flow logs, `runs/scan_reorder.rst` |
-| clock insertion, mean at SS / FF | plan: top at most 490 / 255 ps, bank 220 / 110 ps | top 369.6 / 236.8 ps; bank 172.6 / 103.6 ps | `make clock-metrics-top`, `-bank` in the release build |
-| clock skew at SS | plan: top 75 ps with the banks' leaves, bank 25 ps | **top 75.4 ps (open)**; bank 13.8 ps | as above |
+| power | reported | top 562.8 mW, ECO top 565.2 mW; bank 67.7 mW | sign-off runs |
+| hold buffers | top under 3,000 | top 784; bank 312 | flow logs, `runs/quelea_agg_backend.rst` |
+| clock insertion, mean at SS / FF | plan: top at most 490 / 255 ps, bank 220 / 110 ps | top 370.1 / 237.4 ps; bank 172.6 / 103.6 ps | `make clock-metrics-top`, `-bank` |
+| clock skew at SS | plan: top 75 ps with the banks' leaves, bank 25 ps | top 61.0 ps (41.9 at FF); bank 13.8 ps | as above |
 | SLVT share | at most 28% of cells per level | 0% at both levels | own check `check-vt` |
 | bank outline | 1.5:1 at 45% starting utilization, 4,100 to 4,400 um2 | 79.06 x 54.27 um, 4,290 um2 | `check-floorplan-bank`, goals |
 | M6 band | a third of the bank's M6 tracks left to the top | 283 of 848 tracks (22.13 um) | `check-floorplan-bank` |
@@ -45,36 +47,32 @@ layouts equal those of the closure pass. The RTL is the frozen RTL of
 | sustained throughput | at least half of peak | 57.9% base, 62.4% ECO | bench, test=workload |
 | cells | planned 5,500 (bank) and 52,500 (top), limits 11,000 and 105,000 | 5,496 and 52,633 at synthesis (ECO 5,439 and 52,564) | size check |
 | ECO 2 (bank) | at most 250 cells added, 500 moved, proved, signed off | 102 added, 2 removed, 2 resized, 0 moved; SBY proof on z3; equivalent; SIGNOFF PASS | `runs/eco_bank.rst` |
-| ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved; equivalent to the patched RTL; SIGNOFF PASS | `runs/eco_top.rst` |
+| ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved on the re-laid top; equivalent to the patched RTL; SIGNOFF PASS | `runs/eco_top.rst`, `runs/release.rst` |
 | skewed keys | lowest set's share before and after ECO 1 | set 7: 4.2% base, 16.7% ECO; longest waits per set in `runs/alloc_order_bench.rst` | bench, test=skewed; `make bench-waits` |
-| sign-off | SIGNOFF PASS at every level, both revisions | four of four, with `--release` | `runs/release.rst` |
+| sign-off | SIGNOFF PASS at every level, both revisions | four of four, with `--record` and with `--release`; `make signoff` with no failed step | `runs/release.rst` |
 
 Timing through the register files rests on their typical-only Liberty,
 derated by 10%, so every figure that includes them is an estimate.
 
 ## Open items
 
-- **Top clock skew**: 75.4 ps at SS against 75 ps in the project's own
-  plan (`flow/clock_plan.toml`; pending row `clock_plan_top`). The top's own
-  flops span 31 ps, over the 25 ps that the plan gives them, and the earliest
-  leaf is bank 2's register files, which the bank clocks early on purpose.
-  One trial with gated branches balanced by level changed nothing
-  (`runs/quelea_agg_backend.rst`); any real change re-lays the top and
-  redoes both top sign-offs, so none was made for this release. `make signoff` fails on it, and on
-  nothing else but the refusal below.
-- **`make signoff` with `--release`** cannot record the ECO top's figures in
-  the same run (sign-off refuses `--record` with `--release`); the ECO top
-  had a recorded whole run and then a release run of its own
-  (`runs/release.rst`).
-- **Bench weakness**: the skewed-key test expects exactly two spilling sets,
-  but nothing keeps the eight sets' hot keys on different indexes. Seeds 34,
-  40, 43 and 70 of 100 (and `+test=merge,skewed +seed=13`) fail on both
-  revisions with more hot partials than expected, though every total is
-  right. The committed runs (seed 13 alone) are not affected; the bench was
-  frozen for the release runs and is not yet fixed.
-- **Mutant survivors**: listed with reasons in `runs/bench_mutants.rst` and
-  `runs/eco_top.rst`; the ECO top's survivor 26 (clear of the overflow flag)
-  is proved by the SBY proof but killed by no bench run.
+- **Mutant survivors** of sign-off's draw: 19 (bit 58 of a register file
+  model's read data, both tops) and 26 (the clear of the overflow flag, ECO
+  top), with 24 and 29 of the base top, are listed with reasons in
+  `runs/bench_mutants.rst` and `runs/eco_top.rst`. The faults of 19 and 26
+  are killed by the own run `make bench-mutant-sums`, which preloads table
+  entries through the bench's own register file model; sign-off's bench
+  cannot reach inside the register files, so its draw keeps them
+  (`runs/wide_sums_bench.rst`).
+- **Top's own flops** span 31.5 ps at SS after routing, over the tree
+  builder's aim of 25 ps, because the gated lane FIFO branches come out later
+  than the tree step estimates. Each stays within 20 ps of the mean and inside
+  the banks' span, so the plan's skew is met (`runs/quelea_agg_backend.rst`).
+- **Clock slew** at the top reads 49.2 ps at SS against the plan's 50 ps, at
+  one lane's landing register.
+- **`make signoff` with `--release`** cannot record figures in the same run
+  (sign-off refuses `--record` with `--release`), so each release has a
+  recorded whole run first.
 - **Current density** is not checked at either level: the kit gives no
   limit. The integration notes give the currents (DR-32).
 - A four-state warning ("unique case: no item matches",
@@ -85,7 +83,7 @@ derated by 10%, so every figure that includes them is an estimate.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model tests, sign-off's lock, design, bench, coverage and mutant groups, the bank's flow through placement, equivalence of the placed bank, early sign-off of both levels and the own floorplan, chain, Vt, scan-shift and reset checks |
+| `make ci` | the landing checks that `.ci/run` calls: model tests, sign-off's lock, design, bench, coverage and mutant groups, a short skewed-key sweep, the bank's flow through placement, equivalence of the placed bank, early sign-off of both levels and the own floorplan, chain, Vt, scan-shift and reset checks |
 | `make place-bank`, `make place-top` | a level through placement; later stages are `cts-`, `route-`, `finish-`, `gds-` and, for the bank, `views-bank` |
 | `make signoff` | every layout and view of both levels and both ECOs built first, a whole sign-off run of each, then the own checks (outside CI); `SIGNOFF_FLAGS=--release` for release runs, `RECORD=NAME` to record a run's figures, `ECO_CPUS=8-14` to run the ECO revision beside the base |
 | `make signoff-bank`, `make signoff-top` | a whole sign-off run of one level |
@@ -94,6 +92,8 @@ derated by 10%, so every figure that includes them is an estimate.
 | `make handoff` | the hand-off views of both levels and revisions, with a manifest |
 | `make clock-metrics-bank`, `-top`, `make flat-timing`, `flat-timing-eco` | clock figures against the plan, and timing across the hierarchy of each revision |
 | `make bench-waits`, `make bench-mutant-order` | each set's longest wait under the allocator's two orders, and the fixed-order mutant that the ECO bench must kill |
+| `make bench-skewed-sweep` | the skewed-key test and merge,skewed over seeds 1 to 100 on both revisions (`SKEWED_SEEDS`) |
+| `make bench-wide-sums`, `make bench-mutant-sums` | the wide-sums run on preloaded table entries on both revisions, and the two mutants (bit 58, the flag's clear) that it must kill |
 | `make equiv-alloc-base`, `make equiv-alloc-open` | the allocator's base against the frozen RTL, and its descending logic against the patched RTL with the select opened |
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 
