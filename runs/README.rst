@@ -220,3 +220,13 @@ taps. A dash means the run did not measure it.
      - -
      - -
      - ``wide_sums_bench.rst``
+   * - release 1.1, bank leaves centred, recorded and release runs
+     - bank, top, both revisions
+     - sign-off, four of four SIGNOFF PASS with --record and with --release
+     - +51.1 (top)
+     - 0
+     - +9.2 (top)
+     - 0
+     - 0
+     - 12,786 (top)
+     - ``release.rst``, ``quelea_agg_backend.rst``

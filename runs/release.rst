@@ -1,5 +1,128 @@
-Release 1.0: sign-off from a clean checkout
+Release 1.1: sign-off from a clean checkout
 ===========================================
+
+Release 1.1 re-lays the top with a delay stage at each bank's clock pin
+(record "Top back end", section "Bank leaves centred on the top's
+registers"), remakes ECO 1 on it, and changes the bench (records
+"Skewed-key test: a third spilling set" and "Bench: wide sums and the
+overflow flag"). The RTL and the bank are those of release 1.0.
+
+Recorded runs
+-------------
+
+A clean clone at ``06e0cbd`` built every layout with ``make
+signoff-layouts`` (bank 4 threads, top 8, ECO steps 3). The bank, its views
+and the top's placement came out byte for byte those of release 1.0, and the
+top's ``final.def`` equal to the trial of the tree step. The clone then took
+the bench fix (``6d7ffc9``), which changes no layout input, and ran
+
+::
+
+   make signoff RECORD="agg_bank agg_bank-eco quelea_agg quelea_agg-eco" ECO_CPUS=8-14 SIGNOFF_JOBS=7
+
+All four runs ended SIGNOFF PASS and wrote their figures (committed in
+``70a0492``), and every own check passed, ``clock-metrics-top`` included;
+``make signoff`` ended with no failed step.
+
+Release runs
+------------
+
+A second clean clone built every layout again at ``70a0492`` with ``make
+signoff-layouts``; its top equals the first clone's byte for byte. The
+clone was then moved to the release commit ``814efc9``, which changes
+documents and records only, and ran
+
+::
+
+   make signoff SIGNOFF_FLAGS=--release ECO_CPUS=8-14 SIGNOFF_JOBS=7
+
+in which ``signoff-layouts`` found nothing to redo. Each run compared its
+figures with the record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (ps)
+     - hold (ps)
+     - power (mW)
+     - IR drop, worst rail
+     - record
+   * - ``agg_bank --release``
+     - SIGNOFF PASS, 29 checks
+     - +85.4
+     - +11.8
+     - 67.7
+     - 0.74% (limit 1.2%)
+     - 17 of 17
+   * - ``quelea_agg --release``
+     - SIGNOFF PASS, 30 checks
+     - +51.1
+     - +9.2
+     - 562.8
+     - 0.54% (limit 0.8%)
+     - 18 of 18
+   * - ``agg_bank-eco --release``
+     - SIGNOFF PASS, 30 checks
+     - +31.2
+     - +11.9
+     - 67.8
+     - 0.74% (limit 1.2%)
+     - 17 of 17
+   * - ``quelea_agg-eco --release``
+     - SIGNOFF PASS, 31 checks
+     - +50.3
+     - +9.2
+     - 565.2
+     - 0.54% (limit 0.8%)
+     - 18 of 18
+
+The mutant checks drew as before and kept the recorded survivors: 19, 24
+and 29 on the top, 19, 24 and 26 on the ECO top (27 of 30 and 20 of 20 each),
+and 5, 10, 12, 18 and control 109 on both banks. The faults of 19 and 26 are
+killed by ``make bench-mutant-sums``, which sign-off does not run.
+
+The same ``make signoff`` then ran the own checks, and every one passed;
+its log ends with no failed step (excerpt):
+
+::
+
+   === signoff-top
+   SIGNOFF PASS quelea_agg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   === signoff-eco-top
+   SIGNOFF PASS quelea_agg-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   === check-chains-top
+   chains quelea_agg (build/quelea_agg/5_place.def): 32 chains, 0 checks failed: PASS
+   === reset-x
+   RESET X PASS: row_tready rose 137 core cycles after reset, no control output unknown over 400 cycles
+   === flat-timing
+   SS func: setup 41.0 ps (top to bank 190.0, bank to top 121.0, inside banks 81.9), hold 38.1 ps ...  PASS
+   FF func: setup 222.2 ps (top to bank 659.6, bank to top 607.3, inside banks 491.2), hold 8.7 ps ...  PASS
+   === flat-timing-eco
+   SS func: setup 17.4 ps (top to bank 190.1, bank to top 120.9, inside banks 17.4), hold 38.1 ps ...  PASS
+   FF func: setup 222.7 ps (top to bank 659.7, bank to top 606.1, inside banks 488.0), hold 8.7 ps ...  PASS
+   === clock-metrics-bank
+   clock plan agg_bank: 0 figures outside the plan, 0 missing, 0 other faults: PASS
+   === clock-metrics-top
+   quelea_agg SS func clk_core skew_ps 61 (plan 0 to 75)  PASS
+   clock plan quelea_agg: 0 figures outside the plan, 0 missing, 0 other faults: PASS
+
+The floorplan, chain, threshold, scan-shift and four-state checks gave the
+same results as in release 1.0 (below).
+
+CI (``.ci/run`` with an empty ``HOME``, ``THREADS=4 CPUS=0-3``) passed on a
+clean clone at ``814efc9``, beside the release runs: 14 passed, 0 failed, in
+22.2 minutes.
+
+``make handoff CPUS=14`` then ran in the release clone: 38 files in
+``build/handoff`` with their manifest, and the pin orders that it wrote equal
+``doc/pins`` as committed. The top's picture in the README was drawn from
+the release clone's ``final.def`` with ``flow/top_picture.tcl`` and scaled
+by ``make doc-pictures``' command.
+
+Release 1.0: sign-off from a clean checkout
+-------------------------------------------
 
 The release runs come from a clean clone of the repository with an empty
 ``build/``. ``make signoff`` built every layout and view of both levels and
@@ -23,7 +146,7 @@ records, documents, the pin orders, the tools' notes, a make include of
 bench runs, two new bench files and the equivalence script changed.
 
 Layouts
--------
+~~~~~~~
 
 Each level's layout steps ran at the thread count that made the recorded
 layouts (bank 4, top 8, ECO steps 3). Every final file compared equal to the
@@ -36,7 +159,7 @@ from synthesis to GDS and views, the top about 13 from its floorplan to
 GDS, and the two ECOs about 4.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +210,7 @@ SIGNOFF PASS, 30 checks, setup +25.9 ps, hold +6.3 ps, 565.0 mW, IR 0.54%,
 were committed in ``9af9a03``.
 
 ECO top release run
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/quelea_agg_eco.toml -j 7 --release`` then ran on the
 same build from a clean clone at ``9af9a03`` (CPUs 8-14, 75 minutes):
@@ -102,7 +225,7 @@ The mutant check kept the survivors of the recorded run (19, 24 and 26; see
 the record "Top ECO: alternating allocator priority").
 
 Own checks
-----------
+~~~~~~~~~~
 
 The same ``make signoff`` then ran the own checks on the release build:
 
@@ -145,7 +268,7 @@ at ``0f159c1``, the release commit before this record's last line: 13
 passed, 0 failed, in 17.9 minutes.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff CPUS=14`` ran in the same clean clone after the layouts, at
 ``1f765f8`` (the manifest's commit, tree ``19657bf``, now ``adea57d``): 38 files in ``build/handoff`` with their manifest (record

@@ -19,8 +19,8 @@ top with a delay stage at each bank's clock pin, which closes the top's clock
 skew against the plan (61.0 ps, plan 75), and fixes the bench's skewed-key
 test; `RELEASE.rst` lists the changes since 1.0 (commit `0f159c1`). The
 figures below come from the recorded whole runs at `70a0492` (layouts of
-`06e0cbd`) and are confirmed by the release runs that `runs/release.rst`
-names. The RTL is the frozen RTL of `b27e86c` with the allocator's base
+`06e0cbd`), and the release runs at `814efc9` matched every recorded figure;
+CI passed on a clean clone of `814efc9`. The RTL is the frozen RTL of `b27e86c` with the allocator's base
 revision of `7614db6`.
 
 ## Targets
