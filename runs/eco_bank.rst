@@ -151,7 +151,7 @@ wraps, ones taken from bit 34 up, and a clear that wins over a set. The
 testbench cannot saturate a sum through the ports, because a key's count
 wraps first (DR-10), so the proof stands in for it, and the testbench needs
 no change. ``make eco-bank-equiv`` proves the final netlist equal to the
-patched RTL (eqcheck, exit 0), and sign-off's equiv and rtl agree.
+patched RTL (the equivalence checker, exit 0), and sign-off's equiv and rtl agree.
 
 Not done here: the record row in ``runs/signoff.csv``, and flat timing with
 the top.
