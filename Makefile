@@ -67,10 +67,10 @@ $(BANK)/3_pdn.stamp: $(BANK)/2_floorplan.odb FORCE
 	$(call stamp,$@,$< flow/pdn.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/4_scan.stamp: $(BANK)/3_pdn.odb FORCE
-	$(call stamp,$@,$< flow/scan.tcl $(BANK_FLOW),$(PNR_ID))
+	$(call stamp,$@,$< flow/scan.tcl flow/spares.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/5_place.stamp: $(BANK)/4_scan.odb FORCE
-	$(call stamp,$@,$< flow/place.tcl $(BANK_FLOW),$(PNR_ID))
+	$(call stamp,$@,$< flow/place.tcl flow/spares.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/2_floorplan.odb: $(BANK)/2_floorplan.stamp
 	DESIGN=agg_bank RESULTS=$(BANK) $(PNR_RUN) flow/floorplan.tcl > $(BANK)/2_floorplan.log 2>&1 \

@@ -15,7 +15,7 @@ TOP_NETLIST ?= $(call latest_netlist,$(TOP))
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: check-floorplan-bank check-floorplan-top check-vt check-chains-bank check-chains-top scan-shift-bank reset-x \
-  flat-timing flat-timing-eco clock-metrics-bank clock-metrics-top
+  flat-timing flat-timing-eco flat-timing-eco3 clock-metrics-bank clock-metrics-top check-spares-bank check-spares-bad check-spares-routed
 
 check-floorplan-bank:
 	$(PYTHON) scripts/check_floorplan.py $(BANK_PLACED).def
@@ -31,6 +31,35 @@ check-chains-bank:
 
 check-chains-top:
 	$(PYTHON) scripts/check_chains.py $(TOP_PLACED).def
+
+# spare cells
+# $(call check_spares,LEVEL,DATABASE,HELD_FLOPS,USED,NAME) passes only on the check's closing PASS.
+define check_spares
+	@mkdir -p $(CHECKS)/spares
+	@DESIGN=$(1) ODB=$(2) HELD_FLOPS=$(3) USED=$(4) $(PNR_RUN) scripts/check_spares.tcl > $(CHECKS)/spares/$(5).log 2>&1; \
+	  status=$$?; echo "$(5):"; grep "^spare" $(CHECKS)/spares/$(5).log; \
+	  test $$status -eq 0 && grep -q "^spare check: PASS" $(CHECKS)/spares/$(5).log
+endef
+
+check-spares-bank:
+	$(call check_spares,agg_bank,$(BANK_PLACED).odb,0,,agg_bank_placed)
+
+# The check must fail on a copy of the placed bank with four faults, and name each.
+check-spares-bad:
+	@mkdir -p $(CHECKS)/spares
+	@DESIGN=agg_bank ODB=$(BANK_PLACED).odb BAD=$(CHECKS)/spares/bad.odb $(PNR_RUN) tests/cases/spares_bad.tcl \
+	  > $(CHECKS)/spares/bad_edit.log 2>&1 || { tail -5 $(CHECKS)/spares/bad_edit.log; exit 1; }
+	@! DESIGN=agg_bank ODB=$(CHECKS)/spares/bad.odb HELD_FLOPS=0 $(PNR_RUN) scripts/check_spares.tcl > $(CHECKS)/spares/bad.log 2>&1
+	@grep "^spare check:" $(CHECKS)/spares/bad.log
+	@grep -q "is not held" $(CHECKS)/spares/bad.log && grep -q "is not tied off" $(CHECKS)/spares/bad.log && \
+	  grep -q "from the centre of cluster" $(CHECKS)/spares/bad.log && grep -q "planned 2" $(CHECKS)/spares/bad.log && \
+	  grep -q "^spare check: FAIL (4)" $(CHECKS)/spares/bad.log
+
+check-spares-routed:
+	$(call check_spares,agg_bank,$(BANK)/final.odb,1,,agg_bank)
+	$(call check_spares,agg_bank,$(ECO_BANK)/final.odb,1,,agg_bank_eco)
+	$(call check_spares,quelea_agg,$(TOP)/final.odb,1,,quelea_agg)
+	$(call check_spares,quelea_agg,$(ECO_TOP)/final.odb,1,,quelea_agg_eco)
 
 scan-shift-bank:
 	SIM_NETLIST_RUN='$(SCAN_SHIFT_RUN)' $(PYTHON) scripts/scan_shift.py $(BANK_PLACED).v --out $(CHECKS)/scan_shift_bank
@@ -60,6 +89,12 @@ flat-timing:
 flat-timing-eco:
 	$(PIN) $(PYTHON) scripts/flat_timing.py --bank-netlist $(ECO_BANK)/final.v --bank-spef $(ECO_BANK)/final.spef \
 	  --top-netlist $(ECO_TOP)/final.v --top-spef $(ECO_TOP)/final.spef --out $(CHECKS)/flat_eco \
+	  --sta $(STA) --jobs $(FLAT_JOBS) --threads $(THREADS)
+
+# the ECO 3 revision: the ECO top with the ECO 3 banks
+flat-timing-eco3:
+	$(PIN) $(PYTHON) scripts/flat_timing.py --bank-netlist $(ECO3_BANK)/final.v --bank-spef $(ECO3_BANK)/final.spef \
+	  --top-netlist $(ECO_TOP)/final.v --top-spef $(ECO_TOP)/final.spef --out $(CHECKS)/flat_eco3 \
 	  --sta $(STA) --jobs $(FLAT_JOBS) --threads $(THREADS)
 
 # clock trees and utilization of the routed levels against their plan

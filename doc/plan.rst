@@ -833,3 +833,121 @@ allocator ECO is a script on the base top's routed database and the bank ECO
 a script on the base bank's. Each is counted against its own level's limits
 and proved equal to its patched RTL. The ECO top is signed off with the ECO
 bank's views, so the pair that ships is the pair that is signed off (DR-20).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 adds spare cells to both levels, so that a later change can be
+made in metal and vias alone, on the base layers of a shipped revision.
+Spares sit in clusters beside the logic that they can serve. Every spare
+input is tied low through a tie cell of its cluster (one tie cell for four
+inputs, placed among its loads), every gate output is left open, and every
+spare is held (dont_touch) through repair and routing. A cluster is placed
+at the mean place of the registers that its settings name, after global
+placement, as a block at half density that the legal placement then spreads
+into its rows.
+
+One unit of spares covers a small control or datapath fix: 30 gates of
+fixed size, which cannot be resized once placed. The kit has no two-input
+multiplexer, so AO22 with an inverter stands in for one.
+
+.. list-table:: One spare unit (RVT)
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - INVx2, BUFx4f
+     - 4, 2
+     - polarity, a buffered branch
+   * - NAND2x1, NOR2x1, NAND3x1, AND2x2, OR2x2
+     - 3, 3, 1, 2, 2
+     - enables and terms
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 2 each
+     - compound terms
+   * - AO22x1
+     - 2
+     - a multiplexer, with an inverter
+   * - XOR2x1, XNOR2x1
+     - 2, 1
+     - a parity or compare bit
+
+Each cluster also holds scan flops (SDFHx1) with D tied. They are made
+before the chains are stitched, so they are sinks that the clock tree
+serves and links of the chains, and an ECO that takes one changes neither.
+They are held once the tree is built, since the tree builder stops on a held
+sink.
+
+In the bank, four clusters hold 197 gates and 8 flops. The count cluster is
+sized for ECO 3 first, the saturation of the count, from a trial with new
+cells on the release 1.1 ECO bank (``runs/eco3_trial.rst``). ECO 3 takes 73
+of its gates at most, so its own unit and a few cells more stay for a later
+fix there. The gate on each count bit takes over the adder's output net with
+all its eleven loads and sits in the one-cycle count loop, which is why those
+gates are low-threshold and placed beside the upper count bits, where the
+trial lost 8 to 11 ps less than at the mean of all count registers. The
+other clusters hold one unit each.
+
+.. list-table:: Bank clusters
+   :header-rows: 1
+
+   * - cluster
+     - beside
+     - gates
+     - flops
+   * - count
+     - the upper half (bits 16 to 31) of the count's history and operand
+       registers
+     - one unit, and for ECO 3 34 OR2x2 and 4 AND2x2 of low threshold (a
+       gate on each count bit), 2 OR2x4 of low threshold, 4 INVx2,
+       18 OR4x1 and 3 OR3x1 (zeros of the high count bits), 3 AO22x1
+       (forward select), NOR3x2 and NOR3x1 (carry), 5 BUFx6f (carry
+       fan-out), 2 AO21x1 (flag)
+     - 2
+   * - accumulate
+     - the sum and maximum registers
+     - one unit
+     - 2
+   * - lookup
+     - the port, lookup and control registers
+     - one unit
+     - 2
+   * - spill
+     - the spill queue and credit counter
+     - one unit
+     - 2
+
+At the top, thirteen clusters of two units and four flops each (780 gates
+and 52 flops, 1.2% of the 71,919 placed cells) sit along the spine at the
+intake, the lanes, the allocator, the landing registers of each bank
+column, the spill chains and the drain. The lanes, the allocator and the
+spill chains span much of the spine, so each is split by x. The drain's
+flops are ``clk_noc`` flops on that domain's chain, the others ``clk_core``
+flops.
+
+.. list-table:: Top clusters
+   :header-rows: 1
+
+   * - clusters
+     - beside
+   * - intake
+     - the intake and control registers
+   * - lanes_west, lanes_middle, lanes_east
+     - the lane FIFOs, below 90 um, 90 to 150 um and above 150 um in x
+   * - allocator_west, allocator_east
+     - the allocator's registers, either side of 127 um
+   * - spine_0 to spine_3
+     - the launch and landing registers of bank column 0 to 3
+   * - spill_west, spill_east
+     - the spill chain stages either side of 260 um, and the collector
+   * - drain
+     - the output FIFO and output register east of 330 um
+
+The spare flops lengthen the chains. The bank's two chains hold 1,199 and
+1,198 flops, and the top's fifteen ``clk_core`` chains 1,118 to 1,132 and
+its ``clk_noc`` chain 212, all within the 2,000 of "Scan and clock gating".
+The chain check counts the spare flops in the chains, and the spare check
+(``make check-spares-bank``, ``check-spares-routed``) counts every cluster
+by cell type against these settings and checks the tie-offs, the holds and
+the places.

@@ -53,6 +53,36 @@ set scan_stripe 4.0
 # The bank has no reset synchronizer, so every flop joins a chain.
 set scan_exclude {}
 
+# spare cells
+# The count cluster sits beside the upper half of the count registers, with
+# the cells of the count's saturation (ECO 3) and a few more on top of its
+# unit. A count bit's gate takes over the adder's output net with all its
+# loads and sits in the count loop, so those are low-threshold. Each other
+# cluster is one unit beside its stage.
+set spare_clusters {
+  count {
+    anchors {u_accumulate.history_count?1[6-9]?* u_accumulate.history_count?[23][0-9]?*
+      u_accumulate.stage_operand_count?1[6-9]?* u_accumulate.stage_operand_count?[23][0-9]?*}
+    units 1 flops 2 clock clk_core vt R
+    gates {
+      OR2x2/L 34 OR2x4/L 2 AND2x2/L 4 INVx2 4 OR4x1 18 OR3x1 3 AO22x1 3
+      NOR3x2 1 NOR3x1 1 BUFx6f 5 AO21x1 2
+    }
+  }
+  accumulate {
+    anchors {u_accumulate.history_sum* u_accumulate.stage_operand_sum* u_accumulate.history_max*}
+    units 1 flops 2 clock clk_core vt R gates {}
+  }
+  lookup {
+    anchors {u_lookup.* u_port.* u_control.*}
+    units 1 flops 2 clock clk_core vt R gates {}
+  }
+  spill {
+    anchors {u_spill.* u_credit.*}
+    units 1 flops 2 clock clk_core vt R gates {}
+  }
+}
+
 # clock tree
 # Low-threshold buffers and clock gates sized for their fanout take a level
 # and about 40 ps out of the tree, and fewer hold buffers follow.

@@ -14,7 +14,7 @@ views-bank: $(BANK_VIEWS_DIR)/agg_bank.lef $(foreach corner,$(BANK_CORNERS),$(BA
 
 # clock tree
 $(BANK)/6_cts.stamp: $(BANK)/5_place.odb FORCE
-	$(call stamp,$@,$< flow/cts.tcl $(BANK_FLOW),$(PNR_ID))
+	$(call stamp,$@,$< flow/cts.tcl flow/scan_reorder.tcl flow/spares.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/6_cts.odb: $(BANK)/6_cts.stamp
 	DESIGN=agg_bank RESULTS=$(BANK) $(PNR_RUN) flow/cts.tcl > $(BANK)/6_cts.log 2>&1 \

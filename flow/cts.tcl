@@ -51,6 +51,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 source flow/scan_reorder.tcl
 report_cts -out_file $results/6_cts.tree
 
+# spare flops
+# The tree serves them and the chains are in their final order, so the
+# flops are held like the other spares from here on.
+source flow/spares.tcl
+hold_spare_flops
+
 # register file branch
 # Each register file gets a buffer at its clock pins, and the six share a
 # branch buffer. The branch is tried beside the driver of every ungated net

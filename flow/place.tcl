@@ -23,6 +23,12 @@ if {[string trim $unconstrained] ne ""} {
 # their order of places.
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 
+# spare cells
+# The gates join the flops of the scan step in their clusters. Gates and tie
+# cells are held from here on, the flops once the clock tree is built.
+source flow/spares.tcl
+place_spares 1
+
 # repair
 estimate_parasitics -placement
 buffer_ports

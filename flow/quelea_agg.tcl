@@ -63,6 +63,27 @@ set synchronizer_next {.first_stage .data_out}
 set scan_chain_length 2000
 set scan_stripe 4.0
 
+# spare cells
+# About 1% of the placed cells, in two units a cluster. Clusters sit along
+# the spine at the registers of each part, and the wide parts (lanes,
+# allocator, spill chains) are split by x. The drain's flops are clk_noc
+# flops and join that domain's chain.
+set spare_clusters {
+  intake {anchors {u_intake.* u_control.*} units 2 flops 4 clock clk_core vt R gates {}}
+  lanes_west {anchors {g_lane*} window {0 90} units 2 flops 4 clock clk_core vt R gates {}}
+  lanes_middle {anchors {g_lane*} window {90 150} units 2 flops 4 clock clk_core vt R gates {}}
+  lanes_east {anchors {g_lane*} window {150 400} units 2 flops 4 clock clk_core vt R gates {}}
+  allocator_west {anchors {u_allocator.*} window {0 127} units 2 flops 4 clock clk_core vt R gates {}}
+  allocator_east {anchors {u_allocator.*} window {127 400} units 2 flops 4 clock clk_core vt R gates {}}
+  spine_0 {anchors {g_bank?0?.u_l* g_bank?4?.u_l*} units 2 flops 4 clock clk_core vt R gates {}}
+  spine_1 {anchors {g_bank?1?.u_l* g_bank?5?.u_l*} units 2 flops 4 clock clk_core vt R gates {}}
+  spine_2 {anchors {g_bank?2?.u_l* g_bank?6?.u_l*} units 2 flops 4 clock clk_core vt R gates {}}
+  spine_3 {anchors {g_bank?3?.u_l* g_bank?7?.u_l*} units 2 flops 4 clock clk_core vt R gates {}}
+  spill_west {anchors {g_bank*.g_chain*} window {0 260} units 2 flops 4 clock clk_core vt R gates {}}
+  spill_east {anchors {g_bank*.g_chain* u_collector.*} window {260 400} units 2 flops 4 clock clk_core vt R gates {}}
+  drain {anchors {u_output.* u_output_fifo.*} window {330 400} units 2 flops 4 clock clk_noc vt R gates {}}
+}
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -56,8 +56,6 @@ check_placement
 
 # detailed route
 detailed_route -output_drc $results/7_route.drc -verbose 1
-write_db $results/7_route.odb
-write_def $results/7_route.def
 
 # violations
 # A marker whose only sources are two register files is the spacing of their
@@ -65,34 +63,66 @@ write_def $results/7_route.def
 # the files have no layout of their own, and abutting them instead moves a
 # pin edge off its tracks and overflows the channel's mouth, so such markers
 # are counted apart and do not stop the step.
-set violations 0
-set macro_markers 0
-if {[file exists $results/7_route.drc]} {
+proc count_violations {report_file} {
+  set violations 0
+  set macro_markers 0
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    set kind ""
+    foreach line [split [read $report] "\n"] {
+      set line [string trim $line]
+      if {[string match "violation type:*" $line]} {
+        # a marker without sources counts as a violation
+        if {$kind ne ""} {
+          incr violations
+        }
+        set kind $line
+      } elseif {[string match "srcs:*" $line] && $kind ne ""} {
+        set sources [lrange [split $line] 1 end]
+        if {[llength $sources] == 2 && [llength [lsearch -all -glob $sources "inst:*.u_macro"]] == 2} {
+          incr macro_markers
+        } else {
+          incr violations
+        }
+        set kind ""
+      }
+    }
+    close $report
+    if {$kind ne ""} {
+      incr violations
+    }
+  }
+  return [list $violations $macro_markers]
+}
+
+# knots
+# Where the router leaves a few knots, the nets in them lose their wires and
+# are routed again from new guides, for up to two rounds. Another call of
+# the router on the same wires was seen to leave the same knot.
+lassign [count_violations $results/7_route.drc] violations macro_markers
+for {set round 1} {$violations && $round <= 2} {incr round} {
+  set faulty {}
   set report [open $results/7_route.drc]
-  set kind ""
   foreach line [split [read $report] "\n"] {
-    set line [string trim $line]
-    if {[string match "violation type:*" $line]} {
-      # a marker without sources counts as a violation
-      if {$kind ne ""} {
-        incr violations
-      }
-      set kind $line
-    } elseif {[string match "srcs:*" $line] && $kind ne ""} {
-      set sources [lrange [split $line] 1 end]
-      if {[llength $sources] == 2 && [llength [lsearch -all -glob $sources "inst:*.u_macro"]] == 2} {
-        incr macro_markers
-      } else {
-        incr violations
-      }
-      set kind ""
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend faulty $name
     }
   }
   close $report
-  if {$kind ne ""} {
-    incr violations
+  puts "route: $violations violations left, round $round routes [llength [lsort -unique $faulty]] nets again"
+  global_route -start_incremental
+  foreach name [lsort -unique $faulty] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_route -end_incremental
+  detailed_route -output_drc $results/7_route.drc -verbose 1
+  lassign [count_violations $results/7_route.drc] violations macro_markers
 }
+write_db $results/7_route.odb
+write_def $results/7_route.def
 puts "route: $violations violations left by the router, $macro_markers between register-file obstructions"
 if {$violations} {
   error "the router left $violations violations, listed in $results/7_route.drc"

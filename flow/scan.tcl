@@ -61,9 +61,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare flops
+source flow/spares.tcl
+foreach flop [create_spare_flops $scan_enable] {
+  lappend swapped $flop
+  set in_chain([$flop getName]) 1
+}
+puts "scan: [llength [array names in_chain spare_*]] spare flops"
+
 # trial placement
-# A plain placement gives the flops' places for the chain order only.
+# A plain placement gives the flops' places for the chain order only, and
+# the spare flops go to their clusters before the chains are ordered.
 global_placement -skip_io -density $place_density
+place_spares 0
 
 # chain order
 # The flops are split by x into chains of equal length. Each chain starts

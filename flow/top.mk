@@ -61,13 +61,13 @@ $(TOP)/3_pdn.stamp: $(TOP)/2_floorplan.odb FORCE
 	$(call stamp,$@,$< flow/top_pdn.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/4_scan.stamp: $(TOP)/3_pdn.odb $(TOP)/agg_bank_ss.lib FORCE
-	$(call stamp,$@,$< $(TOP)/agg_bank_ss.lib flow/top_scan.tcl $(TOP_FLOW),$(PNR_ID))
+	$(call stamp,$@,$< $(TOP)/agg_bank_ss.lib flow/top_scan.tcl flow/spares.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/5_place.stamp: $(TOP)/4_scan.odb $(TOP)/agg_bank_ss.lib FORCE
-	$(call stamp,$@,$< $(TOP)/agg_bank_ss.lib flow/top_place.tcl $(TOP_FLOW),$(PNR_ID))
+	$(call stamp,$@,$< $(TOP)/agg_bank_ss.lib flow/top_place.tcl flow/spares.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/6_cts.stamp: $(TOP)/5_place.odb $(BANK_TIMING) FORCE
-	$(call stamp,$@,$< $(BANK_TIMING) flow/top_cts.tcl flow/bank_tree.tcl flow/scan_reorder.tcl $(TOP_FLOW),$(PNR_ID))
+	$(call stamp,$@,$< $(BANK_TIMING) flow/top_cts.tcl flow/bank_tree.tcl flow/scan_reorder.tcl flow/spares.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/7_route.stamp: $(TOP)/6_cts.odb $(BANK_TIMING) FORCE
 	$(call stamp,$@,$< $(BANK_TIMING) flow/top_route.tcl $(TOP_FLOW),$(PNR_ID))

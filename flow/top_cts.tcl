@@ -40,6 +40,12 @@ clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -buf_list $clock_bu
 source flow/scan_reorder.tcl
 report_cts -out_file $results/6_cts.tree
 
+# spare flops
+# The tree serves them and the chains are in their final order, so the
+# flops are held like the other spares from here on.
+source flow/spares.tcl
+hold_spare_flops
+
 # bank leaves
 # The tree builder balances a bank's clock pin on the latest leaf that the
 # bank's view gives, so the bank's register files, which the bank clocks

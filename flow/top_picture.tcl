@@ -11,6 +11,17 @@ read_lef $results/$bank_cell.lef
 read_def $results/$stage.def
 
 # layout
+# spare cells
+# The image can't highlight cells outside the GUI, so the spares' outlines
+# form a region of this session, which is drawn over the cells.
+set spare_region [odb::dbRegion_create [ord::get_db_block] spare_cells]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set box [$inst getBBox]
+    odb::dbBox_create $spare_region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # Rails and blockages would hide the cells, so only the straps of M5 to M7 stay.
 save_image -resolution 0.25 \
   -display_option {Layers/M1 false} \
@@ -22,6 +33,7 @@ save_image -resolution 0.25 \
   -display_option {Layers/V5 false} \
   -display_option {Layers/V6 false} \
   -display_option {Blockages/Routing false} \
+  -display_option {Misc/Regions true} \
   -display_option {Instances/Physical/* false} \
   $results/$stage.png
 

@@ -43,6 +43,12 @@ set_placement_padding -instances [get_cells $eco_room_cells] -left $eco_room_pad
 global_placement -timing_driven -routability_driven \
   -routability_target_rc_metric $place_routability_target -density $place_density
 
+# spare cells
+# The gates join the flops of the scan step in their clusters. Gates and tie
+# cells are held from here on, the flops once the clock tree is built.
+source flow/spares.tcl
+place_spares 1
+
 # port buffers
 # Later repairs rebuild logic up to the ports and would leave a port driving
 # gates directly, so the port nets are held once buffered.

@@ -102,9 +102,20 @@ foreach inst $swapped {
 }
 puts "scan: [llength $second_stages] synchronizers kept in stage order"
 
+# spare flops
+source flow/spares.tcl
+foreach flop [create_spare_flops $scan_enable] {
+  regexp {^spare_(.*)_flop\d+$} [$flop getName] -> cluster
+  lappend swapped $flop
+  set domain([$flop getName]) [dict get $spare_clusters $cluster clock]
+}
+puts "scan: [llength [array names domain spare_*]] spare flops"
+
 # trial placement
-# A plain placement gives the flops' places for the chain order only.
+# A plain placement gives the flops' places for the chain order only, and
+# the spare flops go to their clusters before the chains are ordered.
 global_placement -skip_io -density $place_density
+place_spares 0
 
 # chains
 # The top's chains are the scan ports that no bank takes. The last holds the

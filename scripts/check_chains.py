@@ -324,6 +324,21 @@ def main():
     line("outside", f"{len(outside)} flops outside the chains, {len(outside) - len(stray)} of them reset synchronizer "
          "flops", not stray and not twice, stray + twice)
 
+    # spare flops
+    # Spares are stitched in with the other flops, so that an ECO that uses
+    # one changes no chain.
+    spares = sorted(instance for instance, kind in kinds.items()
+                    if instance.startswith("spare_") and kind in ("scan", "flop", "async"))
+    loose = [spare for spare in spares if spare not in chained]
+    per_chain = {}
+    for chain in chains:
+        count = sum(1 for flop in chain["flops"] if flop.startswith("spare_"))
+        if count:
+            per_chain[index_of(chain["in"])] = count
+    spread = ", ".join(f"{count} in chain {index}" for index, count in sorted(per_chain.items()))
+    line("spares", f"{len(spares) - len(loose)} of {len(spares)} spare flops in the chains ({spread or 'none'})",
+         not loose, loose)
+
     # chain ends
     # A flop fed through logic alone by exactly one flop of another clock is
     # the first stage of a synchronizer. The FIFO's read data comes from
