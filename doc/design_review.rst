@@ -21,6 +21,9 @@ proof or simulation. The cases of DR-25 were worked by hand from the RTL. The
 drops and currents of DR-28 and DR-32 come from a nodal solution of the
 planned grid. The fixes of these ten findings are proposed and not yet made.
 
+DR-33 came with the specification of ECO 3 in release 1.2. It lists the
+cases that the new change must settle, each with its proof or test.
+
 Bench runs are named by their ``test`` plusarg. Own scripts are the project's
 checks beside the sign-off command, and sign-off checks are named as the
 command names them.
@@ -428,6 +431,45 @@ command names them.
        give the current per strap and per via array from the first runs on
        the present grids, so that the chip can hold them to its own rules.
      - None. The ir check's current files of those runs give the figures.
+   * - DR-33
+     - serious
+     - ECO 3 holds a count at 2\ :sup:`32` - 1. A bank that saturates only the
+       count written into the arrays, while the history register takes the
+       wrapped total, passes every test that crosses the bound on the written
+       path, because the second of two updates of one entry in consecutive
+       cycles takes its count from the history register. The outcome was not
+       given for a total of exactly 2\ :sup:`32` - 1, for an update of a count
+       already there, or for a saturation in the cycle of a trailer or in a
+       flush.
+     - The interface (section "ECO 3 revision: saturating count") gives each
+       outcome. A total of exactly 2\ :sup:`32` - 1 is kept and sets no flag,
+       as the sum does at 2\ :sup:`64` - 1. A count at the bound stays there
+       and sets the flag again. The second of two back-to-back updates,
+       merged counts included, adds to the count that the first one left,
+       saturated or not. No saturation can fall into a flush, and in the
+       logic one in a trailer's cycle is kept for the next trailer. The
+       patch saturates the one result that the history register, both count
+       arrays and the spill entries take, and ORs the count's carry into
+       the flag.
+     - Proof ``make eco3-bank-proof`` (task ``count`` of the saturating
+       stage's SBY proof, smtbmc with z3): the count written, and that of a
+       partial or an entry, equals the exact total clipped to
+       2\ :sup:`32` - 1 from either operand (exact bound, count at the
+       bound, crossing on the written and the forwarded path), never falls
+       below the operand, and the history register holds the last count
+       and sum written. The flag equals a record of saturated sums and
+       counts since the last trailer or reset, a saturation in the
+       trailer's cycle counted for the next. ``make eco3-proof-mutants``
+       sees it fail on a flag without the count term, a history register
+       that takes the wrapped count, and a count held at
+       2\ :sup:`32` - 2. Test: the count rounds of bench run
+       ``test=wide_sums`` (``make bench-wide-sums``) on the ECO 3 revision
+       (counts landing on the bound, at it and crossing it, on both paths
+       and with merged updates, a saturation after a trailer, and a core
+       reset), with the base and ECO revisions wrapping.
+       ``make bench-mutant-count`` sees the run fail on the same three
+       faults in the RTL. A saturation inside a flush or in a trailer's own
+       cycle cannot be reached at the ports and rests on the proof.
 
 Status of DR-23 to DR-32 after the closure pass:
 

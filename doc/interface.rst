@@ -643,3 +643,85 @@ example, with one hot key in all eight sets and every update spilling, set 7
 gets 2 of the first 48 updates in the base revision and 6 or 8 in the ECO
 revision, and after that seven of the sets fall five rows behind in either
 revision.
+
+ECO 3 revision: saturating count
+--------------------------------
+
+The ECO 3 revision is the ECO revision with one more change in every bank: a
+count stays at 2\ :sup:`32` - 1 instead of wrapping, and the bank's overflow
+flag, which the ECO revision sets for a saturated sum, is set by a saturated
+count as well. The base and ECO revisions keep their wrapping count. Nothing
+else changes at the ports. The sum saturates at 2\ :sup:`64` - 1 as in the ECO
+revision, and the maximum, the partials, the latency and the reset times stay
+as above.
+
+An update that is written into the table adds its count (the number of rows
+merged into it, 1 to 8) to the entry's count. When the exact total would be
+2\ :sup:`32` or more, the entry's count becomes 2\ :sup:`32` - 1 and the flag is
+set. A total of exactly 2\ :sup:`32` - 1 is stored as it is and does not set
+the flag, which is the sum's rule at 2\ :sup:`64` - 1 too. Since every update
+carries a count of at least 1, an update of an entry whose count is already
+2\ :sup:`32` - 1 leaves it there and sets the flag again. Its sum and maximum
+are applied as usual, and the sum reaches its own bound independently of the
+count. A new key starts with the update's count, and partials carry at most
+8, so neither can saturate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry count before
+     - update count
+     - entry count after
+     - flag set
+   * - 2\ :sup:`32` - 9
+     - 8
+     - 2\ :sup:`32` - 1
+     - no
+   * - 2\ :sup:`32` - 2
+     - 1
+     - 2\ :sup:`32` - 1
+     - no
+   * - 2\ :sup:`32` - 3
+     - 8
+     - 2\ :sup:`32` - 1
+     - yes
+   * - 2\ :sup:`32` - 1
+     - 1
+     - 2\ :sup:`32` - 1
+     - yes
+
+The outcome does not depend on how close together the updates of an entry
+arrive. When two updates of one entry reach the bank in consecutive cycles,
+the second one adds to the count that the first one left, saturated if the
+first one saturated, as if it had been read back from the table. For example,
+an entry at 2\ :sup:`32` - 6 that takes an update of count 3 and, in the next
+cycle, a merged update of count 8 ends at 2\ :sup:`32` - 1, and the second
+update sets the flag. If the first update of such a pair already saturates
+(2\ :sup:`32` - 2 and 4), the second one (count 1) keeps 2\ :sup:`32` - 1 and
+sets the flag again.
+
+The flag is one register in each bank, shared by the sum and the count. A
+trailer's flag (``res_tdata[56]``) is 1 exactly when at least one update
+written into that bank's table saturated a sum or a count since the bank's
+previous trailer, or since the core reset if the bank has sent no trailer
+since. The flag is cleared as the trailer enters the bank's spill queue, and
+the core reset clears it too. A NoC reset leaves it alone, but a trailer lost
+in the output FIFO takes its flag with it.
+
+No saturation can fall into a flush. The top sends ``ctl_flush`` only after
+every update has been written, and the bank takes no update until its trailer
+has left on ``spl_``. In the bank's logic, a saturating write in the cycle in
+which the trailer enters the spill queue would be kept for the next trailer,
+not lost and not given to this one. At the ports this means that every
+saturation caused by a row taken before a configuration beat that flushes
+shows in the trailer of the key's bank in that flush, and one caused by a row
+taken after the beat shows in a later flush.
+
+A count saturates with the 2\ :sup:`32`\ th row of its key, about 4.8 s of a
+single key at one row per cycle. A sum can pass 2\ :sup:`64` - 1 only after
+more than 2\ :sup:`32` + 1 rows of its key, so in this revision the flag
+rises with the count before any sum can saturate, and no count wraps
+unreported. A flush at least every 4 s still keeps every count exact. An
+entry that shows 2\ :sup:`32` - 1 in a flush whose trailer carries the flag
+may have been cut, and the total of such a key over the period is at least
+that figure.

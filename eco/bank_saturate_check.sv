@@ -1,4 +1,4 @@
-// Saturating sum and overflow flag of the patched accumulate stage
+// Saturation and overflow flag of the patched accumulate stage
 module bank_saturate_check
   import quelea_pkg::*;
 (
@@ -66,6 +66,21 @@ module bank_saturate_check
   assign expected = saturates ? '1 : exact_total[SUM_WIDTH-1:0];
   assign beat = push_beat;
 
+`ifdef SATURATING_COUNT
+  // exact count
+  logic [COUNT_WIDTH-1:0] operand_count;
+  logic [COUNT_WIDTH:0] exact_count;
+  logic count_saturates;
+  logic [COUNT_WIDTH-1:0] expected_count;
+  logic [COUNT_WIDTH-1:0] count_write_data;
+
+  assign operand_count = u_accumulate.forward ? history_count : u_accumulate.stage_operand_count;
+  assign exact_count = {1'b0, operand_count} + (COUNT_WIDTH + 1)'(u_accumulate.addend_count);
+  assign count_saturates = exact_count[COUNT_WIDTH];
+  assign expected_count = count_saturates ? '1 : exact_count[COUNT_WIDTH-1:0];
+  assign count_write_data = count_max_write_data[COUNT_WIDTH-1:0];
+`endif
+
   // saturations since the last trailer
   // A saturated table write in the trailer's own cycle counts for the next
   // trailer. Checks start at the first reset.
@@ -76,12 +91,43 @@ module bank_saturate_check
     if (!reset_n) begin
       started <= 1'b1;
       seen <= 1'b0;
+`ifdef SATURATING_COUNT
+    end else if (accumulate_acc_write && (saturates || count_saturates)) begin
+`else
     end else if (accumulate_acc_write && saturates) begin
+`endif
       seen <= 1'b1;
     end else if (push && beat.kind == KIND_TRAILER) begin
       seen <= 1'b0;
     end
   end
+
+`ifdef SATURATING_COUNT
+  // last write
+  // The forwarded operands come from the history register, which must hold
+  // what the arrays took in the cycle before, saturated or not.
+  logic written = 1'b0;
+  logic [SUM_WIDTH-1:0] written_sum;
+  logic [COUNT_WIDTH-1:0] written_count;
+
+  always_ff @(posedge clk_core) begin
+    written <= accumulate_acc_write;
+    written_sum <= sum_write_data;
+    written_count <= count_write_data;
+  end
+
+  always_comb begin
+    assert (count_write_data == expected_count);
+    assert (count_write_data >= operand_count);
+    if (beat.kind != KIND_TRAILER) begin
+      assert (beat.count == expected_count);
+    end
+    if (written) begin
+      assert (history_sum == written_sum);
+      assert (history_count == written_count);
+    end
+  end
+`endif
 
   // checks
   always_comb begin

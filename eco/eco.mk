@@ -173,3 +173,4 @@ $(ECO_TOP)/equiv.log: $(ECO_TOP)/final.v $(ECO_TOP)/1_synth.v $(ECO_BANK_VIEWS)/
 # sign-off of the ECO top, after the ECO bank's own run
 signoff-eco-top: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/1_synth.v eco-bank-views
 	$(PIN) signoff run $(ECO_TOP_SIGNOFF) -j $(SIGNOFF_JOBS) $(call signoff_flags,quelea_agg-eco) --out $(ECO)/signoff/quelea_agg
+include eco/eco3.mk
