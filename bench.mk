@@ -103,30 +103,36 @@ bench-skewed-sweep: $(ECO)/rtl/patched
 	@echo "skewed sweep: $$(grep -c " pass$$" $(SKEWED_OUT)/results.txt) of $(words $(SKEWED_LOGS)) runs pass"
 	@! grep -q " FAIL$$" $(SKEWED_OUT)/results.txt
 
-# wide sums and the overflow flag
+# wide sums, wide counts and the overflow flag
 # The run preloads table entries through the bench's own model of the
 # register file, so it takes tb/fakeregfile_128x64_model.sv in place of the
-# RTL model. Sign-off's bench keeps the RTL model and does not run it.
+# RTL model. Sign-off's bench keeps the RTL model and does not run it. ECO 3
+# is the ECO revision with the saturating count, patched in $(ECO3).
+ECO3 ?= build/eco3
 WIDE_SEEDS ?= 1 2 3
 WIDE_OUT ?= $(BENCH_OUT)/wide_sums
+BENCH_ECO3_RTL = $(patsubst rtl/%,$(ECO3)/rtl/%,$(BENCH_BASE_RTL))
 WIDE_BASE_FILES = $(filter-out rtl/macros/fakeregfile_128x64.sv,$(BENCH_BASE_RTL)) tb/fakeregfile_128x64_model.sv \
   tb/quelea_tb_pkg.sv tb/quelea_tb.sv $(BENCH_CELL_MODEL)
 WIDE_ECO_FILES = $(filter-out $(ECO)/rtl/macros/fakeregfile_128x64.sv,$(BENCH_ECO_RTL)) $(ECO)/tb/fakeregfile_128x64_model.sv \
   $(SKEWED_BENCH) $(BENCH_CELL_MODEL)
+WIDE_ECO3_FILES = $(filter-out $(ECO3)/rtl/macros/fakeregfile_128x64.sv,$(BENCH_ECO3_RTL)) $(ECO3)/tb/fakeregfile_128x64_model.sv \
+  $(ECO3)/tb/quelea_tb_pkg.sv $(ECO3)/tb/quelea_tb.sv $(BENCH_CELL_MODEL)
 
-.PHONY: bench-wide-sums bench-mutant-sums
+.PHONY: bench-wide-sums bench-mutant-sums bench-mutant-count
 
 # $(call wide_run,FILE_LIST,REVISION,SEED,LOG) passes only with exit status 0
 # and the run's own BENCH PASS line
 wide_run = $(call bench_run,$(1),quelea_tb,$(3)) +test=wide_sums +seed=$(3) +revision=$(2) > $(4) 2>&1 \
   && grep -q "^BENCH PASS" $(4)
 
-bench-wide-sums: $(ECO)/rtl/patched
+bench-wide-sums: $(ECO)/rtl/patched $(ECO3)/rtl/patched
 	@mkdir -p $(WIDE_OUT)
 	@printf '%s\n' $(WIDE_BASE_FILES) > $(WIDE_OUT)/base.f
 	@printf '%s\n' $(WIDE_ECO_FILES) > $(WIDE_OUT)/eco.f
+	@printf '%s\n' $(WIDE_ECO3_FILES) > $(WIDE_OUT)/eco3.f
 	@status=0; \
-	for revision in base eco; do \
+	for revision in base eco eco3; do \
 	  for seed in $(WIDE_SEEDS); do \
 	    log=$(WIDE_OUT)/$${revision}_$$seed.log; \
 	    if $(call wide_run,$(WIDE_OUT)/$$revision.f,$$revision,$$seed,$$log); then echo "$$revision seed $$seed: pass"; \
@@ -155,3 +161,39 @@ bench-mutant-sums: $(ECO)/rtl/patched
 	@$(call bench_run,$(WIDE_MUTANT)/clear.f,quelea_tb,1) +test=wide_sums +seed=1 +revision=eco > $(WIDE_MUTANT)/clear.log 2>&1; \
 	  grep "^BENCH FAIL" $(WIDE_MUTANT)/clear.log || { echo "flag clear mutant survives, see $(WIDE_MUTANT)/clear.log"; exit 1; }
 	@echo "both mutants killed"
+
+# count mutants of ECO 3
+# Each patch applies to a copy of the ECO 3 RTL: the forwarded count wraps
+# while the written one saturates, the flag ignores the count, and the count
+# stops at 2^32 - 2. The unpatched RTL must pass the same run first. A mutant
+# is killed only when its run ends with exit status 1 and a BENCH FAIL line
+# of the bench's own, so a patch that does not apply, a build that fails or
+# a simulator that dies counts as a survivor.
+COUNT_MUTANTS ?= count_written_only count_flag_sum_only count_bound_low
+COUNT_MUTANT_SEED ?= 1
+COUNT_MUTANT_OUT = $(WIDE_OUT)/count_mutants
+
+bench-mutant-count: $(ECO3)/rtl/patched
+	rm -rf $(COUNT_MUTANT_OUT)
+	mkdir -p $(COUNT_MUTANT_OUT)
+	@printf '%s\n' $(WIDE_ECO3_FILES) > $(COUNT_MUTANT_OUT)/control.f
+	@$(call wide_run,$(COUNT_MUTANT_OUT)/control.f,eco3,$(COUNT_MUTANT_SEED),$(COUNT_MUTANT_OUT)/control.log) \
+	  || { echo "ECO 3 RTL fails the run, see $(COUNT_MUTANT_OUT)/control.log"; exit 1; }
+	@echo "ECO 3 RTL: run passes"
+	@status=0; \
+	for mutant in $(COUNT_MUTANTS); do \
+	  dir=$(COUNT_MUTANT_OUT)/$$mutant; \
+	  mkdir -p $$dir; \
+	  cp -r $(ECO3)/rtl $$dir/rtl; \
+	  if ! patch -s -p1 -d $$dir < tests/cases/$$mutant.patch; then echo "$$mutant: patch missing or not applied"; status=1; continue; fi; \
+	  printf '%s\n' $(subst $(ECO3)/rtl/,$$dir/rtl/,$(WIDE_ECO3_FILES)) > $$dir/files.f; \
+	  $(call bench_run,$$dir/files.f,quelea_tb,$(COUNT_MUTANT_SEED)) +test=wide_sums +seed=$(COUNT_MUTANT_SEED) +revision=eco3 \
+	    > $$dir/run.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 1 ] && grep -q "^BENCH FAIL" $$dir/run.log && ! grep -q "^BENCH PASS" $$dir/run.log; then \
+	    echo "$$mutant killed: $$(grep -m 1 "^BENCH FAIL" $$dir/run.log)"; \
+	  else \
+	    echo "$$mutant survives (exit status $$code), see $$dir/run.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

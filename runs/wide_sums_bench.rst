@@ -11,8 +11,9 @@ a sum far above what rows can build in a bench run. A row adds less than
 
 The new run ``test=wide_sums`` writes whole table entries into the register
 file models before their rows arrive, and starts the scoreboard's totals of
-those keys from the same values. It takes about 2 us of simulated time and
-0.4 s of processor time.
+those keys from the same values. With the count rounds of ECO 3 (see
+below) it takes about 7 us of simulated time and 2 s of processor time, the
+build included.
 
 Preload mechanism
 -----------------
@@ -45,9 +46,10 @@ Sign-off's configurations and design files are unchanged. They keep the RTL
 model, so that sign-off's mutant check draws from the same code as before,
 and its run list does not include ``wide_sums``, which fails at once on the
 RTL model. The run is a make target of its own beside sign-off's bench, as
-the allocator's wait runs are: ``make bench-wide-sums`` runs it on both
-revisions (seeds 1 to 3 by default), and ``make bench-mutant-sums`` applies
-two mutants and passes only if each run fails. A first version put the
+the allocator's wait runs are: ``make bench-wide-sums`` runs it on the
+base, ECO and ECO 3 revisions (seeds 1 to 3 by default), and ``make
+bench-mutant-sums`` applies two mutants and passes only if each run fails
+(``make bench-mutant-count`` three more, on ECO 3). A first version put the
 bench's model into the top's sign-off configurations in place of the RTL
 model. That changed the mutant draw, which lost survivor 19 with the model's
 code instead of killing it, so it was not kept.
@@ -169,3 +171,189 @@ copies of the release build's flattened netlists with sign-off's Verilator
 options, and the ECO top's synthesized netlist was not run. The bench's
 model copies the RTL model's behaviour and must be kept in step with it by
 hand; no check compares the two.
+
+Counts at 2^32 - 1 (ECO 3)
+--------------------------
+
+ECO 3 holds a key's count at 2^32 - 1 instead of wrapping it, and the
+bank's overflow flag then reports a held count as well as a held sum
+(interface, section "ECO 3 revision: saturating count"). The base and ECO
+revisions still wrap the count. The ECO 3 copy of the RTL, testbench and
+interface is patched in ``build/eco3``, and its runs take
+``+revision=eco3``.
+
+After the two sum rounds, ``test=wide_sums`` runs three count rounds on
+three fresh indexes, with entries preloaded a few counts below 2^32 - 1 and
+small sums, so that the flag comes from the count alone. The scoreboard
+holds the count at 2^32 - 1 on ECO 3 and sets the bank's flag whenever a
+row would take it past. It adds rows one at a time, which gives the same
+count and flag as the bank's merged updates, because a merged update
+carries exactly when one of its rows does. On ECO 3 the way 1 counts of the
+sum rounds (2^32 - 2 and three rows) are held too, so every bank flags
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - entries and rows
+     - checked
+   * - single rows
+     - In four banks one of: a pair of rows from 2^32 - 2 (the forwarded
+       row carries), a pair from 2^32 - 1, one row from 2^32 - 1, a pair
+       and a later row from 2^32 - 2. One bank passes 2^64 - 1 in its sum
+       alone. The other eleven entries land exactly on 2^32 - 1 (one row
+       from 2^32 - 2, or a pair from 2^32 - 3) or stay far below. The row
+       from 2^32 - 1 is the last one before the flush beat.
+     - counts, and the flag in exactly the five carrying banks
+   * - after the flush
+     - As soon as the first trailer of that flush is on ``res_``, the bench
+       writes an entry at 2^32 - 1 into that bank and queues one row for it.
+     - flag in that bank's trailer of the next flush
+   * - merged updates
+     - The seven other banks in turn: 64 rows of a key that spills, sent
+       with ``res_tready`` low, then 64 rows of the preloaded key, released
+       after 200 stalled cycles. They leave as updates of up to eight rows.
+       Start 1 below the bound in the first bank (the first merged update
+       carries), 30 to 32 below in the next five, 64 below in the last
+       (lands exactly).
+     - counts and flags
+   * - core reset
+     - One carrying entry in every bank, then a core reset of the minimum
+       length and a flush.
+     - no flag and no entry in any trailer
+
+Two existing checks changed. An entry with count 0 now fails only where
+the scoreboard does not expect 0, since the base and ECO revisions wrap
+2^32 - 2 and two rows to 0. An unknown ``+revision`` fails the run. The
+alternating-order check of ``test=skewed`` applies to every revision but
+the base.
+
+What the ports cannot reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No saturation can fall inside a flush or into the cycle of a bank's
+trailer, because the top sends ``ctl_flush`` only after every update is
+written and the bank takes no update until its trailer has left. A
+scratch copy of the bench with a probe on the accumulate stage (not kept)
+measured the closest the test gets, on seeds 1 to 5: a saturating write
+274 core cycles before its bank's trailer enters the spill queue (the
+sweep alone takes 256) and one 24 cycles after it. For the same reason a
+flag cleared when the trailer enters the spill queue and one cleared when
+it leaves on ``spl_`` look the same at the ports.
+
+Whether an update took its count from the arrays or from the history
+register cannot be seen at the ports either. Pairs of rows in consecutive
+beats reach the bank in consecutive cycles, so a single forwarded row is
+certain. Merged updates run back to back only while credits come home in
+consecutive cycles, which depends on how the spill beats drain. The probe
+counted, over seeds 1 to 30 on ECO 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - update of the count
+     - from the arrays
+     - forwarded
+   * - single row at 2^32 - 1
+     - 30 of 30 runs
+     - 30 of 30 runs
+   * - single row landing on 2^32 - 1
+     - 30 of 30 runs
+     - 30 of 30 runs
+   * - merged update crossing 2^32 - 1
+     - 30 of 30 runs
+     - 30 of 30 runs (1 to 4 a run)
+   * - merged update at 2^32 - 1
+     - 30 of 30 runs
+     - 30 of 30 runs
+   * - merged update landing on 2^32 - 1
+     - 16 of 30 runs
+     - 15 of 30 runs
+
+Results
+~~~~~~~
+
+Runs on RTL with two threads on two cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - seeds
+     - result
+     - wall time
+   * - ``make bench-wide-sums``
+     - 1 to 3, three revisions
+     - 9 of 9 pass
+     - 13 s
+   * - ``make bench-wide-sums WIDE_SEEDS="1 2 ... 20"``
+     - 1 to 20, three revisions
+     - 60 of 60 pass
+     - 95 s
+   * - ``make bench-mutant-count``
+     - 1
+     - unpatched ECO 3 passes, three mutants killed
+     - 6.5 s
+   * - ``make bench-mutant-sums``
+     - 1
+     - both mutants killed
+     - 2.9 s
+
+The mutants of ``bench-mutant-count`` are patches of the ECO 3 RTL, applied
+to a copy after the revision's own patches. A mutant counts as killed only
+when its run ends with exit status 1 and a ``BENCH FAIL`` line, so a patch
+that is missing or does not apply, a build that fails or a simulator that
+dies makes the target fail. Each was killed on seeds 1 to 10 as well, in
+the sum rounds, the single-row round and the merged round alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - first failure (seed 1)
+   * - ``tests/cases/count_written_only.patch``: the forwarded count wraps
+     - ``trailer of bank 2 in period 2 has overflow flag 0``
+   * - ``tests/cases/count_flag_sum_only.patch``: the flag ignores the count
+     - ``trailer of bank 2 in period 2 has overflow flag 0``
+   * - ``tests/cases/count_bound_low.patch``: the count stops at 2^32 - 2
+     - ``key 0c6d448013172 of period 2: sum ffffffffffffffff count 4294967294
+       ..., expected ffffffffffffffff 4294967295``
+
+Three more mutants were tried on scratch copies only, seeds 1 to 10. One
+that wraps forwarded merged updates alone and one that wraps merged updates
+from the arrays alone both failed in the merged round only, and one whose
+flag ignores the core reset failed in the core reset round only.
+
+Bad inputs
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - first failure
+   * - ECO RTL run with ``+revision=eco3``
+     - ``trailer of bank 2 in period 2 has overflow flag 0``
+   * - ECO 3 RTL run with ``+revision=eco``
+     - ``trailer of bank 2 in period 2 has overflow flag 1``
+   * - base RTL run with ``+revision=eco4``
+     - ``unknown revision eco4``
+   * - base RTL with an entry's count sent as 0 when it is 3, ``test=config``
+     - ``entry 7000a38000f1a with count 0``
+   * - ``bench-mutant-count`` with a missing patch
+     - ``count_missing: patch missing or not applied``
+   * - ``bench-mutant-count`` with a patch that breaks the build
+     - ``... survives (exit status 1)``
+   * - ``bench-mutant-count`` with the ECO RTL as ECO 3
+     - ``ECO 3 RTL fails the run``
+
+Not run
+~~~~~~~
+
+Sign-off does not run the count rounds, as it does not run the sum rounds.
+ECO 3 has no netlist runs. The NoC reset that loses a flagged trailer in
+the output FIFO is not tested. In Verilator, seeds 1 to 3 of
+``test=wide_sums`` passed on the ECO 3 RTL, and ``test=skewed +seed=13``
+passed on it in the simulator with ``+revision=eco3``.
+

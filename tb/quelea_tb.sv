@@ -81,6 +81,7 @@ module quelea_tb;
     void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("period_ns=%f", period_ns));
     split_tests();
+    if (!(revision inside {"base", "eco", "eco3"})) bench_fail($sformatf("unknown revision %s", revision));
     void'($urandom(seed));
     core_period_ps = longint'(period_ns * 1000.0);
     core_start_ps = 1000 + longint'($urandom_range(int'(core_period_ps) - 1));
@@ -1365,7 +1366,8 @@ module quelea_tb;
     wide_entry_t entries [$];
 
     if (!find_register_files()) return;
-    sums_saturate = revision == "eco";
+    sums_saturate = revision == "eco" || revision == "eco3";
+    counts_saturate = revision == "eco3";
     load_setup(RESET_SETUP);
     base = full_table_base();
     indexes[0] = $urandom_range(INDEXES - 1);
@@ -1437,6 +1439,256 @@ module quelea_tb;
 
     // Every flag that round 1 set must be clear in the next trailer.
     flush_table();
+
+    test_wide_counts(base, indexes);
+  endtask
+
+  // Counts near the top of their 32 bits
+  // Each entry starts its count a distance below 2^32 - 1. A pair is two
+  // rows in consecutive beats, so the second reaches the bank right behind
+  // the first and takes its count from the history register. A later row
+  // comes after every pair and reads the array. The base and ECO revisions
+  // wrap the count, and ECO 3 holds it at 2^32 - 1 and flags the bank.
+  typedef struct {
+    wide_entry_t entry;
+    int pairs;
+    int later;
+  } count_entry_t;
+
+  localparam int MERGE_SPILL_ROWS = 64;
+  localparam int MERGE_ROWS = 64;
+
+  function automatic count_entry_t count_entry(logic [47:0] key, int bank, int way, logic [31:0] distance,
+                                               int pairs, int later);
+    count_entry_t entry;
+    entry.entry.key = key;
+    entry.entry.bank = bank;
+    entry.entry.way = way;
+    entry.entry.start.sum = 64'($urandom);
+    entry.entry.start.count = 32'hffff_ffff - distance;
+    entry.entry.start.maximum = $urandom;
+    entry.pairs = pairs;
+    entry.later = later;
+    return entry;
+  endfunction
+
+  // entries whose rows carry the count past 2^32 - 1
+  function automatic count_entry_t flagging_entry(int choice, logic [47:0] key, int bank, int way);
+    case (choice)
+      // pair, the forwarded row carries
+      0: return count_entry(key, bank, way, 1, 1, 0);
+      // pair from the bound, written then forwarded
+      1: return count_entry(key, bank, way, 0, 1, 0);
+      // one later row from the bound
+      2: return count_entry(key, bank, way, 0, 0, 1);
+      // pair, then a later row on the held count
+      default: return count_entry(key, bank, way, 1, 1, 1);
+    endcase
+  endfunction
+
+  // entries that end at 2^32 - 1 or below it
+  function automatic count_entry_t clean_entry(int choice, logic [47:0] key, int bank, int way);
+    case (choice)
+      // one later row lands on the bound
+      0: return count_entry(key, bank, way, 1, 0, 1);
+      // the forwarded row of a pair lands on the bound
+      1: return count_entry(key, bank, way, 2, 1, 0);
+      default: return count_entry(key, bank, way, $urandom_range(16, 255), 1, 1);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] wide_measure();
+    return $urandom_range(32'hffff_ffff, 32'h0100_0000);
+  endfunction
+
+  task automatic preload_count_entries(int index, ref count_entry_t entries [$]);
+    wide_entry_t words [$];
+    foreach (entries[number]) words.push_back(entries[number].entry);
+    preload_entries(index, words);
+  endtask
+
+  // Pairs first, then the later rows. A row that carries goes last, right
+  // in front of the flush beat.
+  task automatic send_count_rows(ref count_entry_t entries [$]);
+    logic [47:0] paired [$];
+    logic [47:0] later [$];
+    logic [47:0] last_key;
+    bit last_found = 1'b0;
+    foreach (entries[number]) begin
+      repeat (entries[number].pairs) paired.push_back(entries[number].entry.key);
+      if (entries[number].later != 0 && entries[number].entry.start.count == '1 && !last_found) begin
+        last_key = entries[number].entry.key;
+        last_found = 1'b1;
+      end else begin
+        repeat (entries[number].later) later.push_back(entries[number].entry.key);
+      end
+    end
+    paired.shuffle();
+    later.shuffle();
+    if (last_found) later.push_back(last_key);
+    foreach (paired[row]) repeat (2) send_row(paired[row], wide_measure());
+    foreach (later[row]) send_row(later[row], wide_measure());
+  endtask
+
+  task automatic check_two_entries();
+    foreach (last_flush_counts[bank])
+      expect_that(last_flush_counts[bank] == 2, $sformatf("bank %0d flushed %0d entries of the preloaded two", bank, last_flush_counts[bank]));
+  endtask
+
+  // single rows
+  // Four banks carry a count, one a sum alone, and three carry nothing. The
+  // flush then hands over to the merged round.
+  task automatic count_round_single(logic [47:0] base, int index, int next_index, output int early_bank);
+    logic [47:0] keys [$];
+    int banks [BANKS];
+    int flagging [4] = '{0, 1, 2, 3};
+    int clean [$];
+    int way;
+    count_entry_t entries [$];
+    count_entry_t entry;
+
+    foreach (banks[bank]) banks[bank] = bank;
+    banks.shuffle();
+    flagging.shuffle();
+    for (int choice = 0; choice < 11; choice++) clean.push_back(choice % 3);
+    clean.shuffle();
+    for (int position = 0; position < BANKS; position++) begin
+      slot_keys(base, {7'(index), 3'(banks[position])}, keys);
+      way = $urandom_range(1);
+      if (position < 4) begin
+        entries.push_back(flagging_entry(flagging[position], keys[way], banks[position], way));
+      end else if (position == 4) begin
+        entry = count_entry(keys[way], banks[position], way, $urandom_range(16, 1 << 20), 0, 1);
+        entry.entry.start.sum = '1 - 64'($urandom_range(1 << 20));
+        entries.push_back(entry);
+      end else begin
+        entries.push_back(clean_entry(clean.pop_front(), keys[way], banks[position], way));
+      end
+      entries.push_back(clean_entry(clean.pop_front(), keys[1 - way], banks[position], 1 - way));
+    end
+    preload_count_entries(index, entries);
+    $display("wide_counts single rows: index %0d, banks %0d %0d %0d %0d carry the count, bank %0d the sum",
+             index, banks[0], banks[1], banks[2], banks[3], banks[4]);
+    send_count_rows(entries);
+    flush_then_carry(base, next_index, early_bank);
+    check_two_entries();
+  endtask
+
+  // A bank whose trailer is on res_ has ended its sweep, so the bench writes
+  // an entry at 2^32 - 1 into it while the other banks may still sweep, and
+  // queues one row for it. The bank takes that row as soon as rows resume,
+  // and its flag belongs to the next flush.
+  task automatic flush_then_carry(logic [47:0] base, int index, output int bank);
+    int number;
+    period_record record;
+    logic [47:0] keys [$];
+    count_entry_t entries [$];
+    number = input_number;
+    send_config(input_period.setup, 1'b1, 1'b0);
+    bank = -1;
+    while (bank < 0) begin
+      @(posedge clk_noc);
+      if (output_number != number) begin
+        bank = $urandom_range(BANKS - 1);
+      end else begin
+        record = periods[number];
+        for (int seen = 0; seen < BANKS; seen++) if (bank < 0 && record.trailer_seen[seen]) bank = seen;
+      end
+    end
+    slot_keys(base, {7'(index), 3'(bank)}, keys);
+    entries.push_back(flagging_entry(2, keys[0], bank, 0));
+    preload_count_entries(index, entries);
+    send_count_rows(entries);
+    wait_flush_done();
+  endtask
+
+  // merged updates
+  // Rows of a spilling key, sent with res_tready held low, use up a bank's
+  // credits, and rows of the preloaded key queue behind them in all eight
+  // lanes. Once res_tready rises they leave as updates of up to eight rows,
+  // in consecutive cycles whenever the credits come home in consecutive
+  // cycles, so later ones take a forwarded count. The seven other banks take
+  // turns. In the first the count crosses in the first merged update, in the
+  // next five about 30 rows on, and in the seventh it lands on 2^32 - 1
+  // exactly.
+  task automatic count_round_merged(logic [47:0] base, int index, int early_bank);
+    logic [47:0] keys [$];
+    logic [47:0] spill;
+    int banks [$];
+    logic [31:0] distances [BANKS - 1];
+    int way;
+    count_entry_t entries [$];
+
+    for (int bank = 0; bank < BANKS; bank++) if (bank != early_bank) banks.push_back(bank);
+    banks.shuffle();
+    distances[0] = 1;
+    for (int position = 1; position < BANKS - 2; position++) distances[position] = $urandom_range(30, 32);
+    distances[BANKS - 2] = MERGE_ROWS;
+    foreach (banks[position]) begin
+      slot_keys(base, {7'(index), 3'(banks[position])}, keys);
+      way = $urandom_range(1);
+      entries.push_back(count_entry(keys[way], banks[position], way, distances[position], 0, 0));
+      entries.push_back(count_entry(keys[1 - way], banks[position], 1 - way, $urandom_range(16, 255), 0, 0));
+    end
+    slot_keys(base, {7'(index), 3'(early_bank)}, keys);
+    entries.push_back(count_entry(keys[1], early_bank, 1, $urandom_range(16, 255), 0, 0));
+    preload_count_entries(index, entries);
+    $display("wide_counts merged updates: index %0d, banks %p, distances %p, bank %0d carried after the flush",
+             index, banks, distances, early_bank);
+
+    foreach (banks[position]) begin
+      do spill = colliding_key(entries[2 * position].entry.key, 0, RESET_SETUP);
+      while (spill == entries[2 * position + 1].entry.key);
+      ready_mode = READY_RANDOM;
+      ready_pct = 0;
+      fork
+        begin
+          repeat (MERGE_SPILL_ROWS) send_row(spill, wide_measure());
+          repeat (MERGE_ROWS) send_row(entries[2 * position].entry.key, wide_measure());
+        end
+        begin
+          wait (stall_cycles >= 200);
+          ready_mode = READY_ALWAYS;
+        end
+      join
+      settle();
+    end
+    flush_table();
+    check_two_entries();
+  endtask
+
+  // A core reset clears the flag, so counts carried in every bank before it
+  // leave no flag in the next trailer.
+  task automatic count_round_reset(logic [47:0] base, int index);
+    logic [47:0] keys [$];
+    count_entry_t entries [$];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      slot_keys(base, {7'(index), 3'(bank)}, keys);
+      entries.push_back(flagging_entry($urandom_range(3), keys[0], bank, 0));
+      entries.push_back(clean_entry($urandom_range(2), keys[1], bank, 1));
+    end
+    preload_count_entries(index, entries);
+    $display("wide_counts core reset: index %0d", index);
+    send_count_rows(entries);
+    settle();
+    pulse_core_reset(0);
+    wait_ready();
+    flush_table();
+    foreach (last_flush_counts[bank])
+      expect_that(last_flush_counts[bank] == 0, $sformatf("bank %0d flushed %0d entries after a core reset", bank, last_flush_counts[bank]));
+  endtask
+
+  task automatic test_wide_counts(logic [47:0] base, int used [3]);
+    int indexes [$];
+    int index;
+    int early_bank;
+    while (indexes.size() < 3) begin
+      index = $urandom_range(INDEXES - 1);
+      if (!(index inside {used, indexes})) indexes.push_back(index);
+    end
+    count_round_single(base, indexes[0], indexes[1], early_bank);
+    count_round_merged(base, indexes[1], early_bank);
+    count_round_reset(base, indexes[2]);
   endtask
 
   // A partial can still be on its way to its chain stage when its credit is
@@ -1611,7 +1863,7 @@ module quelea_tb;
     set7_behind = overtaken(SETS - 1, 0);
     set0_behind = overtaken(0, SETS - 1);
     $display("skewed: set 7 overtaken by %0d later updates of set 0, set 0 by %0d of set 7", set7_behind, set0_behind);
-    if (revision == "eco")
+    if (revision != "base")
       expect_that(set7_behind <= END_OVERTAKE_LIMIT && set0_behind <= END_OVERTAKE_LIMIT,
                   $sformatf("alternating order: set 7 overtaken %0d times and set 0 %0d times, at most %0d allowed",
                             set7_behind, set0_behind, END_OVERTAKE_LIMIT));
@@ -1626,7 +1878,7 @@ module quelea_tb;
       case (tests[number])
         "workload", "drain": limit_us += 60;
         "peak", "latency", "merge", "skewed": limit_us += 40;
-        "wide_sums": limit_us += 20;
+        "wide_sums": limit_us += 25;
         "config", "backpressure": limit_us += 100;
         "reset_noc": limit_us += 150;
         "reset_sweep": limit_us += 200;

@@ -72,11 +72,21 @@ package quelea_tb_pkg;
     return {set_index[2:0], masked_key(key, setup.masks[4*set_index +: 4])};
   endfunction
 
-  // The ECO revision holds a sum at its largest value instead of wrapping.
+  // The ECO revision holds a sum at its largest value instead of wrapping,
+  // and ECO 3 holds the count there as well.
   bit sums_saturate = 1'b0;
+  bit counts_saturate = 1'b0;
 
   function automatic bit sum_carries(logic [63:0] base, logic [63:0] more);
     return (65'(base) + 65'(more)) >> 64 != 0;
+  endfunction
+
+  function automatic bit count_carries(logic [31:0] base, logic [31:0] more);
+    return (33'(base) + 33'(more)) >> 32 != 0;
+  endfunction
+
+  function automatic bit totals_saturate(totals_t base, totals_t more);
+    return (sums_saturate && sum_carries(base.sum, more.sum)) || (counts_saturate && count_carries(base.count, more.count));
   endfunction
 
   function automatic totals_t add_totals(totals_t base, totals_t more);
@@ -84,6 +94,7 @@ package quelea_tb_pkg;
     result.sum = base.sum + more.sum;
     if (sums_saturate && sum_carries(base.sum, more.sum)) result.sum = '1;
     result.count = base.count + more.count;
+    if (counts_saturate && count_carries(base.count, more.count)) result.count = '1;
     result.maximum = base.maximum > more.maximum ? base.maximum : more.maximum;
     return result;
   endfunction
@@ -166,9 +177,11 @@ package quelea_tb_pkg;
         // A missing key is never read: with random start values the simulator
         // creates it on a read, with a random value that exists() then sees.
         if (expected.exists(key)) begin
-          // Only preloaded table entries come near the limit, so a carry here
-          // is a table write, which sets the bank's flag.
-          if (sums_saturate && sum_carries(expected[key].sum, update.sum)) overflow[bank_of(key)] = 1'b1;
+          // Only preloaded table entries come near the limits, so a carry here
+          // is a table write, which sets the bank's flag. Rows are added one
+          // at a time, and a merged update carries exactly when one of its
+          // rows does, so merging needs no record of its own.
+          if (totals_saturate(expected[key], update)) overflow[bank_of(key)] = 1'b1;
           total = add_totals(expected[key], update);
         end else begin
           total = update;
@@ -210,7 +223,8 @@ package quelea_tb_pkg;
         bench_fail($sformatf("entry %h after the trailer of bank %0d", key, bank));
       if (entry_keys.exists(key))
         bench_fail($sformatf("entry %h twice in the flush of period %0d", key, number));
-      if (beat.count == 0)
+      // A count of 0 is only right where the rows sent wrap it there.
+      if (beat.count == 0 && !(expected.exists(key) && expected[key].count == 0))
         bench_fail($sformatf("entry %h with count 0", key));
       flushing = 1'b1;
       entry_keys[key] = 1'b1;
