@@ -1,12 +1,13 @@
 # Spare cells: clusters of tied-off gates and flops beside the logic they can serve
 #
 # A cluster's cells are named spare_CLUSTER_CELL_N, spare_CLUSTER_flopN and
-# spare_CLUSTER_tieN (its tie cells). The settings give each cluster as a
-# dict: anchors (name patterns of the registers that it sits beside), window
-# (optional, the anchors' x range in um), units (copies of spare_unit),
-# gates (cells and counts beyond those), flops, clock (the port that clocks
-# its flops) and vt, the threshold of its cells unless a cell names its own. Every input of a spare takes a tie-low net of its
-# cluster, and a gate's output stays open.
+# spare_CLUSTER_tieN (its tie cells, which drive nets spare_CLUSTER_tieN_low).
+# The settings give each cluster as a dict: anchors (name patterns of the
+# registers that it sits beside), window (optional, the anchors' x range in
+# um), units (copies of spare_unit), gates (cells and counts beyond those),
+# flops, clock (the port that clocks its flops) and vt, the threshold of its
+# cells unless a cell names its own. Every input of a spare takes a tie-low
+# net of its cluster, and a gate's output stays open.
 
 # A cell in the settings may carry its own threshold (OR2x2/L), else it
 # takes the cluster's.
@@ -77,10 +78,10 @@ proc spare_tie_net {cluster} {
   set count [expr {[info exists ::spare_tie_used($cluster)] ? $::spare_tie_used($cluster) : 0}]
   set index [expr {$count / $::spare_tie_loads}]
   set name spare_${cluster}_tie$index
-  set net [$block findNet $name]
+  set net [$block findNet ${name}_low]
   if {$net eq "NULL"} {
     set tie [odb::dbInst_create $block [spare_master $::spare_tie [dict get $::spare_clusters $cluster vt]] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_low]
     [$tie findITerm L] connect $net
   }
   set ::spare_tie_used($cluster) [expr {$count + 1}]

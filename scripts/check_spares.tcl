@@ -162,7 +162,7 @@ dict for {cluster spec} $spare_clusters {
   if {[llength $members]} {
     set cells {}
     foreach master [lsort -dictionary [dict keys $counted]] {
-      lappend cells "[regsub {_ASAP7_75t_.*} $master {}] [dict get $counted $master]"
+      lappend cells "[string map {_ASAP7_75t_R {} _ASAP7_75t_L /L _ASAP7_75t_SL /SL} $master] [dict get $counted $master]"
     }
     puts [format "spares: %-16s map (%.1f, %.1f) to (%.1f, %.1f) um: %s" $cluster \
       {*}[lmap value $box {expr {double($value) / $micron}}] [join $cells ", "]]
