@@ -78,16 +78,19 @@ global_connect
 
 # repair of the new nets
 # Every cell and net that was there before is dont_touch for the repair, so
-# buffers and sizes go only to the ECO's own cells and nets.
+# buffers and sizes go only to the ECO's own cells and nets. The spares and
+# their tie nets are held already, and stay held when the others are freed.
 set kept_cells {}
 foreach name $base_cells {
-  if {[$block findInst $name] ne "NULL"} {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
     lappend kept_cells $name
   }
 }
 set kept_nets {}
 foreach name $base_nets {
-  if {[$block findNet $name] ne "NULL"} {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
     lappend kept_nets $name
   }
 }
