@@ -1,12 +1,14 @@
 # The whole sign-off: both levels and both ECOs to GDS, the command on each, then the own checks
 
 OWN_CHECKS = check-floorplan-bank check-floorplan-top check-chains-bank check-chains-top check-vt \
-  scan-shift-bank reset-x flat-timing flat-timing-eco clock-metrics-bank clock-metrics-top
+  scan-shift-bank reset-x flat-timing flat-timing-eco flat-timing-eco3 clock-metrics-bank clock-metrics-top \
+  check-spares-routed check-spares-eco3
 
 .PHONY: signoff signoff-layouts
 
 # SIGNOFF_FLAGS go to every whole run (--release for a release run), and a
-# run named in RECORD (agg_bank, agg_bank-eco, quelea_agg, quelea_agg-eco)
+# run named in RECORD (agg_bank, agg_bank-eco, agg_bank-eco3, quelea_agg,
+# quelea_agg-eco, quelea_agg-eco3)
 # writes its figures to runs/signoff.csv. SIGNOFF_JOBS is each run's job count.
 SIGNOFF_FLAGS ?=
 RECORD ?=
@@ -15,18 +17,21 @@ signoff_flags = $(SIGNOFF_FLAGS) $(if $(filter $(1),$(RECORD)),--record)
 
 SIGNOFF_BASE_STEPS = signoff-bank signoff-top
 SIGNOFF_ECO_STEPS = eco-bank-proof signoff-eco-bank signoff-eco-top
+SIGNOFF_ECO3_STEPS = eco3-bank-proof signoff-eco3-bank signoff-eco3-top
 
 # every layout and view that the runs read, built first by one make, so that
 # the runs never build
 signoff-layouts: $(BANK)/final.def $(BANK)/final.gds $(BANK)/1_synth.v views-bank \
   $(TOP)/final.def $(TOP)/final.gds $(TOP)/1_synth.v \
   $(ECO_BANK)/final.def $(ECO_BANK)/final.gds $(ECO_BANK)/1_synth.v eco-bank-views \
-  $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/1_synth.v
+  $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/1_synth.v \
+  $(ECO3_BANK)/final.def $(ECO3_BANK)/final.gds $(ECO3_BANK)/masks.txt $(ECO3_BANK)/1_synth.v eco3-bank-views \
+  $(ECO3_TOP)/final.gds
 
 # The bank runs before the top, since the top's levels check reads the
-# bank's run, and the ECO bank before the ECO top. With ECO_CPUS set, the
-# ECO revision's runs go side by side with the base's, on those CPUs. Every
-# step runs even after a failure.
+# bank's run, and each ECO bank before its top. With ECO_CPUS and ECO3_CPUS
+# set, the ECO revision's runs and ECO 3's go side by side with the base's,
+# on those CPUs. Every step runs even after a failure.
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/failed; \
 	steps() { \
@@ -38,13 +43,19 @@ signoff:
 	}; \
 	echo "=== signoff-layouts"; \
 	$(MAKE) --no-print-directory signoff-layouts || echo signoff-layouts >> build/signoff/failed; \
-	if [ -n "$(ECO_CPUS)" ]; then \
+	if [ -n "$(ECO_CPUS)" ] && [ -n "$(ECO3_CPUS)" ]; then \
 	  steps "" $(SIGNOFF_BASE_STEPS) > build/signoff/base_steps.log 2>&1 & \
-	  steps "CPUS=$(ECO_CPUS)" $(SIGNOFF_ECO_STEPS) > build/signoff/eco_steps.log 2>&1; \
+	  steps "CPUS=$(ECO_CPUS)" $(SIGNOFF_ECO_STEPS) > build/signoff/eco_steps.log 2>&1 & \
+	  steps "CPUS=$(ECO3_CPUS)" $(SIGNOFF_ECO3_STEPS) > build/signoff/eco3_steps.log 2>&1; \
+	  wait; \
+	  cat build/signoff/base_steps.log build/signoff/eco_steps.log build/signoff/eco3_steps.log; \
+	elif [ -n "$(ECO_CPUS)" ]; then \
+	  steps "" $(SIGNOFF_BASE_STEPS) > build/signoff/base_steps.log 2>&1 & \
+	  steps "CPUS=$(ECO_CPUS)" $(SIGNOFF_ECO_STEPS) $(SIGNOFF_ECO3_STEPS) > build/signoff/eco_steps.log 2>&1; \
 	  wait; \
 	  cat build/signoff/base_steps.log build/signoff/eco_steps.log; \
 	else \
-	  steps "" $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS); \
+	  steps "" $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_ECO3_STEPS); \
 	fi; \
 	steps "" $(OWN_CHECKS); \
 	test ! -s build/signoff/failed || { echo "signoff: failed:" $$(cat build/signoff/failed); exit 1; }

@@ -1,9 +1,11 @@
-ECO revision
-============
+ECO revisions
+=============
 
 The ECO revision carries two functional changes on the routed databases of
 the base revision: the bank's sum saturates and sets a sticky overflow flag,
-and the allocator alternates its lane priority every cycle. The base RTL,
+and the allocator alternates its lane priority every cycle. The ECO 3
+revision adds a third on the routed ECO bank, in metal and vias alone: the
+count saturates too, and sets the same flag. The base RTL,
 testbench, interface and layout scripts stay as they are, so that make
 rebuilds the base databases from them. The changes live here as patches that
 make applies to copies in ``build/eco``, and as scripts that edit copies of
@@ -32,6 +34,19 @@ the base databases.
        limits
    * - ``eco.mk``
      - make targets of the revision
+   * - ``count_saturate.patch``, ``interface_count.patch``
+     - ECO 3: the saturating count in the accumulate stage, and its
+       interface
+   * - ``eco3_trial.tcl``
+     - ECO 3 with new cells on a copy of the release 1.1 ECO bank, which
+       sized the spares (not shipped)
+   * - ``count_eco.tcl``
+     - ECO 3 on the spares of the routed ECO bank
+   * - ``masks.py``
+     - the metal and via masks that a routed ECO changed; it fails if a
+       clock or supply net changed
+   * - ``eco3.mk``
+     - make targets of ECO 3
 
 How an ECO is made
 ------------------
@@ -118,9 +133,26 @@ Make targets
    * - ``signoff-eco-top``
      - sign-off of the ECO top with the ECO bank's views
        (``signoff/quelea_agg_eco.toml``)
+   * - ``eco3-rtl``, ``eco3-bank-synth``
+     - ECO 3's patched RTL, testbench and interface, and its bank synthesis,
+       in ``build/eco3``
+   * - ``eco3-bank-proof``, ``eco3-proof-mutants``
+     - proof of the accumulate stage with the saturating count, and the
+       three faulty stages on which it must fail
+   * - ``eco3-trial``, ``eco3-trial-equiv``
+     - the trial with new cells, and its equivalence
+   * - ``eco3-bank``, ``eco3-bank-equiv``, ``eco3-bank-views``
+     - ECO 3 bank database, netlist, GDS and changed masks, its equivalence,
+       and its views with the insertion check
+   * - ``eco3-top``
+     - GDS of the ECO top's layout with the ECO 3 banks
+   * - ``signoff-eco3-bank``, ``signoff-eco3-top``
+     - sign-off of both (``signoff/agg_bank_eco3.toml``,
+       ``signoff/quelea_agg_eco3.toml``)
 
 The ECO bank must be signed off before the ECO top, whose configuration
-reads the bank's sign-off report. Tool command lines are in ``tools/eco.mk``.
+reads the bank's sign-off report, and the ECO 3 bank before the ECO 3 top.
+Tool command lines are in ``tools/eco.mk``.
 
 The proof runs on SBY with smtbmc and z3, by k-induction, and any result but a
 pass fails the target. The installed Yices can pass a false property on a
@@ -132,3 +164,33 @@ the flag at the top's ports.
 
 The record "Top ECO: alternating allocator priority" in ``runs/`` gives the
 top ECO's counts and timing.
+
+ECO 3 in metal
+--------------
+
+ECO 3 adds, removes, moves and resizes no cell. ``count_eco.tcl`` takes
+spares of the bank's count cluster (plan, "Spare cells"), frees their inputs
+from their tie nets and connects them: OR4 and OR3 gates find a zero among
+count bits 4 to 31 of both operand registers on the flops' QN pins, two
+AO22 gates select the forwarded or the read operand, a NOR3 makes the carry
+with bit 4 of the total, four buffers fan it out, and a gate on each count
+bit (an OR, or an AND with the inverted carry where the adder's output is a
+complement) takes over the adder's output net with all its loads. The
+count's carry joins the flag at its D pin through an AO21, with the table
+write that gates the sum's carry. Each count bit's output is found from all
+eleven of its loads (the history register, both count arrays and the eight
+spill entries) back through buffers and inverters, and the script stops if
+they meet more than one output.
+
+Only the nets whose pins changed are routed again. The detailed router
+also rips up wires of nets that it was not asked to route, clock nets among
+them, so while it runs every other net's wire is taken off its net and kept,
+and its shapes stand in as special wiring, which the router treats as
+fixed. The kept wires go back unchanged afterwards. A fault between a new
+wire and a held one routes the new net again, and a fault left after three
+rounds stops the script. The script then checks that every cell is where
+and what it was. ``masks.py`` compares the start and result DEFs layer by
+layer and names the masks that changed, and fails if a clock or supply net
+changed. ``scripts/view_insertion.py`` checks that the ECO 3 bank's views
+publish the ECO bank's clock insertion delays value for value before the top
+is signed off with them.

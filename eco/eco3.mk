@@ -120,3 +120,90 @@ eco3-trial-equiv: $(ECO3_TRIAL_DATABASES) $(ECO3_BANK)/1_synth.v
 	  echo "$$variant: `tail -1 $$dir/equiv.log`"; \
 	done
 
+# ECO 3 layout
+# eco/count_eco.tcl connects spares of the count cluster on a copy of the
+# routed ECO bank and routes only the nets whose pins changed. No cell is
+# added, removed, moved or resized. eco/masks.py names the masks that
+# changed and fails if a clock or supply net did.
+.PHONY: eco3-bank eco3-bank-equiv eco3-bank-views eco3-top signoff-eco3-bank signoff-eco3-top check-spares-eco3
+
+ECO3_BANK_VIEWS = $(ECO3)/views/agg_bank
+ECO3_BANK_SIGNOFF = signoff/agg_bank_eco3.toml
+ECO3_TOP = $(ECO3)/quelea_agg
+ECO3_TOP_SIGNOFF = signoff/quelea_agg_eco3.toml
+
+eco3-bank: $(ECO3_BANK)/final.gds $(ECO3_BANK)/masks.txt
+eco3-bank-equiv: $(ECO3_BANK)/equiv.log
+eco3-bank-views: $(ECO3_BANK_VIEWS)/agg_bank.lef $(foreach corner,$(BANK_CORNERS),$(ECO3_BANK_VIEWS)/agg_bank_$(corner).lib) $(ECO3_BANK_VIEWS)/insertion.txt
+eco3-top: $(ECO3_TOP)/final.gds
+
+$(ECO3_BANK)/final.stamp: $(ECO_BANK)/final.odb FORCE
+	$(call stamp,$@,$(ECO_BANK)/final.odb $(ECO_BANK)/final.spef eco/count_eco.tcl eco/cones.tcl $(BANK_FLOW),$(PNR_ID))
+
+$(ECO3_BANK)/final.odb: $(ECO3_BANK)/final.stamp
+	cp $(ECO_BANK)/final.odb $(ECO3_BANK)/start.odb
+	cp $(ECO_BANK)/final.spef $(ECO3_BANK)/start.spef
+	DESIGN=agg_bank RESULTS=$(ECO3_BANK) $(PNR_RUN) eco/count_eco.tcl > $(ECO3_BANK)/final.log 2>&1 \
+	  || { tail -20 $(ECO3_BANK)/final.log; exit 1; }
+	@grep "^eco3:" $(ECO3_BANK)/final.log
+
+$(ECO3_BANK)/final.def $(ECO3_BANK)/final.v $(ECO3_BANK)/final.spef $(ECO3_BANK)/used_spares.txt: $(ECO3_BANK)/final.odb ;
+
+$(ECO3_BANK)/masks.txt: $(ECO3_BANK)/final.def $(ECO_BANK)/final.def eco/masks.py
+	$(PYTHON) eco/masks.py $(ECO_BANK)/final.def $(ECO3_BANK)/final.def > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+$(ECO3_BANK)/final_gds.stamp: $(ECO3_BANK)/final.def FORCE
+	$(call stamp,$@,$< flow/gds.py $(KIT),$(PYTHON) $(shell $(PYTHON) -c 'import klayout; print(klayout.__version__)' 2>/dev/null))
+
+$(ECO3_BANK)/final.gds: $(ECO3_BANK)/final_gds.stamp
+	$(PIN) $(PYTHON) flow/gds.py agg_bank $(ECO3_BANK)/final.def $@ > $(ECO3_BANK)/final_gds.log 2>&1 \
+	  || { tail -20 $(ECO3_BANK)/final_gds.log; exit 1; }
+
+# equivalence of the ECO 3 bank with its patched RTL
+$(ECO3_BANK)/equiv.log: $(ECO3_BANK)/final.v $(ECO3_BANK)/1_synth.v
+	$(ECO_EQUIV) --top agg_bank --clock clk_core --netlist $(ECO3_BANK)/final.v --stages $(ECO3_BANK)/1_synth.stages \
+	  --out $(ECO3_BANK)/equiv $(ECO3_BANK_RTL) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+	@tail -1 $@
+
+# views, one session a corner
+ECO3_BANK_VIEW_INPUTS = $(ECO3_BANK)/final.odb flow/views.tcl $(KIT) flow/agg_bank.tcl constraints/agg_bank_views.sdc
+
+$(ECO3_BANK_VIEWS)/agg_bank.stamp: $(ECO3_BANK)/final.odb FORCE
+	$(call stamp,$@,$(ECO3_BANK_VIEW_INPUTS),$(PNR_ID))
+
+$(ECO3_BANK_VIEWS)/agg_bank.lef $(ECO3_BANK_VIEWS)/agg_bank_SS.lib &: $(ECO3_BANK_VIEWS)/agg_bank.stamp
+	DESIGN=agg_bank RESULTS=$(ECO3_BANK) VIEWS=$(ECO3_BANK_VIEWS) CORNER=SS $(PNR_RUN) flow/views.tcl \
+	  > $(ECO3_BANK_VIEWS)/agg_bank_SS.log 2>&1 || { tail -20 $(ECO3_BANK_VIEWS)/agg_bank_SS.log; exit 1; }
+
+$(ECO3_BANK_VIEWS)/agg_bank_TT.lib $(ECO3_BANK_VIEWS)/agg_bank_FF.lib: $(ECO3_BANK_VIEWS)/agg_bank_%.lib: $(ECO3_BANK_VIEWS)/agg_bank.stamp
+	DESIGN=agg_bank RESULTS=$(ECO3_BANK) VIEWS=$(ECO3_BANK_VIEWS) CORNER=$* $(PNR_RUN) flow/views.tcl \
+	  > $(ECO3_BANK_VIEWS)/agg_bank_$*.log 2>&1 || { tail -20 $(ECO3_BANK_VIEWS)/agg_bank_$*.log; exit 1; }
+
+# The ECO 3 bank keeps the ECO bank's clock tree, so its published insertion
+# delays must equal the ECO bank's before the top takes its views.
+$(ECO3_BANK_VIEWS)/insertion.txt: $(ECO3_BANK_VIEWS)/agg_bank_SS.lib $(ECO3_BANK_VIEWS)/agg_bank_FF.lib \
+  $(ECO_BANK_VIEWS)/agg_bank_SS.lib $(ECO_BANK_VIEWS)/agg_bank_FF.lib scripts/view_insertion.py
+	$(PYTHON) scripts/view_insertion.py $(ECO_BANK_VIEWS) $(ECO3_BANK_VIEWS) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# the ECO top's layout, unchanged, with the ECO 3 banks
+$(ECO3_TOP)/final_gds.stamp: $(ECO_TOP)/final.def $(ECO3_BANK_VIEWS)/agg_bank.lef $(ECO3_BANK)/final.gds FORCE
+	$(call stamp,$@,$(ECO_TOP)/final.def $(ECO3_BANK_VIEWS)/agg_bank.lef $(ECO3_BANK)/final.gds flow/top_gds.py flow/gds.py $(KIT),$(PYTHON))
+
+$(ECO3_TOP)/final.gds: $(ECO3_TOP)/final_gds.stamp $(ECO3_BANK_VIEWS)/insertion.txt
+	$(PIN) $(PYTHON) flow/top_gds.py quelea_agg $(ECO_TOP)/final.def $(ECO3_BANK_VIEWS)/agg_bank.lef $(ECO3_BANK)/final.gds $@ \
+	  > $(ECO3_TOP)/final_gds.log 2>&1 || { tail -20 $(ECO3_TOP)/final_gds.log; exit 1; }
+
+# sign-off
+signoff-eco3-bank: $(ECO3_BANK)/final.def $(ECO3_BANK)/final.gds $(ECO3_BANK)/1_synth.v $(ECO3_BANK)/masks.txt
+	$(PIN) signoff run $(ECO3_BANK_SIGNOFF) -j $(SIGNOFF_JOBS) $(call signoff_flags,agg_bank-eco3) --out $(ECO3)/signoff/agg_bank
+
+signoff-eco3-top: $(ECO3_TOP)/final.gds $(ECO_TOP)/final.def $(ECO_TOP)/1_synth.v eco3-bank-views
+	$(PIN) signoff run $(ECO3_TOP_SIGNOFF) -j $(SIGNOFF_JOBS) $(call signoff_flags,quelea_agg-eco3) --out $(ECO3)/signoff/quelea_agg
+
+check-spares-eco3: $(ECO3_BANK)/used_spares.txt
+	$(call check_spares,agg_bank,$(ECO3_BANK)/final.odb,1,$(ECO3_BANK)/used_spares.txt,agg_bank_eco3)
