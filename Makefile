@@ -2,7 +2,8 @@
 
 # Thread counts. A layout stage's result depends on its thread count, so
 # each level's stages are pinned to the count that made the recorded
-# layouts; sign-off runs and checks take THREADS. CPU_FIRST moves the CPU
+# layouts, and THREADS on the command line does not change them; sign-off
+# runs and checks take THREADS. CPU_FIRST moves the CPU
 # list, so that two makes can run side by side.
 THREADS ?= 8
 BANK_THREADS ?= 4
@@ -19,8 +20,8 @@ include tools/tools.mk
 
 BANK = build/agg_bank
 TOP = build/quelea_agg
-$(BANK)/% build/views/%: THREADS = $(BANK_THREADS)
-$(TOP)/%: THREADS = $(TOP_THREADS)
+$(BANK)/% build/views/%: override THREADS = $(BANK_THREADS)
+$(TOP)/%: override THREADS = $(TOP_THREADS)
 
 # The register file comes from its Liberty view; rtl/macros holds its
 # simulation model only.

@@ -4,7 +4,7 @@
 include tools/eco.mk
 
 ECO = build/eco
-$(ECO)/%: THREADS = $(ECO_THREADS)
+$(ECO)/%: override THREADS = $(ECO_THREADS)
 ECO_PATCHES = eco/bank_saturate.patch eco/alloc_alternate.patch eco/interface.patch
 ECO_BANK = $(ECO)/agg_bank
 ECO_BANK_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(BANK_RTL))

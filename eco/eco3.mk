@@ -1,7 +1,7 @@
 # ECO 3: saturating count on the ECO revision, included by eco/eco.mk
 
 ECO3 = build/eco3
-$(ECO3)/%: THREADS = $(ECO_THREADS)
+$(ECO3)/%: override THREADS = $(ECO_THREADS)
 ECO3_PATCHES = $(ECO_PATCHES) eco/count_saturate.patch eco/interface_count.patch
 ECO3_BANK = $(ECO3)/agg_bank
 ECO3_BANK_RTL = $(patsubst rtl/%,$(ECO3)/rtl/%,$(BANK_RTL))
