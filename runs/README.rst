@@ -230,3 +230,33 @@ taps. A dash means the run did not measure it.
      - 0
      - 12,786 (top)
      - ``release.rst``, ``quelea_agg_backend.rst``
+   * - ECO bank in flat timing, traced: the flow's SPEF against sign-off's extraction
+     - bank ECO, top ECO, release 1.1 layouts
+     - flat timing on sign-off's extraction, 6 sessions PASS
+     - +34.1 (inside ECO banks, was +17.4)
+     - 0
+     - +9.2
+     - -
+     - -
+     - -
+     - ``eco_bank_context.rst``
+   * - ECO 3 trial with new cells on the release 1.1 ECO bank
+     - bank ECO 3 (not shipped)
+     - routed, equivalent to the ECO 3 RTL
+     - +14.4 (flow), count write data +36.9
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - -
+     - ``eco3_trial.rst``
+   * - wide-sums run extended to ECO 3's counts, three count mutants
+     - top, top ECO, top ECO 3
+     - own bench runs, 9 of 9 pass, three mutants killed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``wide_sums_bench.rst``

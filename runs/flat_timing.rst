@@ -7,7 +7,10 @@ clock trees as built. ``make flat-timing`` times them. It links the top's
 final netlist with the bank's final netlist under all eight bank instances,
 reads the top's SPEF and then the bank's SPEF once for each instance
 (``read_spef -path``), and applies the top's own SDC for the mode with
-propagated clocks. Each corner and mode is a separate OpenSTA session: SS and
+propagated clocks. Since release 1.2 the SPEFs are those that each level's
+sign-off run extracted, corner by corner, and not the flow's, whose extractor
+gives about 8% more wire capacitance (record "ECO bank in flat timing: the
+parasitics"). The figures below were read on the flow's SPEF. Each corner and mode is a separate OpenSTA session: SS and
 FF, each in the functional and the shift mode. Fillers and taps have no
 timing view, so they are removed from copies of the netlists first. Any
 other cell or module that does not link stops the session.

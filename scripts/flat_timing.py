@@ -47,27 +47,59 @@ def stamp(path):
     return time.strftime("%Y-%m-%d %H:%M", time.localtime(path.stat().st_mtime))
 
 
+def signoff_spef(netlist, folder, corner):
+    """Sign-off's own extraction of a level at a corner. Its run for
+    build/LEVEL sits in build/signoff/LEVEL, and for build/eco/LEVEL in
+    build/eco/signoff/LEVEL."""
+    if folder is None:
+        folder = netlist.parent.parent / "signoff" / netlist.parent.name
+    return Path(folder) / "parasitics" / f"{corner}.spef"
+
+
 def inputs(arguments, out, summary):
     """Copies of the netlists, parasitics and constraints, taken at the start so
     that files rewritten during the run can't mix into it."""
     found = {}
+    for stale in out.glob("*.spef"):
+        stale.unlink()
     for level in ("bank", "top"):
         netlist = need(Path(getattr(arguments, f"{level}_netlist")))
-        spef = need(Path(getattr(arguments, f"{level}_spef")))
-        written = (netlist.stat().st_mtime, spef.stat().st_mtime)
-        # The finish step writes the netlist first, so an older SPEF belongs to an earlier layout.
-        if spef.stat().st_mtime < netlist.stat().st_mtime:
-            raise CheckError(f"{spef} is older than {netlist}")
+        netlist_written = netlist.stat().st_mtime
         netlist_copy = out / f"{level}.v"
-        spef_copy = out / f"{level}.spef"
         dropped = logic_netlist(netlist, netlist_copy)
-        shutil.copyfile(spef, spef_copy)
-        if (netlist.stat().st_mtime, spef.stat().st_mtime) != written:
-            raise CheckError(f"{netlist} or {spef} was rewritten while it was read")
-        summary.append(f"{level}: {netlist} ({stamp(netlist)}, {dropped} fillers and taps left out), "
-                       f"{spef} ({stamp(spef)})")
+        found[level] = netlist_copy
+        summary.append(f"{level}: {netlist} ({stamp(netlist)}, {dropped} fillers and taps left out)")
         print(summary[-1])
-        found[level] = (netlist_copy, spef_copy)
+
+        # parasitics
+        # The router's own extraction gives the wires about 8% more
+        # capacitance than sign-off's, so by default every level is timed on
+        # the SPEF that its sign-off run extracted, corner by corner.
+        copies = {}
+        for corner in arguments.corners:
+            if arguments.parasitics == "flow":
+                spef = need(Path(getattr(arguments, f"{level}_spef")))
+            else:
+                spef = signoff_spef(netlist, getattr(arguments, f"{level}_signoff"), corner)
+                if not spef.is_file() or spef.stat().st_size == 0:
+                    raise CheckError(f"{spef} is missing or empty: run the level's sign-off first")
+            # The finish step and sign-off both write their SPEF after the
+            # netlist, so an older one belongs to an earlier layout.
+            if spef.stat().st_mtime < netlist_written:
+                raise CheckError(f"{spef} is older than {netlist}")
+            if spef not in copies:
+                copies[spef] = out / f"{level}_{corner}.spef"
+                written = spef.stat().st_mtime
+                shutil.copyfile(spef, copies[spef])
+                if spef.stat().st_mtime != written:
+                    raise CheckError(f"{spef} was rewritten while it was read")
+            found[level, corner] = copies[spef]
+        for spef, copy in copies.items():
+            corners = [corner for corner in arguments.corners if found[level, corner] == copy]
+            summary.append(f"{level} parasitics, {' and '.join(corners)}: {spef} ({stamp(spef)})")
+            print(summary[-1])
+        if netlist.stat().st_mtime != netlist_written:
+            raise CheckError(f"{netlist} was rewritten while it was read")
     for mode in arguments.modes:
         sdc = need(Path(arguments.constraints) / f"quelea_agg_{mode}.sdc")
         found[mode] = out / f"{mode}.sdc"
@@ -80,8 +112,8 @@ def inputs(arguments, out, summary):
 def session(corner, mode, found, arguments, out):
     name = f"{corner.lower()}_{mode}"
     environment = dict(os.environ, CORNER=corner, MODE=mode, OUT=str(out),
-                       BANK_NETLIST=str(found["bank"][0]), BANK_SPEF=str(found["bank"][1]),
-                       TOP_NETLIST=str(found["top"][0]), TOP_SPEF=str(found["top"][1]),
+                       BANK_NETLIST=str(found["bank"]), BANK_SPEF=str(found["bank", corner]),
+                       TOP_NETLIST=str(found["top"]), TOP_SPEF=str(found["top", corner]),
                        SDC=str(found[mode]))
     for stale in out.glob(f"{name}.*"):
         stale.unlink()
@@ -113,9 +145,13 @@ def judge(name, status, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bank-netlist", default="build/agg_bank/final.v")
-    parser.add_argument("--bank-spef", default="build/agg_bank/final.spef")
+    parser.add_argument("--bank-spef", default="build/agg_bank/final.spef", help="the flow's SPEF")
+    parser.add_argument("--bank-signoff", help="sign-off run folder of the bank (default: beside its build folder)")
     parser.add_argument("--top-netlist", default="build/quelea_agg/final.v")
-    parser.add_argument("--top-spef", default="build/quelea_agg/final.spef")
+    parser.add_argument("--top-spef", default="build/quelea_agg/final.spef", help="the flow's SPEF")
+    parser.add_argument("--top-signoff", help="sign-off run folder of the top (default: beside its build folder)")
+    parser.add_argument("--parasitics", choices=("signoff", "flow"), default="signoff",
+                        help="time sign-off's extraction of each level, or the flow's SPEF")
     parser.add_argument("--constraints", default="constraints", help="folder of quelea_agg_MODE.sdc")
     parser.add_argument("--out", default="build/checks/flat")
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
