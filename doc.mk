@@ -7,6 +7,7 @@ doc-pictures:
 	convert $(TOP)/final.png -resize 720x doc/images/quelea_agg.png
 	convert $(BANK)/final.png -resize 720x doc/images/agg_bank.png
 	convert $(TOP)/5_place_congestion.png -resize 720x doc/images/quelea_agg_congestion.png
+	convert $(BANK)/5_place.png -resize 720x doc/images/agg_bank_placed.png
 
 # static IR drop maps from the last whole sign-off run of each level
 ir-pictures:

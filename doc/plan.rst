@@ -879,11 +879,12 @@ serves and links of the chains, and an ECO that takes one changes neither.
 They are held once the tree is built, since the tree builder stops on a held
 sink.
 
-In the bank, four clusters hold 197 gates and 8 flops. The count cluster is
-sized for ECO 3 first, the saturation of the count, from a trial with new
-cells on the release 1.1 ECO bank (``runs/eco3_trial.rst``). ECO 3 takes 73
-of its gates at most, so its own unit and a few cells more stay for a later
-fix there. The gate on each count bit takes over the adder's output net with
+In the bank, four clusters hold 197 gates and 8 flops (3.0% of the 6,741
+other placed cells). The count cluster is sized for ECO 3 first, the
+saturation of the count, from a trial with new cells on the release 1.1 ECO
+bank (``runs/eco3_trial.rst``). ECO 3 takes 60
+of its gates (``runs/eco3_bank.rst``), so its own unit and 17 cells more
+stay for a later fix there. The gate on each count bit takes over the adder's output net with
 all its eleven loads and sits in the one-cycle count loop, which is why those
 gates are low-threshold and placed beside the upper count bits, where the
 trial lost 8 to 11 ps less than at the mean of all count registers. The

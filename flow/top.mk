@@ -125,6 +125,10 @@ $(TOP)/7_route.png: $(TOP)/7_route.def $(TOP)/agg_bank.lef flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen RESULTS=$(TOP) STAGE=7_route $(PIN) openroad -no_init -threads $(THREADS) -exit flow/top_picture.tcl \
 	  > $(TOP)/7_route.picture.log 2>&1 || { tail -20 $(TOP)/7_route.picture.log; exit 1; }
 
+$(TOP)/final.png: $(TOP)/final.def $(TOP)/agg_bank.lef flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen RESULTS=$(TOP) STAGE=final $(PIN) openroad -no_init -threads $(THREADS) -exit flow/top_picture.tcl \
+	  > $(TOP)/final.picture.log 2>&1 || { tail -20 $(TOP)/final.picture.log; exit 1; }
+
 # sign-off
 # A whole run takes a while, so it is left to its own target and never
 # started by the layout steps.
