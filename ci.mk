@@ -1,7 +1,7 @@
 # Landing checks, run by .ci/run as `make ci`
 
 CI_STEPS = ci-model ci-function-top ci-skewed-bench ci-function-bank ci-place-bank ci-sdc-match ci-equiv-bank reset-x \
-  ci-early-bank ci-early-top ci-floorplan-bank check-chains-bank check-vt scan-shift-bank
+  ci-early-bank ci-early-top ci-floorplan-bank check-chains-bank check-spares-bank check-spares-bad check-vt scan-shift-bank
 
 .PHONY: ci $(CI_STEPS)
 
