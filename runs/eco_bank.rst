@@ -174,3 +174,26 @@ buffers where the saturating sum came out 0.8 ps short. The ECO bank is
 equivalent to the patched RTL, the SBY proof of the saturating sum passes,
 and ``signoff run signoff/agg_bank_eco.toml --record`` gave SIGNOFF PASS
 (29 checks; setup +31.2 ps, hold +11.9 ps, 5,439 cells at synthesis).
+
+Release 1.2: remade on the bank with spares
+-------------------------------------------
+
+The base bank was laid out again with its spare cells, and ``make eco-bank``
+made ECO 2 again on it with the same script. Its first run added 407 cells:
+the script had held every base cell and net for its own repair and then
+freed them all, the spares' tie nets among them, and a later repair gave
+296 spare inputs a tie cell each. The script now holds and frees only what
+was free before, and the spares stay held.
+
+::
+
+   eco: 98 cells added, 1 swept, 64 buffer trees taken over
+   eco: u_accumulate.sum_overflow$_DFFE_PP_ on clock leaf clknet_leaf_7_clk_core
+   eco: 236 nets routed again
+   eco: added 105 removed 1 moved 0   (eco/count.py; 2 cells resized, the rest of its 150 are fill)
+
+No spare is used or moved (``make check-spares-routed``), and the netlist
+is equal to the patched RTL (``make eco-bank-equiv``). The recorded
+sign-off run of ``agg_bank-eco`` passed: setup +29.0 ps at SS (+31.2 ps in
+release 1.1), hold +13.4 ps at FF, 67.81 mW. The flag flop lengthens chain
+0 to 1,200 flops.
