@@ -64,6 +64,50 @@ if {[file exists $results/7_route.congestion]} {
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# clock leaves
+# On the global routes a few leaves of the tree reach their registers with
+# more slew than the tree builder aimed for (49 registers of one leaf read
+# 78 ps at SS against 50). Such a leaf's buffer, where it drives registers
+# or clock gates, takes the next larger clock buffer, up to the largest,
+# before hold repair sees the tree.
+# The detailed routes added up to 3 ps to a clock gate's slew, so the aim on
+# the global routes is 5 ps under the builder's.
+set leaf_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set leaf_slew_aim [expr {$max_slew - 5}]
+set upsized 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+      break
+    }
+  }
+  if {$driver eq "" || ![llength $registers]} {
+    continue
+  }
+  while {[set size [lsearch $leaf_sizes [[$driver getMaster] getName]]] >= 0 && $size < [llength $leaf_sizes] - 1} {
+    set worst 0
+    foreach pin [lindex $registers 0] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $leaf_slew_aim} {
+      break
+    }
+    puts [format "route: %s drives %s with %.1f ps, now %s" [$driver getName] [$net getName] $worst [lindex $leaf_sizes [expr {$size + 1}]]]
+    $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
+    incr upsized
+  }
+}
+puts "route: $upsized clock leaf buffers upsized"
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
