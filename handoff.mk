@@ -1,4 +1,4 @@
-# Hand-off views of both levels and both revisions, and the pin orders
+# Hand-off views of both levels and every revision, and the pin orders
 
 HANDOFF ?= build/handoff
 # With no, every view is taken as it stands in build/ and nothing is rebuilt.
@@ -67,8 +67,16 @@ $(eval $(call handoff_bank,eco,$(ECO_BANK),$(ECO_BANK_VIEWS)))
 $(eval $(call handoff_top,base,$(TOP),$(TOP_VIEWS_DIR)))
 $(eval $(call handoff_top,eco,$(ECO_TOP),$(ECO_TOP_VIEWS)))
 
-# constraints by mode, the same files in both revisions
-$(foreach revision,base eco,$(foreach level,agg_bank quelea_agg,$(foreach mode,func shift, \
+# ECO 3: its banks, and the ECO top's netlist, abstract and parasitics with
+# the GDS that merges the ECO 3 banks
+$(eval $(call handoff_bank,eco3,$(ECO3_BANK),$(ECO3_BANK_VIEWS)))
+$(eval $(call handoff_view,eco3/quelea_agg/quelea_agg.v,$(ECO_TOP)/final.v,$(ECO_TOP)/final.log,$(ECO_TOP)/final.stamp,netlist of the ECO top with scan chains and eight agg_bank cells))
+$(eval $(call handoff_view,eco3/quelea_agg/quelea_agg.gds,$(ECO3_TOP)/final.gds,$(ECO3_TOP)/final_gds.log,$(ECO3_TOP)/final_gds.stamp,layout of the ECO top with the ECO 3 banks merged))
+$(eval $(call handoff_view,eco3/quelea_agg/quelea_agg.lef,$(ECO_TOP_VIEWS)/quelea_agg.lef,$(ECO_TOP_VIEWS)/quelea_agg.log,$(ECO_TOP_VIEWS)/quelea_agg.stamp,abstract))
+$(eval $(call handoff_view,eco3/quelea_agg/quelea_agg.spef,$(ECO_TOP)/final.spef,$(ECO_TOP)/final.log,$(ECO_TOP)/final.stamp,parasitics of the final layout))
+
+# constraints by mode, the same files in every revision
+$(foreach revision,base eco eco3,$(foreach level,agg_bank quelea_agg,$(foreach mode,func shift, \
   $(eval $(call handoff_view,$(revision)/$(level)/$(level)_$(mode).sdc,constraints/$(level)_$(mode).sdc,,,constraints of $(mode) mode)))))
 
 ifeq ($(HANDOFF_REBUILD),no)
