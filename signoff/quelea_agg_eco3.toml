@@ -124,19 +124,7 @@ names = [
 ]
 reason = "row beats use bits 79 to 0, and the specification ignores the rest of the 128-bit stream"
 
-# ECO 3 changes the banks alone. The top's layout is the ECO top's, and its
-# wiring stays on every layer.
-[frozen]
-start = "build/eco/quelea_agg/final.def"
-keep = ["netlist", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "the top is the ECO top's routed layout, with the ECO 3 banks in place of the ECO banks"
-
-# ECO limits of the specification
-[[goal]]
-figure = "cells_added"
-max = 250
-
-[[goal]]
-figure = "cells_moved"
-max = 500
+# ECO 3 changes the banks alone. The top's layout is the ECO top's own
+# DEF, named in [files], so there is nothing for [frozen] to compare, and
+# no cell count for the ECO limits; the ECO 3 bank's own run freezes it
+# against the ECO bank and holds it to those limits.
