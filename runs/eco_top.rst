@@ -295,3 +295,10 @@ The flat setup figure is a path inside a bank, as before. Survivors 19 and
 26 keep their reasons above; the own run ``make bench-mutant-sums`` kills
 both faults (record "Bench: wide sums and the overflow flag").
 
+
+Release 1.2: remade on the top with spares
+------------------------------------------
+
+The top was laid out again with its spare cells, and ``make eco-top`` made
+ECO 1 again on it with the same script: 1 cell added, 0 removed, 0 moved
+(``eco/count.py``). No spare is used or moved (``make check-spares-routed``).
