@@ -91,10 +91,12 @@ flat-timing-eco:
 	  --top-netlist $(ECO_TOP)/final.v --top-spef $(ECO_TOP)/final.spef --out $(CHECKS)/flat_eco \
 	  --sta $(STA) --jobs $(FLAT_JOBS) --threads $(THREADS)
 
-# the ECO 3 revision: the ECO top with the ECO 3 banks
+# the ECO 3 revision: the ECO top with the ECO 3 banks, on the ECO 3 top's
+# own sign-off extraction of that layout
 flat-timing-eco3:
 	$(PIN) $(PYTHON) scripts/flat_timing.py --bank-netlist $(ECO3_BANK)/final.v --bank-spef $(ECO3_BANK)/final.spef \
-	  --top-netlist $(ECO_TOP)/final.v --top-spef $(ECO_TOP)/final.spef --out $(CHECKS)/flat_eco3 \
+	  --top-netlist $(ECO_TOP)/final.v --top-spef $(ECO_TOP)/final.spef --top-signoff $(ECO3)/signoff/quelea_agg \
+	  --out $(CHECKS)/flat_eco3 \
 	  --sta $(STA) --jobs $(FLAT_JOBS) --threads $(THREADS)
 
 # clock trees and utilization of the routed levels against their plan
