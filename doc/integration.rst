@@ -209,7 +209,7 @@ registers and the top's registers see the clock at about the same time. This
 keeps hold on the top-to-bank paths, which are flop to flop over a short
 wire.
 
-The figures below are those of the released layouts. The arrivals at the
+The figures below are those of the release 1.2 layouts. The arrivals at the
 registers come from the project's clock figures (``make clock-metrics-top``,
 ``make clock-metrics-bank``; midway between early and late, one corner a
 session, extracted wires), the port registers' distance from the mean from
@@ -222,40 +222,39 @@ on the final layout, midway as well.
    * - clock and sinks
      - SS
      - FF
-   * - ``clk_core``, top registers (16,870 flops)
-     - 358.3 to 389.8 ps
-     - 228.6 to 256.8 ps
+   * - ``clk_core``, top registers (16,918 flops, spares included)
+     - 347.7 to 386.8 ps
+     - 218.9 to 250.8 ps
    * - ``clk_core``, mean over the top's flops
-     - 370.1 ps
-     - 237.4 ps
+     - 366.3 ps
+     - 232.9 ps
    * - ``clk_core``, mean arrival at the port registers, which is the
        reference of the port budgets
-     - 375.5 ps
-     - 242.1 ps
-   * - ``clk_core``, bank clock pins, behind a delay stage each
-     - 232.3 to 239.8 ps
-     - 148.5 to 155.9 ps
+     - 372.3 ps
+     - 238.5 ps
    * - bank's own tree, mean from its clock pin
-     - 172.5 ps
-     - 103.6 ps
+     - 170.1 ps
+     - 102.6 ps
    * - ``clk_core`` skew with the banks' leaves
-     - 61.0 ps (plan 75 ps)
-     - 41.9 ps
-   * - ``clk_noc``, registers (210 flops)
-     - 128.0 to 129.6 ps
-     - 76.4 to 78.3 ps
+     - 66.6 ps (plan 75 ps)
+     - 52.0 ps
+   * - ``clk_noc``, registers (214 flops, spares included)
+     - 147.0 to 153.5 ps
+     - 90.8 to 95.3 ps
    * - port registers, largest distance from the mean, ``clk_core`` and
        ``clk_noc``
-     - 11.4 and 1.2 ps
-     - 10.2 and 1.8 ps
+     - 13.6 and 0.6 ps
+     - 10.8 and 1.7 ps
 
-The worst clock slew at a register is 49.2 ps at SS (36.0 ps at FF) at the
-top and 48.2 ps in the bank. Each bank's clock pin sits behind one or two
-buffers that put the middle of the bank's leaves (its register files, about
-50 ps early, to its latest flop) on the mean of the top's registers, so the
-banks' flops are clocked up to about 30 ps after the top's at SS. The ECO revision keeps every clock figure of
-the base: ECO 1 adds no clock sink, and ECO 2's flag flops join existing
-leaves of the bank's tree.
+The worst clock slew at a flop is 42.1 ps at SS (32.4 ps at FF) at the top
+and 48.3 ps at a register file's clock pin in the bank; one lane clock gate
+reads 51.8 ps at SS, over the plan's 50 ps. Each bank's clock pin sits
+behind one or two buffers that put the middle of the bank's leaves (its
+register files, about 50 ps early, to its latest flop) on the mean of the
+top's registers, so the banks' flops are clocked up to about 30 ps after
+the top's at SS. The ECO revisions keep every clock figure of the base: ECO
+1 adds no clock sink, ECO 2's flag flops join existing leaves of the bank's
+tree, and ECO 3 changes no clock wire.
 
 Resets
 ------
@@ -283,8 +282,9 @@ Scan
 ----
 
 The unit has 32 scan chains, each in one clock domain. Shift runs at
-100 MHz on both clock ports. The longest chain sets the load time, 1,195
-shift cycles or 12 us.
+100 MHz on both clock ports. The longest chain sets the load time, 1,200
+shift cycles or 12 us in the ECO revisions (1,199 in the base). The spare
+flops (below) are links of the chains like any other flop.
 
 .. list-table::
    :header-rows: 1
@@ -297,17 +297,18 @@ shift cycles or 12 us.
    * - 0 to 15, bank *b* chain *c* is chain 2\ *b* + *c*
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk_core``
-     - 1,195 (chain 0 of a bank) and 1,194 (chain 1)
+     - 1,199 (chain 0 of a bank, 1,200 in the ECO revisions) and 1,198
+       (chain 1)
      - north and south edges, beside each bank
    * - 16 to 30
      - ``scan_in[30:16]``, ``scan_out[30:16]``
      - ``clk_core``
-     - 1,111 to 1,131
+     - 1,118 to 1,132
      - west edge
    * - 31
      - ``scan_in[31]``, ``scan_out[31]``
      - ``clk_noc``
-     - 208
+     - 212
      - east edge
 
 ``scan_mode`` must be high for the whole test. It bypasses the reset
@@ -342,7 +343,11 @@ The ECO revision carries two functional changes on the routed databases of
 the base revision. Floorplan, pins, power grid and clock tree are unchanged,
 so the ECO views drop into the same place on the chip. Each ECO adds at most
 250 cells and moves at most 500 in its level. Its new flops join existing
-clock leaves and scan chains, and it is proved equal to its patched RTL.
+clock leaves and scan chains, and it is proved equal to its patched RTL. The
+ECO 3 revision adds a third change to the ECO revision's banks in metal and
+vias alone, on spare cells (see "Spare cells"), so it needs new masks for
+M1 to M6 and V1 to V5 of the bank and nothing else. The ECO top's layout is
+unchanged in it.
 
 .. list-table::
    :header-rows: 1
@@ -392,15 +397,115 @@ clock leaves and scan chains, and it is proved equal to its patched RTL.
        6.3 to 6.7 ps. Flat timing of the ECO top puts the sum's path
        inside a bank at +17.4 ps.
      - the customer's overflow semantics
+   * - saturating count (ECO 3)
+     - bank, all eight copies
+     - A count stays at 2\ :sup:`32` - 1 instead of wrapping, merged updates
+       included, and the same overflow flag in ``res_tdata[56]`` is set by
+       a saturated count as well as a saturated sum. A count that lands
+       exactly on 2\ :sup:`32` - 1 sets no flag, and every further update
+       of it sets the flag again. The interface's section "ECO 3 revision:
+       saturating count" gives every case.
+     - No cell added, removed, moved or resized: 60 spares of the bank's
+       count cluster are connected, and 199 nets are routed again. Masks
+       M1 to M6 and V1 to V5 of the bank change, and no clock or supply
+       wire. The bank's clock insertion is that of the ECO bank within
+       0.54 ps (coupling of the new wires). Sign-off of the ECO 3 bank:
+       setup +28.4 ps at SS (ECO bank +29.0 ps), hold +13.4 ps, 67.81 mW, every check but the mutant draw, which the ports cannot serve (listed as open in the release note). Sign-off of the ECO 3 top:
+       setup +46.5 ps, hold +8.5 ps, 565.1 mW, open only on the level check
+       that reads the ECO 3 bank's run. Flat timing: not run yet. After ECO 3 the count cluster keeps 47 gates and its
+       two flops (table in "Spare cells").
+     - the customer's overflow semantics, and ECO 2
 
-Note that the overflow flag can never be set in practice. A sum saturates
-only after more than 2\ :sup:`32` updates of at most 2\ :sup:`32` - 1 each,
-but the 32-bit count of the same key has already wrapped silently by then. If
-the chip flushes at least every 4 s, no sum can saturate and the flag stays 0.
-If it flushes less often, the count of a busy key wraps after 4.77 s, before
-its sum can saturate, and the flag does not report it. The customer's
-overflow semantics should therefore say whether the flag is meant to cover
-the count as well, which would be a different change than the one delivered.
+In the ECO revision the overflow flag can never be set in practice. A sum
+saturates only after more than 2\ :sup:`32` updates of at most
+2\ :sup:`32` - 1 each, and the 32-bit count of the same key has wrapped
+silently by then. In the ECO 3 revision the flag does report it: the count of
+a busy key reaches 2\ :sup:`32` - 1 after 4.77 s at one row a cycle, stays
+there and sets its bank's flag, so a trailer with the flag set says that at
+least one entry of that bank saturated its sum or its count since the bank's
+previous trailer. Its count then reads 2\ :sup:`32` - 1 and is a lower
+bound. If the chip flushes at least every 4 s, no count saturates and the
+flag stays 0, as before. Either way the flag names the bank and not the
+entry: the entries to suspect are those whose count is 2\ :sup:`32` - 1 or
+whose sum is 2\ :sup:`64` - 1.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in clusters, so that a later change can be
+made in metal and vias on the base layers of a shipped revision, as ECO 3
+is. Every spare input is tied low through a tie cell of its cluster, every
+gate output is open, and every spare is held through repair and routing.
+The spare flops (``SDFHx1``, D tied low) are sinks of the clock tree and
+links of the scan chains, so a change that takes one changes neither. The
+cells of a cluster lie within the box given below (core coordinates of the
+level, in um). All gates are RVT unless marked ``/L`` (LVT).
+
+One unit of spares is 4 ``INVx2``, 2 ``BUFx4f``, 3 ``NAND2x1``,
+3 ``NOR2x1``, 1 ``NAND3x1``, 2 ``AND2x2``, 2 ``OR2x2``, 2 each of
+``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` and ``AO22x1`` (a
+multiplexer with an inverter; the kit has no two-input multiplexer),
+2 ``XOR2x1`` and 1 ``XNOR2x1``.
+
+.. list-table:: Bank spares (in each of the eight banks)
+   :header-rows: 1
+
+   * - cluster
+     - box (um)
+     - cells
+     - left after ECO 3
+   * - count, beside count bits 16 to 31
+     - (61.8, 20.8) to (67.9, 27.3)
+     - one unit, 2 flops, and 34 ``OR2x2/L``, 2 ``OR2x4/L``,
+       4 ``AND2x2/L``, 4 ``INVx2``, 18 ``OR4x1``, 3 ``OR3x1``,
+       3 ``AO22x1``, ``NOR3x2``, ``NOR3x1``, 5 ``BUFx6f``, 2 ``AO21x1``
+     - 47 gates and 2 flops: the unit, and 3 ``OR2x2/L``, 2 ``OR2x4/L``,
+       3 ``AND2x2/L``, 2 ``INVx2``, 2 ``OR4x1``, 1 ``OR3x1``, 1 ``AO22x1``,
+       ``NOR3x1``, 1 ``BUFx6f``, 1 ``AO21x1``
+   * - accumulate, beside the sum and maximum registers
+     - (39.1, 21.9) to (42.8, 25.6)
+     - one unit, 2 flops
+     - all
+   * - lookup, beside the port, lookup and control registers
+     - (22.4, 6.8) to (26.0, 10.8)
+     - one unit, 2 flops
+     - all
+   * - spill, beside the spill queue and credit counter
+     - (39.9, 15.9) to (43.8, 20.5)
+     - one unit, 2 flops
+     - all
+
+.. list-table:: Top spares (two units and four flops each)
+   :header-rows: 1
+
+   * - cluster
+     - beside
+     - box (um)
+   * - intake
+     - the intake and control registers
+     - (67.1, 70.2) to (73.0, 75.6)
+   * - lanes_west, lanes_middle, lanes_east
+     - the lane FIFOs
+     - (35.4, 100.2) to (41.1, 105.3), (112.6, 94.2) to (117.7, 99.9),
+       (161.8, 92.1) to (167.6, 97.7)
+   * - allocator_west, allocator_east
+     - the allocator
+     - (59.6, 98.3) to (64.4, 104.2), (143.6, 95.3) to (148.7, 100.7)
+   * - spine_0 to spine_3
+     - the launch and landing registers of bank column 0 to 3
+     - (39.6, 95.0) to (45.1, 100.7), (125.6, 94.5) to (130.2, 99.9),
+       (203.3, 95.3) to (208.9, 101.0), (230.4, 95.0) to (235.1, 100.7)
+   * - spill_west, spill_east
+     - the spill chain stages and the collector
+     - (199.3, 96.1) to (204.6, 101.2), (316.3, 95.0) to (321.0, 101.0)
+   * - drain
+     - the output FIFO and output register; its flops are ``clk_noc``
+       flops on chain 31
+     - (346.7, 94.0) to (352.0, 99.6)
+
+The boxes come from ``make check-spares-routed`` on the release layouts
+(commit ``1fc1399`` for the top, ``de9a916`` for the bank), which also checks every cluster's cells, tie-offs
+and holds. ECO 1 and ECO 2 use no spare.
 
 Open decisions for the integrator
 ---------------------------------

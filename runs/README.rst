@@ -260,3 +260,23 @@ taps. A dash means the run did not measure it.
      - -
      - -
      - ``wide_sums_bench.rst``
+   * - release 1.2 preparation: both levels re-laid with spare cells, ECO 2 and ECO 1 remade, recorded runs
+     - bank, bank ECO, top
+     - sign-off, SIGNOFF PASS (recorded)
+     - +46.5 (top), +80.5 (bank)
+     - 0
+     - +8.5 (top)
+     - 0
+     - 0
+     - 12,744 (top)
+     - ``spares_relay.rst``, ``eco_bank.rst``, ``eco_top.rst``
+   * - ECO 3 in metal on the spares of the ECO bank, recorded runs
+     - bank ECO 3, top ECO 3
+     - sign-off, SIGNOFF OPEN (bank: mutants 25 of 30, pending; top: levels)
+     - +28.4 (bank), +46.5 (top)
+     - 0
+     - +13.4 (bank), +8.5 (top)
+     - 0
+     - 0
+     - 1,389 (bank)
+     - ``eco3_bank.rst``

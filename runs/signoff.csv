@@ -2,49 +2,64 @@ name,figure,value
 agg_bank,bench_peak_rows_pct,100
 agg_bank,bench_skewed_set7_share_pct,4.2
 agg_bank,bench_sustained_rows_pct,57.9
-agg_bank,cell_area_um2,1350.79
+agg_bank,cell_area_um2,1378.1
 agg_bank,core_area_um2,4007.05
 agg_bank,die_area_um2,4290.37
 agg_bank,excepted_endpoints,0
 agg_bank,exceptions,2
-agg_bank,hold_slack_ns,0.011847
+agg_bank,hold_slack_ns,0.013069
 agg_bank,period_ns,1.111
-agg_bank,power_mw,67.6965
-agg_bank,setup_slack_ns,0.08535
+agg_bank,power_mw,67.6886
+agg_bank,setup_slack_ns,0.080452
 agg_bank,synth_cells,5496
-agg_bank,timed_endpoints,10866
-agg_bank,wire_length_um,65666.8
+agg_bank,timed_endpoints,10882
+agg_bank,wire_length_um,66801.7
 agg_bank-eco,bench_peak_rows_pct,100
 agg_bank-eco,bench_skewed_set7_share_pct,16.7
 agg_bank-eco,bench_sustained_rows_pct,62.4
-agg_bank-eco,cell_area_um2,1360.66
+agg_bank-eco,cell_area_um2,1389.04
 agg_bank-eco,core_area_um2,4007.05
 agg_bank-eco,die_area_um2,4290.37
 agg_bank-eco,excepted_endpoints,0
 agg_bank-eco,exceptions,2
-agg_bank-eco,hold_slack_ns,0.011864
+agg_bank-eco,hold_slack_ns,0.013413
 agg_bank-eco,period_ns,1.111
-agg_bank-eco,power_mw,67.8157
-agg_bank-eco,setup_slack_ns,0.031208
+agg_bank-eco,power_mw,67.8072
+agg_bank-eco,setup_slack_ns,0.029043
 agg_bank-eco,synth_cells,5439
-agg_bank-eco,timed_endpoints,10870
-agg_bank-eco,wire_length_um,66950.8
+agg_bank-eco,timed_endpoints,10886
+agg_bank-eco,wire_length_um,67643.2
+agg_bank-eco3,bench_peak_rows_pct,100
+agg_bank-eco3,bench_skewed_set7_share_pct,16.7
+agg_bank-eco3,bench_sustained_rows_pct,62.4
+agg_bank-eco3,cell_area_um2,1389.04
+agg_bank-eco3,core_area_um2,4007.05
+agg_bank-eco3,die_area_um2,4290.37
+agg_bank-eco3,excepted_endpoints,0
+agg_bank-eco3,exceptions,2
+agg_bank-eco3,hold_slack_ns,0.013441
+agg_bank-eco3,period_ns,1.111
+agg_bank-eco3,power_mw,67.8122
+agg_bank-eco3,setup_slack_ns,0.028362
+agg_bank-eco3,synth_cells,5623
+agg_bank-eco3,timed_endpoints,10886
+agg_bank-eco3,wire_length_um,68425
 quelea_agg,bench_peak_rows_pct,100
 quelea_agg,bench_skewed_set7_share_pct,4.2
 quelea_agg,bench_sustained_rows_pct,57.9
-quelea_agg,cell_area_um2,12785.6
+quelea_agg,cell_area_um2,12743.6
 quelea_agg,core_area_um2,70574.3
 quelea_agg,die_area_um2,71787.7
 quelea_agg,excepted_endpoints,1128
 quelea_agg,exceptions,10
-quelea_agg,hold_slack_ns,0.009204
+quelea_agg,hold_slack_ns,0.008544
 quelea_agg,max_delays_ns,1.111
 quelea_agg,period_ns,1.111
-quelea_agg,power_mw,562.802
-quelea_agg,setup_slack_ns,0.051058
+quelea_agg,power_mw,562.718
+quelea_agg,setup_slack_ns,0.04645
 quelea_agg,synth_cells,52633
-quelea_agg,timed_endpoints,71069
-quelea_agg,wire_length_um,785406
+quelea_agg,timed_endpoints,71173
+quelea_agg,wire_length_um,735877
 quelea_agg-eco,bench_peak_rows_pct,100
 quelea_agg-eco,bench_skewed_set7_share_pct,16.7
 quelea_agg-eco,bench_sustained_rows_pct,62.4
@@ -61,3 +76,19 @@ quelea_agg-eco,setup_slack_ns,0.050308
 quelea_agg-eco,synth_cells,52564
 quelea_agg-eco,timed_endpoints,71071
 quelea_agg-eco,wire_length_um,785396
+quelea_agg-eco3,bench_peak_rows_pct,100
+quelea_agg-eco3,bench_skewed_set7_share_pct,16.7
+quelea_agg-eco3,bench_sustained_rows_pct,62.4
+quelea_agg-eco3,cell_area_um2,12743.7
+quelea_agg-eco3,core_area_um2,70574.3
+quelea_agg-eco3,die_area_um2,71787.7
+quelea_agg-eco3,excepted_endpoints,1130
+quelea_agg-eco3,exceptions,10
+quelea_agg-eco3,hold_slack_ns,0.008544
+quelea_agg-eco3,max_delays_ns,1.111
+quelea_agg-eco3,period_ns,1.111
+quelea_agg-eco3,power_mw,565.115
+quelea_agg-eco3,setup_slack_ns,0.046514
+quelea_agg-eco3,synth_cells,52564
+quelea_agg-eco3,timed_endpoints,71175
+quelea_agg-eco3,wire_length_um,735865

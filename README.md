@@ -10,66 +10,82 @@ AXI4-Stream in the 750 MHz NoC clock through an asynchronous FIFO.
 
 ![Routed top level: eight banks in two mirrored rows around the spine](doc/images/quelea_agg.png)
 
-**Release 1.1.** Both levels and both revisions are signed off:
-`agg_bank`, `agg_bank-eco`, `quelea_agg` and `quelea_agg-eco` each end in
-SIGNOFF PASS in a whole run with `--release`, on layouts that `make` rebuilt
-from a clean checkout, and `make signoff` ends with no failed step
-(`runs/release.rst`, figures in `runs/signoff.csv`). Release 1.1 re-lays the
-top with a delay stage at each bank's clock pin, which closes the top's clock
-skew against the plan (61.0 ps, plan 75), and fixes the bench's skewed-key
-test; `RELEASE.rst` lists the changes since 1.0 (commit `0f159c1`). The
-figures below come from the recorded whole runs at `70a0492` (layouts of
-`06e0cbd`), and the release runs at `814efc9` matched every recorded figure;
-CI passed on a clean clone of `814efc9`. The RTL is the frozen RTL of `b27e86c` with the allocator's base
-revision of `7614db6`.
+**Release 1.2, in preparation.** Release 1.2 adds spare cells to both
+levels (four clusters in the bank, thirteen along the top's spine) and a
+third revision, ECO 3: the count saturates at 2^32 - 1 and sets the overflow
+flag, made in metal and vias alone on the spares of the routed ECO bank, so
+it needs new masks for the bank's M1 to M6 and V1 to V5 only. Both levels
+were laid out again from committed files with the spares, and ECO 2 and
+ECO 1 were made again on them. In the recorded whole runs of this preparation `agg_bank`, `agg_bank-eco` and `quelea_agg` end in SIGNOFF PASS, and `agg_bank-eco3` and `quelea_agg-eco3` in SIGNOFF OPEN: the ECO 3 bank on its mutant bar (pending, below) and the ECO 3 top only on its levels check, which reads that bank's run. `quelea_agg-eco` was not run again (its layout is the base top's with one gate more). The release runs (`--release`, on
+layouts that `make` rebuilds from a clean checkout) are still to come, so
+release 1.1 (commit `814efc9`, `RELEASE.rst`) stays the signed-off release
+and `VERSION` reads 1.1.
 
 ## Targets
 
+Figures of release 1.2 come from the recorded whole runs of this
+preparation (bank levels at commit `de9a916`, tops at `1fc1399`) and
+the clock figures on the same layouts; release 1.1's are in `RELEASE.rst`.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +85.4 ps, bank ECO +31.2 ps; top +51.1 ps, top ECO +50.3 ps; flat +41.0 ps base, +17.4 ps ECO | sign-off runs; flat timing (`runs/flat_timing.rst`) |
-| clk_noc | 750 MHz, asynchronous | met in both modes, both revisions | top release runs |
-| scan shift | 100 MHz | met at both levels, both revisions | release runs (shift mode) |
-| hold | SS and FF, 8 ps uncertainty | bank +11.8 ps, bank ECO +11.9 ps; top +9.2 ps, top ECO +9.2 ps; flat +8.7 ps base, +8.7 ps ECO | sign-off runs; flat timing |
-| row I/O | 610 ps outside, in and out | within budget | top release runs (sdc, slack) |
-| result I/O | 535 ps outside on clk_noc | within budget | top release runs |
-| port-register skew | 5% of the period | top 11.4 ps (clk_core, SS), bank 6.3 ps (ECO 6.7 ps) | sign-off runs (clocks) |
-| static IR drop | 2% a rail: bank 1.2%, top 0.8%, at the supply contract's points | bank 0.74%; top 0.54% VDD, 0.41% VSS; ECO top 0.54% | release runs (`doc/images/*_ir.png`) |
-| power | reported | top 562.8 mW, ECO top 565.2 mW; bank 67.7 mW | sign-off runs |
-| hold buffers | top under 3,000 | top 784; bank 312 | flow logs, `runs/quelea_agg_backend.rst` |
-| clock insertion, mean at SS / FF | plan: top at most 490 / 255 ps, bank 220 / 110 ps | top 370.1 / 237.4 ps; bank 172.6 / 103.6 ps | `make clock-metrics-top`, `-bank` |
-| clock skew at SS | plan: top 75 ps with the banks' leaves, bank 25 ps | top 61.0 ps (41.9 at FF); bank 13.8 ps | as above |
+| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +80.5 ps, bank ECO +29.0 ps, bank ECO 3 +28.4 ps; top +46.5 ps, top ECO 3 +46.5 ps (top ECO not run again); flat timing not run again | sign-off runs; flat timing |
+| clk_noc | 750 MHz, asynchronous | met in both modes at the base and ECO 3 tops | top sign-off runs |
+| scan shift | 100 MHz | met at the bank in every revision; met at the base and ECO 3 tops | sign-off runs (shift mode) |
+| hold | SS and FF, 8 ps uncertainty | bank +13.1 ps, bank ECO +13.4 ps, bank ECO 3 +13.4 ps; top +8.5 ps, top ECO 3 +8.5 ps | sign-off runs |
+| row I/O | 610 ps outside, in and out | within budget (base and ECO 3 tops) | top sign-off runs |
+| result I/O | 535 ps outside on clk_noc | within budget (base and ECO 3 tops) | top sign-off runs |
+| port-register skew | 5% of the period | bank 5.6 ps; top 13.6 ps (clk_core, SS) | sign-off runs (clocks) |
+| static IR drop | 2% a rail: bank 1.2%, top 0.8%, at the supply contract's points | bank 0.74%; top 0.54% VDD, 0.41% VSS; ECO 3 top 0.54% | sign-off runs |
+| power | reported | bank 67.7 mW (ECO and ECO 3 67.8 mW); top 562.7 mW, ECO 3 top 565.1 mW | sign-off runs |
+| hold buffers | top under 3,000 | top 1,487; bank 290 | flow logs, `runs/spares_relay.rst` |
+| clock insertion, mean at SS / FF | plan: top at most 490 / 255 ps, bank 220 / 110 ps | top 366.3 / 232.9 ps; bank 170.1 / 102.6 ps | `make clock-metrics-top`, `-bank` |
+| clock skew at SS | plan: top 75 ps with the banks' leaves, bank 25 ps | top 66.6 ps (52.0 at FF); bank 19.2 ps | as above |
+| clock slew at SS | plan 50 ps | bank 48.3 ps; top 42.1 ps at the flops, 51.8 ps at one lane clock gate (open) | as above |
 | SLVT share | at most 28% of cells per level | 0% at both levels | own check `check-vt` |
 | bank outline | 1.5:1 at 45% starting utilization, 4,100 to 4,400 um2 | 79.06 x 54.27 um, 4,290 um2 | `check-floorplan-bank`, goals |
 | M6 band | a third of the bank's M6 tracks left to the top | 283 of 848 tracks (22.13 um) | `check-floorplan-bank` |
 | top outline | two mirrored rows of four, channels at most 12 um, at most 75,000 um2 | 369.79 x 194.13 um (71,788 um2), channels 10.8 um | `check-floorplan-top`; goals |
 | peak throughput | one row a cycle at eight sets | 100% | bench, test=peak |
-| sustained throughput | at least half of peak | 57.9% base, 62.4% ECO | bench, test=workload |
-| cells | planned 5,500 (bank) and 52,500 (top), limits 11,000 and 105,000 | 5,496 and 52,633 at synthesis (ECO 5,439 and 52,564) | size check |
-| ECO 2 (bank) | at most 250 cells added, 500 moved, proved, signed off | 102 added, 2 removed, 2 resized, 0 moved; SBY proof on z3; equivalent; SIGNOFF PASS | `runs/eco_bank.rst` |
-| ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved on the re-laid top; equivalent to the patched RTL; SIGNOFF PASS | `runs/eco_top.rst`, `runs/release.rst` |
+| sustained throughput | at least half of peak | 57.9% base, 62.4% ECO and ECO 3 | bench, test=workload |
+| cells | planned 5,500 (bank) and 52,500 (top), limits 11,000 and 105,000 | 5,496 and 52,633 at synthesis (ECO 5,439 and 52,564; ECO 3 bank 5,623) | size check |
+| spare cells | a cluster large enough for ECO 3, room in every cluster; about 1% at the top | bank 197 gates and 8 flops in 4 clusters; top 780 gates and 52 flops in 13 (1.2%) | `make check-spares-routed`, `runs/spares_relay.rst` |
+| ECO 2 (bank) | at most 250 cells added, 500 moved, proved, signed off | 105 added, 1 removed, 0 moved; SBY proof on z3; equivalent; SIGNOFF PASS; no spare used | `runs/eco_bank.rst` |
+| ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved; equivalence and sign-off not run again on the re-laid top yet | `runs/eco_top.rst` |
+| ECO 3 (count) | metal only on spares, same clock insertion, proved, signed off | 0 cells added, removed, moved or resized; 60 spares; masks M1 to M6 and V1 to V5; insertion within 0.54 ps; SBY proof on z3; equivalent; bank SIGNOFF OPEN on mutants (pending); ECO 3 top SIGNOFF OPEN only on its levels check | `runs/eco3_bank.rst` |
 | skewed keys | lowest set's share before and after ECO 1 | set 7: 4.2% base, 16.7% ECO; longest waits per set in `runs/alloc_order_bench.rst` | bench, test=skewed; `make bench-waits` |
-| sign-off | SIGNOFF PASS at every level, both revisions | four of four, with `--record` and with `--release`; `make signoff` with no failed step | `runs/release.rst` |
+| sign-off | SIGNOFF PASS at every level, every revision | recorded: bank, bank ECO and top PASS; bank ECO 3 and top ECO 3 OPEN; top ECO not run again | recorded runs; release runs to come |
 
 Timing through the register files rests on their typical-only Liberty,
 derated by 10%, so every figure that includes them is an estimate.
 
 ## Open items
 
-- **Mutant survivors** of sign-off's draw: 19 (bit 58 of a register file
-  model's read data, both tops) and 26 (the clear of the overflow flag, ECO
-  top), with 24 and 29 of the base top, are listed with reasons in
-  `runs/bench_mutants.rst` and `runs/eco_top.rst`. The faults of 19 and 26
-  are killed by the own run `make bench-mutant-sums`, which preloads table
-  entries through the bench's own register file model; sign-off's bench
-  cannot reach inside the register files, so its draw keeps them
-  (`runs/wide_sums_bench.rst`).
-- **Top's own flops** span 31.5 ps at SS after routing, over the tree
-  builder's aim of 25 ps, because the gated lane FIFO branches come out later
-  than the tree step estimates. Each stays within 20 ps of the mean and inside
-  the banks' span, so the plan's skew is met (`runs/quelea_agg_backend.rst`).
-- **Clock slew** at the top reads 49.2 ps at SS against the plan's 50 ps, at
-  one lane's landing register.
+- **Release runs** of release 1.2 (`make signoff SIGNOFF_FLAGS=--release` on
+  a clean checkout) are still to come, as is CI on a clean clone of this
+  state. The ECO top's recorded run, the equivalence of the re-laid ECO top and flat timing on the 1.2 layouts were not run in this preparation.
+- **ECO 3 bank's mutant check** (`signoff/pending`): sign-off's draw catches
+  25 of 30 against 26. Survivor 1 holds the forwarded count's saturation off
+  and shows only on a count within 16 of 2^32, which sign-off's bench cannot
+  reach in its 40 s or preload; `make bench-mutant-count` kills the same
+  fault on preloaded counts. Survivors 5, 11, 13 and 19 are the ECO bank's,
+  masked at the top by the credit handshake (`runs/eco3_bank.rst`). So
+  `agg_bank-eco3` ends in SIGNOFF OPEN, not PASS.
+- **Top clock slew** at SS: one lane clock gate reads 51.8 ps against the
+  plan's 50 ps, at the far end of a leaf that already has the largest clock
+  buffer, so the clock-plan check fails on it. Two attempts (leaves over the
+  aim upsized at 50 and at 45 ps on the global routes) fixed the other
+  leaves; splitting that leaf is the next (`runs/spares_relay.rst`).
+- **Mutant survivors** of sign-off's draw at the tops: 19 (bit 58 of a
+  register file model's read data) and 26 (the clear of the overflow flag,
+  ECO top), with 24 and 29 of the base top, are listed with reasons in
+  `runs/bench_mutants.rst` and `runs/eco_top.rst`. Their faults are killed
+  by the own run `make bench-mutant-sums`.
+- **ECO 3 masks**: the 32 count nets are routed again whole, and 20 of them
+  end on M6, so M5, M6, V4 and V5 change with M1 to M4; the router cannot
+  edit a net in part.
+- **Spare-knot rerouting** in the bank's route step has not run since it was
+  written: the final bank routed clean in the router's first call.
 - **`make signoff` with `--release`** cannot record figures in the same run
   (sign-off refuses `--record` with `--release`), so each release has a
   recorded whole run first.
@@ -83,17 +99,19 @@ derated by 10%, so every figure that includes them is an estimate.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model tests, sign-off's lock, design, bench, coverage and mutant groups, a short skewed-key sweep, the bank's flow through placement, equivalence of the placed bank, early sign-off of both levels and the own floorplan, chain, Vt, scan-shift and reset checks |
+| `make ci` | the landing checks that `.ci/run` calls: model tests, sign-off's lock, design, bench, coverage and mutant groups, a short skewed-key sweep, the bank's flow through placement, equivalence of the placed bank, early sign-off of both levels and the own floorplan, chain, spare, Vt, scan-shift and reset checks |
 | `make place-bank`, `make place-top` | a level through placement; later stages are `cts-`, `route-`, `finish-`, `gds-` and, for the bank, `views-bank` |
-| `make signoff` | every layout and view of both levels and both ECOs built first, a whole sign-off run of each, then the own checks (outside CI); `SIGNOFF_FLAGS=--release` for release runs, `RECORD=NAME` to record a run's figures, `ECO_CPUS=8-14` to run the ECO revision beside the base |
+| `make signoff` | every layout and view of both levels and all three revisions built first, a whole sign-off run of each of the six designs, then the own checks (outside CI); `SIGNOFF_FLAGS=--release` for release runs, `RECORD=NAME` to record a run's figures, `ECO_CPUS` and `ECO3_CPUS` to run the ECO revisions beside the base |
 | `make signoff-bank`, `make signoff-top` | a whole sign-off run of one level |
 | `make eco-bank`, `make eco-top`, `make eco-top-trial` | the two ECOs on copies of the routed databases, and ECO 1 on the placed top |
+| `make eco3-bank`, `eco3-bank-views`, `eco3-top`, `eco3-bank-equiv`, `eco3-bank-proof` | ECO 3 on the spares of the routed ECO bank with its masks and insertion checks, its views, the top's GDS with its banks, its equivalence and its proof |
+| `make check-spares-bank`, `check-spares-routed`, `check-spares-eco3`, `check-spares-bad` | the spare cells of the placed bank, of the routed layouts and of the ECO 3 bank, and the check on a faulty copy |
 | `make supply-points` | both levels' supply points, from the routed layouts and the supply contract |
 | `make handoff` | the hand-off views of both levels and revisions, with a manifest |
-| `make clock-metrics-bank`, `-top`, `make flat-timing`, `flat-timing-eco` | clock figures against the plan, and timing across the hierarchy of each revision |
+| `make clock-metrics-bank`, `-top`, `make flat-timing`, `flat-timing-eco`, `flat-timing-eco3` | clock figures against the plan, and timing across the hierarchy of each revision, on sign-off's extraction |
 | `make bench-waits`, `make bench-mutant-order` | each set's longest wait under the allocator's two orders, and the fixed-order mutant that the ECO bench must kill |
 | `make bench-skewed-sweep` | the skewed-key test and merge,skewed over seeds 1 to 100 on both revisions (`SKEWED_SEEDS`) |
-| `make bench-wide-sums`, `make bench-mutant-sums` | the wide-sums run on preloaded table entries on both revisions, and the two mutants (bit 58, the flag's clear) that it must kill |
+| `make bench-wide-sums`, `make bench-mutant-sums`, `make bench-mutant-count` | the wide-sums run on preloaded table entries on all three revisions (sums and counts at their bounds), the two mutants that it must kill (bit 58, the flag's clear) and ECO 3's three (a forwarded count that wraps, a flag without its count term, a bound one low) |
 | `make equiv-alloc-base`, `make equiv-alloc-open` | the allocator's base against the frozen RTL, and its descending logic against the patched RTL with the select opened |
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 
@@ -117,7 +135,7 @@ with OpenROAD, KLayout, Verilator, SBY and rumur beside them.
 | `rtl/`, `tb/`, `model/` | RTL (one module per file), the self-checking bench, the reference model and the Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | one Tcl script per stage and the settings of each level |
-| `eco/` | the ECO patches and scripts, the ECO count and the proof of the saturating sum |
+| `eco/` | the ECO patches and scripts (ECO 1, ECO 2 and ECO 3 in metal), the ECO count, the mask comparison and the proof of the saturating sum and count |
 | `signoff/` | the specification's limits (locked), the configurations, the generated supply points and the pending list |
 | `scripts/`, `checks.mk`, `ci.mk` | the project's own checks and the landing checks |
 | `bench.mk`, `tests/` | the allocator's order runs and the mutant they must kill |
