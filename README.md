@@ -62,8 +62,9 @@ derated by 10%, so every figure that includes them is an estimate.
 ## Open items
 
 - **Release runs** of release 1.2 (`make signoff SIGNOFF_FLAGS=--release` on
-  a clean checkout) are still to come, as is CI on a clean clone of this
-  state. The ECO top's recorded run, the equivalence of the re-laid ECO top and flat timing on the 1.2 layouts were not run in this preparation.
+  a clean checkout) are still to come. CI passed on a clean clone of
+  `50c5ecd` (16 passed, 0 failed, 19 min), with the spare checks of the
+  placed bank in it. The ECO top's recorded run, the equivalence of the re-laid ECO top and flat timing on the 1.2 layouts were not run in this preparation.
 - **ECO 3 bank's mutant check** (`signoff/pending`): sign-off's draw catches
   25 of 30 against 26. Survivor 1 holds the forwarded count's saturation off
   and shows only on a count within 16 of 2^32, which sign-off's bench cannot
