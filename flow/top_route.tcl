@@ -76,6 +76,7 @@ global_route -start_incremental
 set leaf_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set leaf_slew_aim [expr {$max_slew - 5}]
 set upsized 0
+set largest_leaves {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -105,8 +106,89 @@ foreach net [[ord::get_db_block] getNets] {
     $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
     incr upsized
   }
+  if {[lsearch $leaf_sizes [[$driver getMaster] getName]] == [llength $leaf_sizes] - 1} {
+    lappend largest_leaves [list $net $driver [lindex $registers 0]]
+  }
 }
 puts "route: $upsized clock leaf buffers upsized"
+
+# clock leaves past the largest buffer
+# A leaf that the largest buffer still serves over the aim is split (one
+# lane clock gate read 51.8 ps at SS after detailed routing, at the far end
+# of a leaf that spans 33 um and also drives six bank clock buffers). A copy
+# of its buffer, on the same input net and so at the same depth of the tree,
+# is set among the registers and clock gates of the leaf that lie beyond half
+# the farthest one's distance from the buffer, and takes them over; spare
+# flops stay where they are. The copy's input wire is longer, its output
+# wires are short, and the loads it takes keep their latency within a few ps.
+proc split_leaf {net driver} {
+  set block [ord::get_db_block]
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    # Spare flops stay on the leaf that the tree builder gave them.
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    lappend loads [list $iterm $distance $x $y]
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load iterm distance x y
+    if {$distance > $farthest / 2} {
+      lappend far $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![llength $far]} {
+    error "clock leaf [$net getName] has no register or clock gate to split off"
+  }
+  set name [$driver getName]_split
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+    }
+  }
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  return [list $name [llength $far]]
+}
+set split 0
+foreach leaf $largest_leaves {
+  lassign $leaf net driver pins
+  set worst 0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $leaf_slew_aim} {
+    continue
+  }
+  lassign [split_leaf $net $driver] copy moved
+  puts [format "route: %s drives %s with %.1f ps at the largest size; %s takes %d far loads" \
+    [$driver getName] [$net getName] $worst $copy $moved]
+  incr split
+}
+puts "route: $split clock leaves split"
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
