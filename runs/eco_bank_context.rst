@@ -269,8 +269,9 @@ level's sign-off run, found beside its build folder (``build/signoff/LEVEL``
 for ``build/LEVEL``, ``build/eco/signoff/LEVEL`` for ``build/eco/LEVEL``),
 or in the folders given by ``--bank-signoff`` and ``--top-signoff``. With
 ``--parasitics flow`` the script reads ``--bank-spef`` and ``--top-spef``
-as before. The check fails when a sign-off SPEF is missing or empty, or is
-older than its netlist, so ``make flat-timing`` now needs both levels'
+as before. The check fails when a sign-off SPEF is missing or empty, or (since
+release 1.2, section "Later change") when that run's report does not list
+the level's ``final.def`` with its present content, so ``make flat-timing`` now needs both levels'
 sign-off runs first, which ``make signoff`` already runs ahead of its own
 checks. ``checks.mk`` and ``scripts/flat_timing.tcl`` are unchanged.
 
@@ -369,6 +370,10 @@ session started:
    flat timing: cannot run: .../nothing/parasitics/SS.spef is missing or empty: run the level's sign-off first  FAIL
    flat timing: cannot run: .../old_signoff/parasitics/SS.spef is older than build/eco/agg_bank/final.v  FAIL
 
+Release 1.2 replaced the date test (section "Later change" below): make had
+written the ECO bank's unchanged layout again after its sign-off run, and
+the check then refused an extraction of the same layout.
+
 Not checked
 -----------
 
@@ -382,3 +387,28 @@ so they aim a few ps harsher than sign-off on long low-layer nets and a
 little kinder on hold. The runs were made with the script directly and
 not through ``make``. The summary lines above come from the script before
 its parasitics lines were reworded, with the same timing.
+
+Later change
+------------
+
+The first version refused a sign-off SPEF older than the level's netlist.
+In release 1.2, make wrote the ECO bank's layout again, byte for byte the
+same, after its recorded sign-off run had extracted it, and
+``make flat-timing-eco`` failed on the dates:
+
+::
+
+   flat timing: cannot run: build/eco/signoff/agg_bank/parasitics/SS.spef is older than build/eco/agg_bank/final.v  FAIL
+
+The check now compares content: the sign-off run's ``report.json`` lists
+each input with its SHA-256, and the level's ``final.def`` beside the
+netlist must be listed there with the hash it has now. A run still in
+progress has no report, and fails the check. On a bad input (the ECO
+bank's netlist against the base bank's sign-off run) it failed before any
+session started:
+
+::
+
+   flat timing: cannot run: build/signoff/agg_bank/report.json does not list build/eco/agg_bank/final.def, so build/signoff/agg_bank/parasitics/SS.spef is not its extraction  FAIL
+
+With ``--parasitics flow`` the date test on the flow's own SPEF stays.

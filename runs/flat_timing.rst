@@ -29,7 +29,9 @@ whole design, through the banks' inputs (top to bank), through their outputs
 worst paths. It fails on any negative slack among these, on a driver that
 has a load but no parasitics, and on an unconstrained endpoint. It also
 fails when an input is missing or empty, when a SPEF is older than its
-netlist, or when a session stops with an error. Netlists, SPEFs and SDCs are
+netlist (since release 1.2: when the sign-off run that extracted it did not
+read the level's present ``final.def``), or when a session stops with an
+error. Netlists, SPEFs and SDCs are
 copied at the start, so that a level rebuilt during the run cannot mix into
 it. The reports are in ``build/checks/flat`` (``CORNER_MODE.figures``,
 ``.paths``, ``.annotation``, ``.unconstrained``, ``.log`` and

@@ -3,6 +3,8 @@
 
 import argparse
 import concurrent.futures
+import hashlib
+import json
 import os
 import re
 import shutil
@@ -56,6 +58,29 @@ def signoff_spef(netlist, folder, corner):
     return Path(folder) / "parasitics" / f"{corner}.spef"
 
 
+def check_signoff_layout(spef, netlist):
+    """The sign-off run that extracted SPEF must have read the layout beside
+    NETLIST as it is now. Its report lists every input with its SHA-256, so
+    the level's final.def is compared by content: make may write an
+    unchanged layout again after the run, and dates can't tell."""
+    report = spef.parent.parent / "report.json"
+    if not report.is_file():
+        raise CheckError(f"{report} is missing: the sign-off run that wrote {spef} has not ended")
+    layout = need(netlist.parent / "final.def")
+    digest = hashlib.sha256(layout.read_bytes()).hexdigest()
+    try:
+        listed = json.loads(report.read_text())["inputs"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{report} has no list of inputs ({error})")
+    for name, value in listed.items():
+        if Path(name).resolve() == layout.resolve():
+            if value != digest:
+                raise CheckError(f"{spef} comes from another {layout}: sign-off read {value[:12]}, "
+                                 f"the layout is now {digest[:12]}")
+            return
+    raise CheckError(f"{report} does not list {layout}, so {spef} is not its extraction")
+
+
 def inputs(arguments, out, summary):
     """Copies of the netlists, parasitics and constraints, taken at the start so
     that files rewritten during the run can't mix into it."""
@@ -83,9 +108,10 @@ def inputs(arguments, out, summary):
                 spef = signoff_spef(netlist, getattr(arguments, f"{level}_signoff"), corner)
                 if not spef.is_file() or spef.stat().st_size == 0:
                     raise CheckError(f"{spef} is missing or empty: run the level's sign-off first")
-            # The finish step and sign-off both write their SPEF after the
-            # netlist, so an older one belongs to an earlier layout.
-            if spef.stat().st_mtime < netlist_written:
+                check_signoff_layout(spef, netlist)
+            # The finish step writes its SPEF after the netlist, so an older
+            # one belongs to an earlier layout.
+            if arguments.parasitics == "flow" and spef.stat().st_mtime < netlist_written:
                 raise CheckError(f"{spef} is older than {netlist}")
             if spef not in copies:
                 copies[spef] = out / f"{level}_{corner}.spef"
