@@ -223,32 +223,34 @@ on the final layout, midway as well.
      - SS
      - FF
    * - ``clk_core``, top registers (16,918 flops, spares included)
-     - 347.7 to 386.8 ps
-     - 218.9 to 250.8 ps
+     - 342.7 to 391.8 ps
+     - 216.0 to 254.3 ps
    * - ``clk_core``, mean over the top's flops
-     - 366.3 ps
-     - 232.9 ps
+     - 364.5 ps
+     - 231.5 ps
    * - ``clk_core``, mean arrival at the port registers, which is the
        reference of the port budgets
-     - 372.3 ps
-     - 238.5 ps
+     - 370.3 ps
+     - 237.2 ps
    * - bank's own tree, mean from its clock pin
      - 170.1 ps
      - 102.6 ps
    * - ``clk_core`` skew with the banks' leaves
-     - 66.6 ps (plan 75 ps)
-     - 52.0 ps
+     - 66.7 ps (plan 75 ps)
+     - 52.1 ps
    * - ``clk_noc``, registers (214 flops, spares included)
-     - 147.0 to 153.5 ps
-     - 90.8 to 95.3 ps
+     - 142.7 to 157.4 ps
+     - 82.2 to 99.0 ps
    * - port registers, largest distance from the mean, ``clk_core`` and
        ``clk_noc``
-     - 13.6 and 0.6 ps
-     - 10.8 and 1.7 ps
+     - 17.6 and 13.6 ps
+     - 12.2 and 11.8 ps
 
-The worst clock slew at a flop is 42.1 ps at SS (32.4 ps at FF) at the top
-and 48.3 ps at a register file's clock pin in the bank; one lane clock gate
-reads 51.8 ps at SS, over the plan's 50 ps. Each bank's clock pin sits
+The worst clock slew at the top is 43.5 ps at SS (38.1 ps at FF), at a
+bank's spill clock gate, and 42.0 ps at a flop; in the bank it is 48.3 ps,
+at a register file's clock pin. All are within the plan's 50 ps, after the
+route step split the twelve clock leaves that the largest buffer left over
+its aim. Each bank's clock pin sits
 behind one or two buffers that put the middle of the bank's leaves (its
 register files, about 50 ps early, to its latest flop) on the mean of the
 top's registers, so the banks' flops are clocked up to about 30 ps after

@@ -390,7 +390,11 @@ of 50 ps at SS stays under the kit's 60 ps at TT, where sign-off measures it,
 so we hold every clock pin to 50 ps at every corner. The clock pins are those
 of the flops, clock gates, register files and banks. A skew of 25 ps over a
 level's flops keeps each of them within 25 ps of the mean arrival, well
-inside the 5% of the period that sign-off allows a port register.
+inside the 5% of the period that sign-off allows a port register. On the
+global routes, the route step gives a leaf that reads over 45 ps at SS the
+next larger clock buffer, up to BUFx24, and splits a leaf that the largest
+buffer can't bring under that aim between its buffer and a copy of it at the
+same depth.
 
 At the top, each bank also counts for skew with its earliest and its latest
 leaf, which are the arrival at its clock pin plus the least and the greatest

@@ -280,3 +280,13 @@ taps. A dash means the run did not measure it.
      - 0
      - 1,389 (bank)
      - ``eco3_bank.rst``
+   * - top's clock leaves split (third attempt at the plan's clock slew), top and top ECO recorded again
+     - top, top ECO
+     - sign-off, SIGNOFF PASS (recorded)
+     - +20.9 (top and top ECO)
+     - 0
+     - +10.6 (top and top ECO)
+     - 0
+     - 0
+     - 12,810 (top)
+     - ``spares_relay.rst``

@@ -119,12 +119,30 @@ run) and the bank's functional SDC, keep more than the trial asked for
    * - count loop into the history register
      - +123.9 ps
    * - count's carry into the overflow flag
-     - +58.1 ps Sign-off's run of the ECO 3 bank passed every check
-but one: its mutants caught 25 of 30 against 26. Survivor 1 holds the
-forwarded count's saturation off (``history_count_ones`` stuck at 0) and
-shows only on a count within 16 of 2^32, which sign-off's bench, at one
-update a cycle and 40 s, cannot reach and may not preload. The own run
-``make bench-mutant-count`` kills the same fault (the forwarded count
-wrapping) on preloaded counts. The other four survivors are the ECO bank's,
-masked at the top by the credit handshake. The item stands in
-``signoff/pending``.
+     - +58.1 ps
+
+Sign-off's run of the ECO 3 bank passed every check but one: its mutants
+caught 25 of 30 against 26. Survivor 1 holds the forwarded count's
+saturation off (``history_count_ones`` stuck at 0) and shows only on a
+count within 16 of 2^32. The own run ``make bench-mutant-count`` kills the
+same fault (the forwarded count wrapping) on preloaded counts. The other
+four survivors are the ECO bank's, masked at the top by the credit
+handshake. Three ways to kill survivor 1 within sign-off's bench were
+weighed, and none can stand:
+
+* Reaching the bound with rows. A count grows by at most 8 an update, so
+  it takes about 5 x 10^8 updates of one key, against the 40 s that all of
+  the bench's runs share (about 10^6 cycles).
+* Preloading the register files from sign-off's bench, through a bench
+  module bound into each instance of the RTL model. It was written and ran
+  in the own wide-sums run, and withdrawn before any sign-off run:
+  sign-off's design check refuses a bench that reaches inside ``dut`` or
+  uses ``bind`` (record "Bench: wide sums and the overflow flag", section
+  "Preload mechanism"), and the run would have been the bench's
+  thirteenth, over the twelve allowed.
+* Giving sign-off the bench's register file model, which can be preloaded,
+  in place of the RTL model. That changes the mutant draw, as release 1.1
+  showed for survivor 19, and the draw is not changed to remove a survivor.
+
+The item stands in ``signoff/pending``, so ``agg_bank-eco3`` ends in
+SIGNOFF OPEN and fails a release run.

@@ -302,3 +302,22 @@ Release 1.2: remade on the top with spares
 The top was laid out again with its spare cells, and ``make eco-top`` made
 ECO 1 again on it with the same script: 1 cell added, 0 removed, 0 moved
 (``eco/count.py``). No spare is used or moved (``make check-spares-routed``).
+
+After the route step split the top's clock leaves (record "Release 1.2:
+spare cells and the re-lay of both levels", section "Clock slew at the top:
+three attempts"), ``make signoff-layouts`` made ECO 1 again on the new top
+(commit ccfc1f8): 1 cell added (``u_allocator.descending_toggle``, an
+AND2x2 0.86 um from its register), 0 removed, 0 moved, 4 nets routed again.
+``make eco-top-equiv`` proved the routed ECO top equal to the patched RTL
+(exit 0). Its recorded whole run:
+
+::
+
+   signoff run signoff/quelea_agg_eco.toml -j 7 --record --out build/eco/signoff/quelea_agg
+   SIGNOFF PASS quelea_agg-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +20.9 ps at SS, hold +10.6 ps at FF, 565.1 mW and an IR drop
+of 0.54% (VDD) and 0.41% (VSS); its timing is that of the base top within
+0.1 ps. Its frozen check (pins, pin order, outline and clock tree
+unchanged) and its goals (1 cell added of at most 250, 0 moved of at most
+500) passed.

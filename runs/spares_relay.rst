@@ -41,11 +41,12 @@ Before and after
 
 Release 1.1 figures are from its recorded runs (commit 70a0492); release
 1.2 figures from the recorded runs of this preparation (the bank's layouts
-of de9a916, the top's of 1fc1399) and the project's clock figures
-(``make clock-metrics-bank``, ``-top``) on the same layouts. The recorded
-runs ended in SIGNOFF PASS for the bank, the ECO bank and the top, and in
-SIGNOFF OPEN for the ECO 3 bank (mutants, ``runs/eco3_bank.rst``) and the
-ECO 3 top (its levels check reads that bank's run).
+of de9a916, the top's of ccfc1f8, which split the clock leaves, below) and
+the project's clock figures (``make clock-metrics-bank``, ``-top``) on the
+same layouts. The recorded runs ended in SIGNOFF PASS for the bank, the ECO
+bank, the top and the ECO top, and in SIGNOFF OPEN for the ECO 3 bank
+(mutants, ``runs/eco3_bank.rst``) and the ECO 3 top (its levels check reads
+that bank's run).
 
 .. list-table:: Bank
    :header-rows: 1
@@ -53,9 +54,10 @@ ECO 3 top (its levels check reads that bank's run).
    * - figure
      - release 1.1
      - release 1.2
-   * - placed cells, without fill and taps (spares and their tie cells)
-     - 6,685
-     - 7,067 (205, 121)
+   * - placed cells, without fill, taps and register files (sign-off's
+       figure; spares and their tie cells)
+     - 7,139
+     - 7,498 (205, 121)
    * - cell area (sign-off)
      - 1,350.8 um2
      - 1,378.1 um2
@@ -96,55 +98,84 @@ ECO 3 top (its levels check reads that bank's run).
    * - figure
      - release 1.1
      - release 1.2
-   * - placed cells, without fill and taps (spares and their tie cells)
-     - 73,650
-     - 73,219 (832, 468)
+   * - placed cells, without fill, taps and banks (sign-off's figure;
+       spares and their tie cells)
+     - 82,417
+     - 81,288 (832, 468)
    * - utilization
      - 67.03%
-     - 66.97%
+     - 67.07%
    * - setup at SS / hold at FF (flow's timing)
      - +42.8 / +8.7 ps
-     - +30.6 / +8.8 ps
+     - +36.2 / +11.0 ps
    * - hold buffers (flow)
      - 784
-     - 1,487
+     - 1,679
    * - clock insertion, SS / FF
      - 370.1 / 237.4 ps
-     - 366.3 / 232.9 ps
+     - 364.5 / 231.5 ps
    * - clock skew with the banks' leaves, SS / FF (plan 75 ps)
      - 61.0 / 41.9 ps
-     - 66.6 / 52.0 ps
+     - 66.7 / 52.1 ps
    * - clock slew at SS (plan 50 ps)
      - 49.2 ps
-     - 51.8 ps at one lane clock gate; 42.1 ps at the flops
+     - 43.5 ps (a bank's spill clock gate); 42.0 ps at the flops
    * - setup at SS / hold at FF (sign-off)
      - +51.1 / +9.2 ps
-     - +46.5 / +8.5 ps
+     - +20.9 / +10.6 ps
    * - port-register skew at SS, clk_core
      - 11.4 ps
-     - 13.6 ps
+     - 17.6 ps
    * - clock slew at TT at the registers (sign-off, limit 60 ps)
      - passed
-     - 34.5 ps
+     - 34.0 ps
    * - static IR drop, VDD / VSS (limit 0.8%)
      - 0.54% / 0.41%
      - 0.54% / 0.41%
    * - power
      - 562.8 mW
-     - 562.7 mW
+     - 562.8 mW
    * - ECO 1
      - 1 added, 0 moved
      - 1 added, 0 moved
 
-The top's hold buffers doubled, within the target of 3,000. The bank's own
+The top's hold buffers rose from 784 to 1,679, within the target of 3,000. The bank's own
 tree now also serves its eight spare flops on the root clock beside the
 clusters, which widened its skew by 5 to 8 ps, within the plan.
 
-Open
-----
+Clock slew at the top: three attempts
+-------------------------------------
 
-The lane clock gate ``g_lane[3].u_fifo.g_entry[5].u_gate.u_icg`` sits at the
-far end of a leaf that already has the largest buffer and reads 51.8 ps at
-SS, 1.8 ps over the plan, so the project's clock-plan check fails on it.
-The leaf spans the lane FIFOs' gates across the spine; splitting it is the
-next step. Sign-off's own clock slew limit is 60 ps at TT.
+The plan holds every clock pin to 50 ps at SS (plan, "Clock trees"). The
+first re-laid top missed it at 21 registers of one leaf; sign-off, which
+measures at TT against 60 ps, failed it there too (68.2 ps).
+
+1. Leaves over 50 ps at SS on the global routes took the next larger clock
+   buffer, up to BUFx24.
+2. The aim went down to 45 ps, since the detailed routes added up to 3 ps
+   (95 leaves upsized, commit 1fc1399). One lane clock gate,
+   ``g_lane[3].u_fifo.g_entry[5].u_gate.u_icg``, still read 51.8 ps. Its
+   leaf already had the largest buffer, spanned 33 um and also drove six
+   bank clock buffers.
+3. A leaf that stays over the aim with the largest buffer is now split
+   (commit ccfc1f8): a copy of its buffer, on the same input net and so at
+   the same depth, is set among the leaf's registers and clock gates beyond
+   half the farthest one's distance and takes them over; spare flops stay
+   on their leaf. Twelve leaves were split on the global routes, one of
+   them the root of ``clk_noc`` (one far load, the NoC reset
+   synchronizer's first stage).
+
+The third attempt closed it: the worst clock pin reads 43.5 ps at SS (a
+bank's spill clock gate) and 42.0 ps at the flops, and ``make
+clock-metrics-top`` passes every figure of the plan. It cost margin
+elsewhere, all within the limits: sign-off's setup slack at SS fell from
++46.5 to +20.9 ps, on the row input paths into the intake
+(``row_tuser[0]`` to ``u_intake.need_following[6]``), whose budget counts
+from a port register behind a split leaf; the port-register skew of
+``clk_core`` at SS rose from 13.6 to 17.6 ps (limit 55.6 ps), and that of
+``clk_noc`` in shift mode at FF to 20.7 ps, at the reset synchronizer that
+moved to the root's copy; the flow's hold buffers rose from 1,487 to 1,679.
+Flat timing at SS, with both levels on sign-off's extraction, keeps +10.4 ps
+of setup (``make flat-timing``). The root of ``clk_noc`` did not need the
+split (its pins read 20 ps at SS once routed): the split takes the global
+routes' estimate, which read 70.5 ps there.
