@@ -136,3 +136,21 @@ before the supply grid's change (top die 368.06 um wide, six bank straps).
 
 Not checked: the views were not read back by another tool, apart from the
 sign-off runs that read the same files in ``build/``.
+
+Release 1.2 preparation
+-----------------------
+
+``make handoff CPUS=14 THREADS=1`` ran in the working checkout at
+``3959bcc`` (clean tree; not a fresh clone), on the layouts of that commit
+(the bank's of ``de9a916``, the top's of ``ccfc1f8``). A first call with
+uncommitted files stopped as it should (``handoff: the checkout has
+uncommitted changes``). The second collected 53 files (1.1 GB): the base
+and ECO revisions as before (11 bank and 8 top files each), and ECO 3 with
+9 bank files (netlist, GDS, LEF, Liberty at SS, TT and FF, SPEF, SDC of
+both modes) and 6 top files (netlist, GDS with the ECO 3 banks, LEF, SPEF,
+SDC of both modes). ECO 3 has no pin order or budgets of its own: its bank
+keeps the ECO bank's pins ([frozen] pins and pin_order in its sign-off),
+and its top is the ECO top's layout. The base pin orders equal
+``doc/pins``.
+
+Not checked: as before, the views were not read back by another tool.
