@@ -280,13 +280,13 @@ taps. A dash means the run did not measure it.
      - 0
      - 1,389 (bank)
      - ``eco3_bank.rst``
-   * - top's clock leaves split (third attempt at the plan's clock slew), top and top ECO recorded again
-     - top, top ECO
-     - sign-off, SIGNOFF PASS (recorded)
-     - +20.9 (top and top ECO)
+   * - top's clock leaves split (third attempt at the plan's clock slew), top, top ECO and top ECO 3 recorded again
+     - top, top ECO, top ECO 3
+     - sign-off, SIGNOFF PASS (recorded; top ECO 3 OPEN on levels)
+     - +20.9 (all three)
      - 0
-     - +10.6 (top and top ECO)
+     - +10.6 (all three)
      - 0
      - 0
      - 12,810 (top)
-     - ``spares_relay.rst``
+     - ``spares_relay.rst``, ``flat_timing.rst``

@@ -146,3 +146,19 @@ weighed, and none can stand:
 
 The item stands in ``signoff/pending``, so ``agg_bank-eco3`` ends in
 SIGNOFF OPEN and fails a release run.
+
+The ECO 3 top
+-------------
+
+``quelea_agg-eco3`` is the ECO top's layout with the ECO 3 bank's views and
+GDS. After the top was laid out again with split clock leaves (commit
+ccfc1f8) and ECO 1 was remade on it, its recorded whole run gave:
+
+::
+
+   signoff run signoff/quelea_agg_eco3.toml -j 10 --record --out build/eco3/signoff/quelea_agg
+   SIGNOFF OPEN quelea_agg-eco3 (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +20.9 ps at SS, hold +10.6 ps at FF, 565.2 mW and an IR drop of
+0.54% (VDD) and 0.41% (VSS). Its only open check is levels, which reads the
+ECO 3 bank's run (``build/eco3/signoff/agg_bank/report.json says OPEN``).

@@ -355,3 +355,36 @@ from the recorded build of release 1.1 (``make flat-timing flat-timing-eco``):
 Every session had no unannotated driver and no unconstrained endpoint. The
 banks' flops now take the clock after the top's, so hold into the banks is
 the side that the later clock costs; it keeps 33.6 ps at FF.
+
+Release 1.2 layouts
+-------------------
+
+``make flat-timing``, ``flat-timing-eco`` and ``flat-timing-eco3`` ran on
+the layouts of release 1.2 (banks of ``de9a916``, tops of ``ccfc1f8``),
+each level on its recorded sign-off run's extraction, checked by content
+(scripts at ``9056a67`` for the ECO and ECO 3 runs; the base run started
+just before that change, with the date test, and passed it). All twelve
+sessions passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup at SS, func (top to bank, bank to top, inside banks)
+     - hold at FF, func (top to bank, bank to top, inside banks)
+   * - base
+     - +10.4 ps (489.8, 184.8, 83.1)
+     - +10.6 ps (39.5, 30.6, 13.1)
+   * - ECO
+     - +10.3 ps (493.3, 184.4, 31.7)
+     - +10.6 ps (40.6, 30.6, 13.4)
+   * - ECO 3
+     - +9.2 ps (493.8, 183.8, 31.0)
+     - +10.6 ps (40.2, 30.7, 13.4)
+
+The worst setup path of each is inside the top, on the row inputs whose
+budget counts from the mean port-register arrival (record "Release 1.2:
+spare cells and the re-lay of both levels", section "Clock slew at the
+top: three attempts"). Inside the ECO banks the saturating sum keeps
++31.7 ps and +31.0 ps in context, against +29.0 and +28.4 ps in their own
+sign-off runs. Shift mode passed with over 3 ns of setup at both corners.

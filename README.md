@@ -16,32 +16,38 @@ third revision, ECO 3: the count saturates at 2^32 - 1 and sets the overflow
 flag, made in metal and vias alone on the spares of the routed ECO bank, so
 it needs new masks for the bank's M1 to M6 and V1 to V5 only. Both levels
 were laid out again from committed files with the spares, and ECO 2 and
-ECO 1 were made again on them. In the recorded whole runs of this preparation `agg_bank`, `agg_bank-eco` and `quelea_agg` end in SIGNOFF PASS, and `agg_bank-eco3` and `quelea_agg-eco3` in SIGNOFF OPEN: the ECO 3 bank on its mutant bar (pending, below) and the ECO 3 top only on its levels check, which reads that bank's run. `quelea_agg-eco` was not run again (its layout is the base top's with one gate more). The release runs (`--release`, on
-layouts that `make` rebuilds from a clean checkout) are still to come, so
-release 1.1 (commit `814efc9`, `RELEASE.rst`) stays the signed-off release
-and `VERSION` reads 1.1.
+ECO 1 were made again on them. In the recorded whole runs of this
+preparation `agg_bank`, `agg_bank-eco`, `quelea_agg` and `quelea_agg-eco`
+end in SIGNOFF PASS, and `agg_bank-eco3` and `quelea_agg-eco3` in SIGNOFF
+OPEN: the ECO 3 bank on its mutant bar (pending, below) and the ECO 3 top
+only on its levels check, which reads that bank's run. The release runs
+(`--release`, on layouts that `make` rebuilds from a clean checkout) are
+still to come, so release 1.1 (commit `814efc9`, `RELEASE.rst`) stays the
+signed-off release and `VERSION` reads 1.1.
 
 ## Targets
 
 Figures of release 1.2 come from the recorded whole runs of this
-preparation (bank levels at commit `de9a916`, tops at `1fc1399`) and
-the clock figures on the same layouts; release 1.1's are in `RELEASE.rst`.
+preparation (bank levels laid out at commit `de9a916`, tops at `ccfc1f8`,
+runs recorded at `50c5ecd` for the banks and `3959bcc` and after for the
+tops), flat timing and the clock figures on the same layouts; release 1.1's
+are in `RELEASE.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +80.5 ps, bank ECO +29.0 ps, bank ECO 3 +28.4 ps; top +46.5 ps, top ECO 3 +46.5 ps (top ECO not run again); flat timing not run again | sign-off runs; flat timing |
-| clk_noc | 750 MHz, asynchronous | met in both modes at the base and ECO 3 tops | top sign-off runs |
-| scan shift | 100 MHz | met at the bank in every revision; met at the base and ECO 3 tops | sign-off runs (shift mode) |
-| hold | SS and FF, 8 ps uncertainty | bank +13.1 ps, bank ECO +13.4 ps, bank ECO 3 +13.4 ps; top +8.5 ps, top ECO 3 +8.5 ps | sign-off runs |
-| row I/O | 610 ps outside, in and out | within budget (base and ECO 3 tops) | top sign-off runs |
-| result I/O | 535 ps outside on clk_noc | within budget (base and ECO 3 tops) | top sign-off runs |
-| port-register skew | 5% of the period | bank 5.6 ps; top 13.6 ps (clk_core, SS) | sign-off runs (clocks) |
-| static IR drop | 2% a rail: bank 1.2%, top 0.8%, at the supply contract's points | bank 0.74%; top 0.54% VDD, 0.41% VSS; ECO 3 top 0.54% | sign-off runs |
-| power | reported | bank 67.7 mW (ECO and ECO 3 67.8 mW); top 562.7 mW, ECO 3 top 565.1 mW | sign-off runs |
-| hold buffers | top under 3,000 | top 1,487; bank 290 | flow logs, `runs/spares_relay.rst` |
-| clock insertion, mean at SS / FF | plan: top at most 490 / 255 ps, bank 220 / 110 ps | top 366.3 / 232.9 ps; bank 170.1 / 102.6 ps | `make clock-metrics-top`, `-bank` |
-| clock skew at SS | plan: top 75 ps with the banks' leaves, bank 25 ps | top 66.6 ps (52.0 at FF); bank 19.2 ps | as above |
-| clock slew at SS | plan 50 ps | bank 48.3 ps; top 42.1 ps at the flops, 51.8 ps at one lane clock gate (open) | as above |
+| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +80.5 ps, bank ECO +29.0 ps, bank ECO 3 +28.4 ps; top, top ECO and top ECO 3 +20.9 ps; flat at SS: base +10.4 ps, ECO +10.3 ps, ECO 3 +9.2 ps | sign-off runs; flat timing |
+| clk_noc | 750 MHz, asynchronous | met in both modes at all three tops | top sign-off runs |
+| scan shift | 100 MHz | met at the bank and the top in every revision | sign-off runs (shift mode) |
+| hold | SS and FF, 8 ps uncertainty | bank +13.1 ps, bank ECO +13.4 ps, bank ECO 3 +13.4 ps; top, top ECO and top ECO 3 +10.6 ps; flat at FF +10.6 ps | sign-off runs; flat timing |
+| row I/O | 610 ps outside, in and out | within budget (all three tops) | top sign-off runs |
+| result I/O | 535 ps outside on clk_noc | within budget (all three tops) | top sign-off runs |
+| port-register skew | 5% of the period | bank 5.6 ps; top 17.6 ps (clk_core, SS) | sign-off runs (clocks) |
+| static IR drop | 2% a rail: bank 1.2%, top 0.8%, at the supply contract's points | bank 0.74%; top 0.54% VDD, 0.41% VSS (ECO and ECO 3 tops the same) | sign-off runs |
+| power | reported | bank 67.7 mW (ECO and ECO 3 67.8 mW); top 562.8 mW, ECO top 565.1 mW, ECO 3 top 565.2 mW | sign-off runs |
+| hold buffers | top under 3,000 | top 1,679; bank 290 | flow logs, `runs/spares_relay.rst` |
+| clock insertion, mean at SS / FF | plan: top at most 490 / 255 ps, bank 220 / 110 ps | top 364.5 / 231.5 ps; bank 170.1 / 102.6 ps | `make clock-metrics-top`, `-bank` |
+| clock skew at SS | plan: top 75 ps with the banks' leaves, bank 25 ps | top 66.7 ps (52.1 at FF); bank 19.2 ps | as above |
+| clock slew at SS | plan 50 ps | bank 48.3 ps; top 43.5 ps (42.0 at the flops), after the third attempt | as above; `runs/spares_relay.rst` |
 | SLVT share | at most 28% of cells per level | 0% at both levels | own check `check-vt` |
 | bank outline | 1.5:1 at 45% starting utilization, 4,100 to 4,400 um2 | 79.06 x 54.27 um, 4,290 um2 | `check-floorplan-bank`, goals |
 | M6 band | a third of the bank's M6 tracks left to the top | 283 of 848 tracks (22.13 um) | `check-floorplan-bank` |
@@ -51,10 +57,10 @@ the clock figures on the same layouts; release 1.1's are in `RELEASE.rst`.
 | cells | planned 5,500 (bank) and 52,500 (top), limits 11,000 and 105,000 | 5,496 and 52,633 at synthesis (ECO 5,439 and 52,564; ECO 3 bank 5,623) | size check |
 | spare cells | a cluster large enough for ECO 3, room in every cluster; about 1% at the top | bank 197 gates and 8 flops in 4 clusters; top 780 gates and 52 flops in 13 (1.2%) | `make check-spares-routed`, `runs/spares_relay.rst` |
 | ECO 2 (bank) | at most 250 cells added, 500 moved, proved, signed off | 105 added, 1 removed, 0 moved; SBY proof on z3; equivalent; SIGNOFF PASS; no spare used | `runs/eco_bank.rst` |
-| ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved; equivalence and sign-off not run again on the re-laid top yet | `runs/eco_top.rst` |
+| ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved; equivalent; SIGNOFF PASS (recorded); no spare used | `runs/eco_top.rst` |
 | ECO 3 (count) | metal only on spares, same clock insertion, proved, signed off | 0 cells added, removed, moved or resized; 60 spares; masks M1 to M6 and V1 to V5; insertion within 0.54 ps; SBY proof on z3; equivalent; bank SIGNOFF OPEN on mutants (pending); ECO 3 top SIGNOFF OPEN only on its levels check | `runs/eco3_bank.rst` |
 | skewed keys | lowest set's share before and after ECO 1 | set 7: 4.2% base, 16.7% ECO; longest waits per set in `runs/alloc_order_bench.rst` | bench, test=skewed; `make bench-waits` |
-| sign-off | SIGNOFF PASS at every level, every revision | recorded: bank, bank ECO and top PASS; bank ECO 3 and top ECO 3 OPEN; top ECO not run again | recorded runs; release runs to come |
+| sign-off | SIGNOFF PASS at every level, every revision | recorded: bank, bank ECO, top and top ECO PASS; bank ECO 3 and top ECO 3 OPEN | recorded runs; release runs to come |
 
 Timing through the register files rests on their typical-only Liberty,
 derated by 10%, so every figure that includes them is an estimate.
@@ -62,9 +68,10 @@ derated by 10%, so every figure that includes them is an estimate.
 ## Open items
 
 - **Release runs** of release 1.2 (`make signoff SIGNOFF_FLAGS=--release` on
-  a clean checkout) are still to come. CI passed on a clean clone of
-  `50c5ecd` (16 passed, 0 failed, 19 min), with the spare checks of the
-  placed bank in it. The ECO top's recorded run, the equivalence of the re-laid ECO top and flat timing on the 1.2 layouts were not run in this preparation.
+  a clean checkout) are still to come; with the ECO 3 bank's mutant bar
+  pending, `agg_bank-eco3` and `quelea_agg-eco3` will not pass them. CI:
+  passed on a clean clone of `2461f26` with an empty HOME (16 passed, 0
+  failed, about 15 min).
 - **ECO 3 bank's mutant check** (`signoff/pending`): sign-off's draw catches
   25 of 30 against 26. Survivor 1 holds the forwarded count's saturation off
   and shows only on a count within 16 of 2^32, which sign-off's bench cannot
@@ -72,11 +79,11 @@ derated by 10%, so every figure that includes them is an estimate.
   fault on preloaded counts. Survivors 5, 11, 13 and 19 are the ECO bank's,
   masked at the top by the credit handshake (`runs/eco3_bank.rst`). So
   `agg_bank-eco3` ends in SIGNOFF OPEN, not PASS.
-- **Top clock slew** at SS: one lane clock gate reads 51.8 ps against the
-  plan's 50 ps, at the far end of a leaf that already has the largest clock
-  buffer, so the clock-plan check fails on it. Two attempts (leaves over the
-  aim upsized at 50 and at 45 ps on the global routes) fixed the other
-  leaves; splitting that leaf is the next (`runs/spares_relay.rst`).
+- **Setup margin at the top** fell from +46.5 to +20.9 ps with the split
+  clock leaves that closed the plan's clock slew (third attempt, in
+  `runs/spares_relay.rst`): the worst path is a row input into the intake,
+  whose budget counts from a port register behind a split leaf. It is
+  met; the earlier margin is not restored.
 - **Mutant survivors** of sign-off's draw at the tops: 19 (bit 58 of a
   register file model's read data) and 26 (the clear of the overflow flag,
   ECO top), with 24 and 29 of the base top, are listed with reasons in
