@@ -179,3 +179,14 @@ Flat timing at SS, with both levels on sign-off's extraction, keeps +10.4 ps
 of setup (``make flat-timing``). The root of ``clk_noc`` did not need the
 split (its pins read 20 ps at SS once routed): the split takes the global
 routes' estimate, which read 70.5 ps there.
+
+A weakness of the third attempt, found in the route log and not mended: the
+split is made inside the incremental global route, and until that ends the
+router has no routes for the twelve new clock nets, so the repair that
+follows (repair_design, setup and hold repair) times the split leaves
+without wire; the router warns of it for all twelve. The flow's final
+timing, on the routed wires, read +36.2 ps of setup where sign-off reads
++20.9 ps, the reverse of the earlier layouts (+30.6 against +46.5). Ending
+the incremental route after the split and starting it again before repair
+would give the repair real wires; that needs another re-lay of the top and
+its three sign-off runs, and was not done.
