@@ -83,7 +83,10 @@ derated by 10%, so every figure that includes them is an estimate.
   clock leaves that closed the plan's clock slew (third attempt, in
   `runs/spares_relay.rst`): the worst path is a row input into the intake,
   whose budget counts from a port register behind a split leaf. It is
-  met; the earlier margin is not restored.
+  met; the earlier margin is not restored. The split is made inside the
+  incremental global route, so the repair after it timed the twelve new
+  clock nets without wire (flow +36.2 ps against sign-off's +20.9 ps); this
+  is listed, not mended.
 - **Mutant survivors** of sign-off's draw at the tops: 19 (bit 58 of a
   register file model's read data) and 26 (the clear of the overflow flag,
   ECO top), with 24 and 29 of the base top, are listed with reasons in
