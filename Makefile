@@ -46,8 +46,8 @@ synth-top: $(TOP)/1_synth.v
 # only when that sum changes, so a stage reruns on new content, not on new dates.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new.$$$$; \
+	  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 # bank synthesis

@@ -31,7 +31,14 @@ signoff-layouts: $(BANK)/final.def $(BANK)/final.gds $(BANK)/1_synth.v views-ban
 # The bank runs before the top, since the top's levels check reads the
 # bank's run, and each ECO bank before its top. With ECO_CPUS and ECO3_CPUS
 # set, the ECO revision's runs and ECO 3's go side by side with the base's,
-# on those CPUs. Every step runs even after a failure.
+# on those CPUs. With PHASED=1 the three banks run side by side first (5 CPUs
+# and jobs each), then the base and ECO tops side by side (7 each), then the
+# ECO 3 top alone (14): two top runs side by side took up to 45 of the
+# machine's 47 GB, so three tops at once would run out of memory. Every step
+# runs even after a failure.
+PHASE_BANK_CPUS ?= 0-4 5-9 10-14
+PHASE_TOP_CPUS ?= 0-6 7-13
+PHASE_LAST_CPUS ?= 0-13
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/failed; \
 	steps() { \
@@ -43,7 +50,20 @@ signoff:
 	}; \
 	echo "=== signoff-layouts"; \
 	$(MAKE) --no-print-directory signoff-layouts || echo signoff-layouts >> build/signoff/failed; \
-	if [ -n "$(ECO_CPUS)" ] && [ -n "$(ECO3_CPUS)" ]; then \
+	if [ -n "$(PHASED)" ]; then \
+	  set -- $(PHASE_BANK_CPUS); \
+	  steps "CPUS=$$1 SIGNOFF_JOBS=5" signoff-bank > build/signoff/phase1_base.log 2>&1 & \
+	  steps "CPUS=$$2 SIGNOFF_JOBS=5" eco-bank-proof signoff-eco-bank > build/signoff/phase1_eco.log 2>&1 & \
+	  steps "CPUS=$$3 SIGNOFF_JOBS=5" eco3-bank-proof signoff-eco3-bank > build/signoff/phase1_eco3.log 2>&1; \
+	  wait; \
+	  set -- $(PHASE_TOP_CPUS); \
+	  steps "CPUS=$$1 SIGNOFF_JOBS=7" signoff-top > build/signoff/phase2_base.log 2>&1 & \
+	  steps "CPUS=$$2 SIGNOFF_JOBS=7" signoff-eco-top > build/signoff/phase2_eco.log 2>&1; \
+	  wait; \
+	  steps "CPUS=$(PHASE_LAST_CPUS) SIGNOFF_JOBS=14" signoff-eco3-top > build/signoff/phase3_eco3.log 2>&1; \
+	  cat build/signoff/phase1_base.log build/signoff/phase1_eco.log build/signoff/phase1_eco3.log \
+	    build/signoff/phase2_base.log build/signoff/phase2_eco.log build/signoff/phase3_eco3.log; \
+	elif [ -n "$(ECO_CPUS)" ] && [ -n "$(ECO3_CPUS)" ]; then \
 	  steps "" $(SIGNOFF_BASE_STEPS) > build/signoff/base_steps.log 2>&1 & \
 	  steps "CPUS=$(ECO_CPUS)" $(SIGNOFF_ECO_STEPS) > build/signoff/eco_steps.log 2>&1 & \
 	  steps "CPUS=$(ECO3_CPUS)" $(SIGNOFF_ECO3_STEPS) > build/signoff/eco3_steps.log 2>&1; \

@@ -112,7 +112,7 @@ derated by 10%, so every figure that includes them is an estimate.
 |---|---|
 | `make ci` | the landing checks that `.ci/run` calls: model tests, sign-off's lock, design, bench, coverage and mutant groups, a short skewed-key sweep, the bank's flow through placement, equivalence of the placed bank, early sign-off of both levels and the own floorplan, chain, spare, Vt, scan-shift and reset checks |
 | `make place-bank`, `make place-top` | a level through placement; later stages are `cts-`, `route-`, `finish-`, `gds-` and, for the bank, `views-bank` |
-| `make signoff` | every layout and view of both levels and all three revisions built first, a whole sign-off run of each of the six designs, then the own checks (outside CI); `SIGNOFF_FLAGS=--release` for release runs, `RECORD=NAME` to record a run's figures, `ECO_CPUS` and `ECO3_CPUS` to run the ECO revisions beside the base |
+| `make signoff` | every layout and view of both levels and all three revisions built first, a whole sign-off run of each of the six designs, then the own checks (outside CI); `SIGNOFF_FLAGS=--release` for release runs, `RECORD=NAME` to record a run's figures, `ECO_CPUS` and `ECO3_CPUS` to run the ECO revisions beside the base, or `PHASED=1` to run the three banks side by side, then two tops, then the third |
 | `make signoff-bank`, `make signoff-top` | a whole sign-off run of one level |
 | `make eco-bank`, `make eco-top`, `make eco-top-trial` | the two ECOs on copies of the routed databases, and ECO 1 on the placed top |
 | `make eco3-bank`, `eco3-bank-views`, `eco3-top`, `eco3-bank-equiv`, `eco3-bank-proof` | ECO 3 on the spares of the routed ECO bank with its masks and insertion checks, its views, the top's GDS with its banks, its equivalence and its proof |
