@@ -1,3 +1,23 @@
+Release 1.2: sign-off from a clean checkout (in preparation)
+===========================================================
+
+Layouts from a clean clone
+--------------------------
+
+A clean clone at ``ee3b361`` with an empty ``build/`` built every layout
+and view that the six runs read with ``make signoff-layouts`` (bank 4
+threads, top 8, ECO steps 3) in about 20 minutes. Against the layouts of the
+working checkout, from which the recorded runs of this preparation came,
+every DEF, synthesized netlist, bank timing view and the ECO 3 mask list are
+equal byte for byte (base, ECO and ECO 3 banks and tops). The six GDS files
+differ only in the dates of their library and structure records: with those
+two record types left out, each one's SHA-256 is the same.
+
+The release runs (``make signoff SIGNOFF_FLAGS=--release PHASED=1`` on such
+a clone at the release commit) have not run yet. ``agg_bank-eco3`` will end
+OPEN at best on its pending mutant bar, which a release run fails, and with
+it ``quelea_agg-eco3``'s levels check.
+
 Release 1.1: sign-off from a clean checkout
 ===========================================
 
