@@ -1,5 +1,5 @@
 Release 1.2: sign-off from a clean checkout (in preparation)
-===========================================================
+============================================================
 
 Layouts from a clean clone
 --------------------------
