@@ -164,12 +164,13 @@ bench-mutant-sums: $(ECO)/rtl/patched
 
 # count mutants of ECO 3
 # Each patch applies to a copy of the ECO 3 RTL: the forwarded count wraps
-# while the written one saturates, the flag ignores the count, and the count
-# stops at 2^32 - 2. The unpatched RTL must pass the same run first. A mutant
-# is killed only when its run ends with exit status 1 and a BENCH FAIL line
-# of the bench's own, so a patch that does not apply, a build that fails or
+# while the written one saturates, the flag ignores the count, the count
+# stops at 2^32 - 2, and the flag no longer clears at a trailer (survivor 28
+# of the ECO 3 top's sign-off run). The unpatched RTL must pass the same
+# run first. A mutant is killed only when its run ends with exit status 1
+# and a BENCH FAIL line of the bench's own, so a patch that does not apply, a build that fails or
 # a simulator that dies counts as a survivor.
-COUNT_MUTANTS ?= count_written_only count_flag_sum_only count_bound_low
+COUNT_MUTANTS ?= count_written_only count_flag_sum_only count_bound_low count_flag_clear_stuck
 COUNT_MUTANT_SEED ?= 1
 COUNT_MUTANT_OUT = $(WIDE_OUT)/count_mutants
 

@@ -468,7 +468,8 @@ command names them.
        and with merged updates, a saturation after a trailer, and a core
        reset), with the base and ECO revisions wrapping.
        ``make bench-mutant-count`` sees the run fail on the same three
-       faults in the RTL. A saturation inside a flush or in a trailer's own
+       faults in the RTL, and on a flag that no longer clears at a
+       trailer (since release 1.2's ECO 3 top run). A saturation inside a flush or in a trailer's own
        cycle cannot be reached at the ports and rests on the proof.
 
 Status of DR-23 to DR-32 after the closure pass:

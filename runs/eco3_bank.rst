@@ -162,3 +162,13 @@ ccfc1f8) and ECO 1 was remade on it, its recorded whole run gave:
 with setup +20.9 ps at SS, hold +10.6 ps at FF, 565.2 mW and an IR drop of
 0.54% (VDD) and 0.41% (VSS). Its only open check is levels, which reads the
 ECO 3 bank's run (``build/eco3/signoff/agg_bank/report.json says OPEN``).
+
+Its mutant check passed with three survivors (27 of 30): 19 and 24 are the
+base top's, and 28 holds the clear of the ECO 3 bank's flag at a trailer
+(``'push && kind == KIND_TRAILER'`` stuck at 0), the fault of the ECO top's
+survivor 26 at ECO 3's line. The own run ``make bench-mutant-count`` now
+applies it too (``tests/cases/count_flag_clear_stuck.patch``) and kills it:
+
+::
+
+   count_flag_clear_stuck killed: BENCH FAIL trailer of bank 3 in period 4 has overflow flag 1 (at 1831417)

@@ -88,10 +88,12 @@ derated by 10%, so every figure that includes them is an estimate.
   clock nets without wire (flow +36.2 ps against sign-off's +20.9 ps); this
   is listed, not mended.
 - **Mutant survivors** of sign-off's draw at the tops: 19 (bit 58 of a
-  register file model's read data) and 26 (the clear of the overflow flag,
-  ECO top), with 24 and 29 of the base top, are listed with reasons in
-  `runs/bench_mutants.rst` and `runs/eco_top.rst`. Their faults are killed
-  by the own run `make bench-mutant-sums`.
+  register file model's read data), 26 (the clear of the overflow flag,
+  ECO top) and 28 (the same clear, ECO 3 top), with 24 and 29 of the base
+  top, are listed with reasons in `runs/bench_mutants.rst`,
+  `runs/eco_top.rst` and `runs/eco3_bank.rst`. The faults of 19 and 26 are
+  killed by the own run `make bench-mutant-sums`, that of 28 by `make
+  bench-mutant-count`.
 - **ECO 3 masks**: the 32 count nets are routed again whole, and 20 of them
   end on M6, so M5, M6, V4 and V5 change with M1 to M4; the router cannot
   edit a net in part.
@@ -122,7 +124,7 @@ derated by 10%, so every figure that includes them is an estimate.
 | `make clock-metrics-bank`, `-top`, `make flat-timing`, `flat-timing-eco`, `flat-timing-eco3` | clock figures against the plan, and timing across the hierarchy of each revision, on sign-off's extraction |
 | `make bench-waits`, `make bench-mutant-order` | each set's longest wait under the allocator's two orders, and the fixed-order mutant that the ECO bench must kill |
 | `make bench-skewed-sweep` | the skewed-key test and merge,skewed over seeds 1 to 100 on both revisions (`SKEWED_SEEDS`) |
-| `make bench-wide-sums`, `make bench-mutant-sums`, `make bench-mutant-count` | the wide-sums run on preloaded table entries on all three revisions (sums and counts at their bounds), the two mutants that it must kill (bit 58, the flag's clear) and ECO 3's three (a forwarded count that wraps, a flag without its count term, a bound one low) |
+| `make bench-wide-sums`, `make bench-mutant-sums`, `make bench-mutant-count` | the wide-sums run on preloaded table entries on all three revisions (sums and counts at their bounds), the two mutants that it must kill (bit 58, the flag's clear) and ECO 3's four (a forwarded count that wraps, a flag without its count term, a bound one low, a flag that no longer clears) |
 | `make equiv-alloc-base`, `make equiv-alloc-open` | the allocator's base against the frozen RTL, and its descending logic against the patched RTL with the select opened |
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 
