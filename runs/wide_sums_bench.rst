@@ -307,8 +307,8 @@ that is missing or does not apply, a build that fails or a simulator that
 dies makes the target fail. Each was killed on seeds 1 to 10 as well, in
 the sum rounds, the single-row round and the merged round alike. A fourth,
 ``count_flag_clear_stuck`` (survivor 28 of the ECO 3 top's sign-off run, the
-flag's clear at a trailer), was added later and killed on seed 1 (record
-"ECO 3 in metal", section "The ECO 3 top").
+flag's clear at a trailer), was added later and killed on seed 1 (record "ECO 3 in metal: the
+saturating count on the spares of the ECO bank", section "The ECO 3 top").
 
 .. list-table::
    :header-rows: 1
