@@ -13,6 +13,36 @@ equal byte for byte (base, ECO and ECO 3 banks and tops). The six GDS files
 differ only in the dates of their library and structure records: with those
 two record types left out, each one's SHA-256 is the same.
 
+Trial of the banks' release bars
+--------------------------------
+
+Before the release commit, the same clone, moved to ``40b4564`` (documents,
+make files and bench mutants only; ``make signoff-layouts`` found nothing to
+redo), ran the three banks' whole runs with ``--release`` side by side (5
+jobs each). They are a trial and not the release runs, which must come
+from ``make signoff`` at the release commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup / hold
+     - record
+   * - ``agg_bank --release``
+     - SIGNOFF PASS, 29 passed
+     - +80.5 / +13.1 ps
+     - 17 of 17
+   * - ``agg_bank-eco --release``
+     - SIGNOFF PASS, 30 passed
+     - +29.0 / +13.4 ps
+     - 17 of 17
+   * - ``agg_bank-eco3 --release``
+     - SIGNOFF FAIL: mutants (25 of 30 caught, 26 needed; the pending row
+       does not serve at a release)
+     - +28.4 / +13.4 ps
+     - 17 of 17
+
 The release runs (``make signoff SIGNOFF_FLAGS=--release PHASED=1`` on such
 a clone at the release commit) have not run yet. ``agg_bank-eco3`` will end
 OPEN at best on its pending mutant bar, which a release run fails, and with
