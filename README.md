@@ -67,11 +67,14 @@ derated by 10%, so every figure that includes them is an estimate.
 
 ## Open items
 
-- **Release runs** of release 1.2 (`make signoff SIGNOFF_FLAGS=--release` on
-  a clean checkout) are still to come; with the ECO 3 bank's mutant bar
-  pending, `agg_bank-eco3` and `quelea_agg-eco3` will not pass them. CI:
-  passed on a clean clone of `2461f26` with an empty HOME (16 passed, 0
-  failed, about 15 min).
+- **Release runs** of release 1.2 (`make signoff SIGNOFF_FLAGS=--release
+  PHASED=1` on a clean checkout at the release commit, about 3.5 h) are
+  still to come. A clean clone rebuilt every layout equal to the recorded
+  ones, and a trial of the banks' release runs on it passed `agg_bank` and
+  `agg_bank-eco` and failed `agg_bank-eco3` on its mutant bar
+  (`runs/release.rst`); `quelea_agg-eco3` will fail its levels check with
+  it. CI passed on a clean clone of `d0bb865` with an empty HOME (16
+  passed, 0 failed, about 15 min).
 - **ECO 3 bank's mutant check** (`signoff/pending`): sign-off's draw catches
   25 of 30 against 26. Survivor 1 holds the forwarded count's saturation off
   and shows only on a count within 16 of 2^32, which sign-off's bench cannot
