@@ -10,20 +10,22 @@ AXI4-Stream in the 750 MHz NoC clock through an asynchronous FIFO.
 
 ![Routed top level: eight banks in two mirrored rows around the spine](doc/images/quelea_agg.png)
 
-**Release 1.2, in preparation.** Release 1.2 adds spare cells to both
-levels (four clusters in the bank, thirteen along the top's spine) and a
-third revision, ECO 3: the count saturates at 2^32 - 1 and sets the overflow
+**Release 1.2.** Release 1.2 adds spare cells to both levels (four
+clusters in the bank, thirteen along the top's spine) and a third
+revision, ECO 3: the count saturates at 2^32 - 1 and sets the overflow
 flag, made in metal and vias alone on the spares of the routed ECO bank, so
 it needs new masks for the bank's M1 to M6 and V1 to V5 only. Both levels
 were laid out again from committed files with the spares, and ECO 2 and
-ECO 1 were made again on them. In the recorded whole runs of this
-preparation `agg_bank`, `agg_bank-eco`, `quelea_agg` and `quelea_agg-eco`
-end in SIGNOFF PASS, and `agg_bank-eco3` and `quelea_agg-eco3` in SIGNOFF
-OPEN: the ECO 3 bank on its mutant bar (pending, below) and the ECO 3 top
-only on its levels check, which reads that bank's run. The release runs
-(`--release`, on layouts that `make` rebuilds from a clean checkout) are
-still to come, so release 1.1 (commit `814efc9`, `RELEASE.rst`) stays the
-signed-off release and `VERSION` reads 1.1.
+ECO 1 were made again on them. In the recorded whole runs `agg_bank`,
+`agg_bank-eco`, `quelea_agg` and `quelea_agg-eco` end in SIGNOFF PASS, and
+`agg_bank-eco3` and `quelea_agg-eco3` in SIGNOFF OPEN: the ECO 3 bank on
+its mutant bar (pending, below) and the ECO 3 top only on its levels
+check, which reads that bank's run. So the ECO 3 revision is not signed
+off, and `make signoff` cannot end clean at this release. `VERSION` reads
+1.2 and `RELEASE.rst` is its note; the release runs (`--release` on a
+clean checkout of the release commit) are recorded in `runs/release.rst`
+once they have run. Release 1.1 (commit `814efc9`) is rebuilt as
+`RELEASE.rst` says.
 
 ## Targets
 
