@@ -290,3 +290,13 @@ taps. A dash means the run did not measure it.
      - 0
      - 12,810 (top)
      - ``spares_relay.rst``, ``flat_timing.rst``
+   * - release 1.2, clean checkout at ``19bfc14``: ``make signoff SIGNOFF_FLAGS=--release PHASED=1``
+     - all six designs
+     - sign-off (release): four SIGNOFF PASS; bank ECO 3 FAIL (mutants), top ECO 3 FAIL (levels); own checks pass
+     - +20.9 (top), +80.5 (bank)
+     - 0
+     - +10.6 (top), +13.1 (bank)
+     - 0
+     - 0
+     - 12,810 (top)
+     - ``release.rst``

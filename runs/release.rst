@@ -1,8 +1,162 @@
-Release 1.2: sign-off from a clean checkout (in preparation)
-============================================================
+Release 1.2: sign-off from a clean checkout
+===========================================
 
-Layouts from a clean clone
---------------------------
+Release runs
+------------
+
+A clean clone at the release commit ``19bfc14`` with an empty ``build/``
+(a link to a new folder under ``/var/cache``) ran, on 2026-12-25,
+
+::
+
+   make signoff SIGNOFF_FLAGS=--release PHASED=1
+
+``signoff-layouts`` built every layout and view of both levels and all
+three revisions from the committed files first (bank 4 threads, top 8, ECO
+steps 3; 12:42 to 12:48), ECO 3's mask list included: it names V1 to V5 and
+M1 to M6 as changed and no clock net changed, as recorded. The three banks
+then ran side by side (5 jobs each), the base and ECO tops side by side (7
+each), the ECO 3 top alone (14), and the own checks after them; the whole
+command took 1 h 48 min. An earlier start of the same command in the same
+clone, earlier the same day, was ended by a restart of the machine during its
+second phase and left no result (its first phase had ended as this one's
+did); this run started again from an empty ``build/``.
+
+Each run compared its figures with the record (``record`` below, items
+equal to ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (ps)
+     - hold (ps)
+     - power (mW)
+     - IR drop, worst rail
+     - mutants (all; control)
+     - record
+   * - ``agg_bank --release``
+     - SIGNOFF PASS, 29 passed
+     - +80.5
+     - +13.1
+     - 67.7
+     - 0.74% (limit 1.2%)
+     - 26 of 30; 20 of 20
+     - 17 of 17
+   * - ``agg_bank-eco --release``
+     - SIGNOFF PASS, 30 passed
+     - +29.0
+     - +13.4
+     - 67.8
+     - 0.74% (limit 1.2%)
+     - 26 of 30; 20 of 20
+     - 17 of 17
+   * - ``agg_bank-eco3 --release``
+     - SIGNOFF FAIL: mutants; 29 passed
+     - +28.4
+     - +13.4
+     - 67.8
+     - 0.74% (limit 1.2%)
+     - 25 of 30 (26 needed); 19 of 20
+     - 17 of 17
+   * - ``quelea_agg --release``
+     - SIGNOFF PASS, 30 passed
+     - +20.9
+     - +10.6
+     - 562.8
+     - 0.54% (limit 0.8%)
+     - 27 of 30; 20 of 20
+     - 18 of 18
+   * - ``quelea_agg-eco --release``
+     - SIGNOFF PASS, 31 passed
+     - +20.9
+     - +10.6
+     - 565.1
+     - 0.54% (limit 0.8%)
+     - 27 of 30; 20 of 20
+     - 18 of 18
+   * - ``quelea_agg-eco3 --release``
+     - SIGNOFF FAIL: levels; 29 passed
+     - +20.9
+     - +10.6
+     - 565.2
+     - 0.54% (limit 0.8%)
+     - 27 of 30; 20 of 20
+     - 18 of 18
+
+``agg_bank-eco3`` failed only its mutant bar, the row that
+``signoff/pending`` lists and that a release run does not accept: survivor
+1 (``history_count_ones`` stuck at 0, the forwarded count's saturation),
+the ECO bank's survivors 5, 11, 13 and 19, and control 109 (the history
+register's clock gate enable stuck at 1). ``quelea_agg-eco3`` failed only
+its levels check, which reads that bank's report (``fail agg_bank:
+build/eco3/signoff/agg_bank/report.json says FAIL``). The ECO 3 bank's
+frozen check, with base_layers, passed (5 of 5), and the layouts' own
+comparison of its published clock insertion with the ECO bank's found at
+most 0.54 ps at SS and 0.35 ps at FF (at most 1 ps). The other four
+kept the recorded survivors: 5, 10, 12 and 18 on both banks; 19, 24 and 29
+on the top; 19, 24 and 26 on the ECO top; 19, 24 and 28 on the ECO 3 top.
+
+The own checks all passed (excerpt of the log):
+
+::
+
+   === check-floorplan-bank
+   m6_band      22.13 um from the port edge, 283 of 848 M6 tracks free (33.4%, at least 33.3%, setting 33.3%), 63 under supply straps, 0 signal nets on M6 in it  PASS
+   === check-chains-bank
+   chains agg_bank (build/agg_bank/5_place.def): 2 chains, 0 checks failed: PASS
+   === check-chains-top
+   chains quelea_agg (build/quelea_agg/5_place.def): 32 chains, 0 checks failed: PASS
+   === check-vt
+   vt: 2 netlists, 0 failed: PASS
+   === scan-shift-bank
+   scan shift agg_bank (build/agg_bank/5_place.v): 2 chains: PASS
+   === reset-x
+   RESET X PASS: row_tready rose 137 core cycles after reset, no control output unknown over 400 cycles
+   === flat-timing
+   SS func: setup 10.4 ps (top to bank 489.8, bank to top 184.8, inside banks 83.1), hold 38.6 ps ...  PASS
+   FF func: setup 229.8 ps (top to bank 790.2, bank to top 635.8, inside banks 489.2), hold 10.6 ps ...  PASS
+   === flat-timing-eco
+   SS func: setup 10.3 ps (top to bank 493.3, bank to top 184.4, inside banks 31.7), hold 38.6 ps ...  PASS
+   FF func: setup 230.4 ps (top to bank 791.6, bank to top 635.7, inside banks 488.9), hold 10.6 ps ...  PASS
+   === flat-timing-eco3
+   SS func: setup 9.2 ps (top to bank 493.8, bank to top 183.8, inside banks 31.0), hold 38.6 ps ...  PASS
+   FF func: setup 230.0 ps (top to bank 792.0, bank to top 635.3, inside banks 489.3), hold 10.6 ps ...  PASS
+   === clock-metrics-bank
+   clock plan agg_bank: 0 figures outside the plan, 0 missing, 0 other faults: PASS
+   === clock-metrics-top
+   clock plan quelea_agg: 0 figures outside the plan, 0 missing, 0 other faults: PASS
+   === check-spares-routed
+   agg_bank: spare check: PASS
+   agg_bank_eco: spare check: PASS
+   quelea_agg: spare check: PASS
+   quelea_agg_eco: spare check: PASS
+   === check-spares-eco3
+   agg_bank_eco3: spare check: PASS
+
+``make signoff`` ended with two failed steps, so it did not pass end to
+end:
+
+::
+
+   signoff: failed: signoff-eco3-bank signoff-eco3-top
+   make: *** [signoff.mk:43: signoff] Error 1
+
+So release 1.2 signs off the base and ECO revisions at both levels; the ECO
+3 revision is not signed off.
+
+CI (``.ci/run`` with an empty ``HOME``, ``THREADS=4 CPUS=8-11``) passed on
+a second clean clone of ``19bfc14``, beside the layouts of the release
+clone: 16 passed, 0 failed, in 12 minutes.
+
+``make handoff CPUS=14`` then ran in the release clone: 53 files in
+``build/handoff`` with their manifest. The pin orders and port budgets that
+it wrote for the base and ECO revisions equal ``doc/pins`` as committed
+below their first line, which names the file they were written from.
+
+Preparation: layouts from a clean clone
+---------------------------------------
 
 A clean clone at ``ee3b361`` with an empty ``build/`` built every layout
 and view that the six runs read with ``make signoff-layouts`` (bank 4
@@ -43,10 +197,7 @@ from ``make signoff`` at the release commit:
      - +28.4 / +13.4 ps
      - 17 of 17
 
-The release runs (``make signoff SIGNOFF_FLAGS=--release PHASED=1`` on such
-a clone at the release commit) have not run yet. ``agg_bank-eco3`` will end
-OPEN at best on its pending mutant bar, which a release run fails, and with
-it ``quelea_agg-eco3``'s levels check.
+The release runs below replace this trial.
 
 Release 1.1: sign-off from a clean checkout
 ===========================================

@@ -20,20 +20,27 @@ ECO 1 were made again on them. In the recorded whole runs `agg_bank`,
 `agg_bank-eco`, `quelea_agg` and `quelea_agg-eco` end in SIGNOFF PASS, and
 `agg_bank-eco3` and `quelea_agg-eco3` in SIGNOFF OPEN: the ECO 3 bank on
 its mutant bar (pending, below) and the ECO 3 top only on its levels
-check, which reads that bank's run. So the ECO 3 revision is not signed
-off, and `make signoff` cannot end clean at this release. `VERSION` reads
-1.2 and `RELEASE.rst` is its note; the release runs (`--release` on a
-clean checkout of the release commit) are recorded in `runs/release.rst`
-once they have run. Release 1.1 (commit `814efc9`) is rebuilt as
-`RELEASE.rst` says.
+check, which reads that bank's run. The release runs (`make signoff
+SIGNOFF_FLAGS=--release PHASED=1` on a clean checkout of the release
+commit `19bfc14`, `runs/release.rst`) ended the same way: the base and ECO
+revisions SIGNOFF PASS at both levels with `--release`, `agg_bank-eco3`
+SIGNOFF FAIL on its mutant bar alone and `quelea_agg-eco3` on its levels
+check alone, every own check passing, and `make signoff` failing on those
+two steps. So the ECO 3 revision is not signed off, and `make signoff`
+does not end clean at this release. `VERSION` reads 1.2 and `RELEASE.rst`
+is its note. Release 1.1 (commit `814efc9`) is rebuilt as `RELEASE.rst`
+says.
 
 ## Targets
 
-Figures of release 1.2 come from the recorded whole runs of this
-preparation (bank levels laid out at commit `de9a916`, tops at `ccfc1f8`,
-runs recorded at `50c5ecd` for the banks and `3959bcc` and after for the
-tops), flat timing and the clock figures on the same layouts; release 1.1's
-are in `RELEASE.rst`.
+Figures of release 1.2 come from the release runs of `make signoff
+SIGNOFF_FLAGS=--release PHASED=1` at the release commit `19bfc14`, on
+layouts rebuilt there from a clean checkout, with flat timing and the clock
+figures from the same command (`runs/release.rst`). They equal the recorded
+whole runs of the preparation (bank levels laid out at commit `de9a916`,
+tops at `ccfc1f8`, runs recorded at `50c5ecd` for the banks and `3959bcc`
+and after for the tops), which each release run compared with
+`runs/signoff.csv`. Release 1.1's are in its own `RELEASE.rst` at `814efc9`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,30 +67,30 @@ are in `RELEASE.rst`.
 | spare cells | a cluster large enough for ECO 3, room in every cluster; about 1% at the top | bank 197 gates and 8 flops in 4 clusters; top 780 gates and 52 flops in 13 (1.2%) | `make check-spares-routed`, `runs/spares_relay.rst` |
 | ECO 2 (bank) | at most 250 cells added, 500 moved, proved, signed off | 105 added, 1 removed, 0 moved; SBY proof on z3; equivalent; SIGNOFF PASS; no spare used | `runs/eco_bank.rst` |
 | ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved; equivalent; SIGNOFF PASS (recorded); no spare used | `runs/eco_top.rst` |
-| ECO 3 (count) | metal only on spares, same clock insertion, proved, signed off | 0 cells added, removed, moved or resized; 60 spares; masks M1 to M6 and V1 to V5; insertion within 0.54 ps; SBY proof on z3; equivalent; bank SIGNOFF OPEN on mutants (pending); ECO 3 top SIGNOFF OPEN only on its levels check | `runs/eco3_bank.rst` |
+| ECO 3 (count) | metal only on spares, same clock insertion, proved, signed off | 0 cells added, removed, moved or resized; 60 spares; masks M1 to M6 and V1 to V5; insertion within 0.54 ps; SBY proof on z3; equivalent; bank SIGNOFF OPEN on mutants (pending), SIGNOFF FAIL on them with `--release`; ECO 3 top OPEN, and FAIL with `--release`, only on its levels check | `runs/eco3_bank.rst`, `runs/release.rst` |
 | skewed keys | lowest set's share before and after ECO 1 | set 7: 4.2% base, 16.7% ECO; longest waits per set in `runs/alloc_order_bench.rst` | bench, test=skewed; `make bench-waits` |
-| sign-off | SIGNOFF PASS at every level, every revision | recorded: bank, bank ECO, top and top ECO PASS; bank ECO 3 and top ECO 3 OPEN | recorded runs; release runs to come |
+| sign-off | SIGNOFF PASS at every level, every revision | with `--release`: bank, bank ECO, top and top ECO PASS; bank ECO 3 FAIL (mutants, pending) and top ECO 3 FAIL (levels); recorded: the same four PASS, the ECO 3 pair OPEN | release runs at `19bfc14`; recorded runs |
 
 Timing through the register files rests on their typical-only Liberty,
 derated by 10%, so every figure that includes them is an estimate.
 
 ## Open items
 
-- **Release runs** of release 1.2 (`make signoff SIGNOFF_FLAGS=--release
-  PHASED=1` on a clean checkout at the release commit, about 3.5 h) are
-  still to come. A clean clone rebuilt every layout equal to the recorded
-  ones, and a trial of the banks' release runs on it passed `agg_bank` and
-  `agg_bank-eco` and failed `agg_bank-eco3` on its mutant bar
-  (`runs/release.rst`); `quelea_agg-eco3` will fail its levels check with
-  it. CI passed on a clean clone of `d0bb865` with an empty HOME (16
-  passed, 0 failed, about 15 min).
+- **`make signoff` does not end clean at release 1.2.** The release runs
+  at `19bfc14` (`runs/release.rst`) failed `signoff-eco3-bank` on the
+  mutant bar below and `signoff-eco3-top` on its levels check, which reads
+  that bank's report; every other check of both ECO 3 designs, the four
+  other designs and every own check passed. The release's aim, all six designs
+  SIGNOFF PASS with `--release`, is not met. CI passed on a clean
+  clone of `19bfc14` with an empty HOME (16 passed, 0 failed, 12 min).
 - **ECO 3 bank's mutant check** (`signoff/pending`): sign-off's draw catches
   25 of 30 against 26. Survivor 1 holds the forwarded count's saturation off
   and shows only on a count within 16 of 2^32, which sign-off's bench cannot
   reach in its 40 s or preload; `make bench-mutant-count` kills the same
   fault on preloaded counts. Survivors 5, 11, 13 and 19 are the ECO bank's,
   masked at the top by the credit handshake (`runs/eco3_bank.rst`). So
-  `agg_bank-eco3` ends in SIGNOFF OPEN, not PASS.
+  `agg_bank-eco3` ends in SIGNOFF OPEN, not PASS, and in SIGNOFF FAIL in a
+  release run, where the pending row does not serve.
 - **Setup margin at the top** fell from +46.5 to +20.9 ps with the split
   clock leaves that closed the plan's clock slew (third attempt, in
   `runs/spares_relay.rst`): the worst path is a row input into the intake,
