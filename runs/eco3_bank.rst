@@ -144,6 +144,29 @@ weighed, and none can stand:
   in place of the RTL model. That changes the mutant draw, as release 1.1
   showed for survivor 19, and the draw is not changed to remove a survivor.
 
+The other four survivors were weighed at the bank's own ports as well, by
+reading the RTL against the interface (section "Bank interface": its
+ports, update and spill credits, flush and drain), not by a run:
+
+* 5 (``spill_credit`` not reset) and 19 (bit 0 of the spill credits stuck
+  in ``credits != 4``) change an output only if ``spl_credit`` is high
+  during reset or a fifth spill credit comes back; the chain stage, reset
+  with the bank, sends neither.
+* 13 (bit 3 of the owed update credits left out of ``credits_owed``) needs
+  eight credits owed. The count grows only in a cycle in which an update is
+  placed and a partial leaves the bank together, so while it stands at
+  eight that partial's spill credit is not yet home and ``ctl_idle`` stays
+  low either way.
+* 11 (``busy`` missing the write in B2) raises ``ctl_idle`` one cycle
+  early after the last update. The top waits for eight consecutive idle
+  cycles before a flush, so only a bench that drives the bank's own ports
+  and checks the cycle in which ``ctl_idle`` rises could catch it. The
+  bank's configurations all name the top's bench (the bank as
+  ``dut.g_bank[0].u_bank`` and its seven copies); a bench of the bank
+  alone would replace it in all three, with its own coverage, figures and
+  record, and has not been written. It is the one way left to the bar
+  that this record found.
+
 The item stands in ``signoff/pending``, so ``agg_bank-eco3`` ends in
 SIGNOFF OPEN and fails a release run.
 
