@@ -158,14 +158,14 @@ ports, update and spill credits, flush and drain), not by a run:
   eight that partial's spill credit is not yet home and ``ctl_idle`` stays
   low either way.
 * 11 (``busy`` missing the write in B2) raises ``ctl_idle`` one cycle
-  early after the last update. The top waits for eight consecutive idle
-  cycles before a flush, so only a bench that drives the bank's own ports
-  and checks the cycle in which ``ctl_idle`` rises could catch it. The
-  bank's configurations all name the top's bench (the bank as
-  ``dut.g_bank[0].u_bank`` and its seven copies); a bench of the bank
-  alone would replace it in all three, with its own coverage, figures and
-  record, and has not been written. It is the one way left to the bar
-  that this record found.
+  earlier after the last update, in the cycle after B2, when the write at
+  the end of B2 has been made. Nothing is then in flight, so the earlier
+  rise still meets the interface's ``ctl_idle``; a bench that caught it
+  would test the RTL's extra cycle of margin, not the specification. The
+  top's eight-cycle drain hides it as well.
+
+None of the four is therefore a gap that a bench written from the
+specification can close, at the top or at the bank's own ports.
 
 The item stands in ``signoff/pending``, so ``agg_bank-eco3`` ends in
 SIGNOFF OPEN and fails a release run.

@@ -90,9 +90,9 @@ derated by 10%, so every figure that includes them is an estimate.
   reach in its 40 s or preload; `make bench-mutant-count` kills the same
   fault on preloaded counts. Survivors 5, 11, 13 and 19 are the ECO bank's,
   masked at the top by the credit handshake (`runs/eco3_bank.rst`). Read
-  against the bank's own ports, only 11 (`ctl_idle` one cycle early) could
-  be caught, by a bench of the bank alone that checks the cycle in which
-  `ctl_idle` rises; no such bench exists yet. So
+  against the bank's own ports too, none of the four breaks the interface:
+  11 raises `ctl_idle` a cycle earlier, but only once the last write is
+  made, so a bench of the bank alone would not close the bar either. So
   `agg_bank-eco3` ends in SIGNOFF OPEN, not PASS, and in SIGNOFF FAIL in a
   release run, where the pending row does not serve.
 - **Setup margin at the top** fell from +46.5 to +20.9 ps with the split
