@@ -155,6 +155,35 @@ clone: 16 passed, 0 failed, in 12 minutes.
 it wrote for the base and ECO revisions equal ``doc/pins`` as committed
 below their first line, which names the file they were written from.
 
+The sign-off command's closing notes were corrected after release 1.2: a
+partition's timing view is to be written in a session of its own for each
+corner, since with several corners loaded the fast view takes the slow
+delays and hides hold misses at the top. The flow already writes each
+corner's view in its own session (``flow/views.tcl``, one ``CORNER`` a
+call, and ``flow/bank_abstract.tcl`` for the top's copies). On 2026-12-25
+the release clone's views were read for one arc, ``spl_valid``'s
+clock-to-output rise at the smallest load, to see that each corner has its
+own delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - SS
+     - TT
+     - FF
+   * - base bank
+     - 348.9 ps
+     - 244.8 ps
+     - 184.9 ps
+   * - ECO 3 bank
+     - 350.2 ps
+     - 245.7 ps
+     - 185.5 ps
+
+Only this one arc was compared; the views were not rewritten, and the top's
+hold at FF stands on sign-off's runs and flat timing above.
+
 Preparation: layouts from a clean clone
 ---------------------------------------
 
