@@ -96,11 +96,20 @@ proc count_violations {report_file} {
 }
 
 # knots
-# Where the router leaves a few knots, the nets in them lose their wires and
-# are routed again from new guides, for up to two rounds. Another call of
-# the router on the same wires was seen to leave the same knot.
+# Where the router leaves a few knots, the rounds alternate, for up to four:
+# the nets in the knots lose their wires and are routed again from new
+# guides, then the router is called again on the wires as they are. Two
+# plain calls left a three-marker knot over the register files that new
+# guides opened; on routes cut short, two rounds of new guides left 64 and
+# 35 markers, and the alternating rounds closed both (runs/route_knots.rst).
 lassign [count_violations $results/7_route.drc] violations macro_markers
-for {set round 1} {$violations && $round <= 2} {incr round} {
+for {set round 1} {$violations && $round <= 4} {incr round} {
+  if {$round % 2 == 0} {
+    puts "route: $violations violations left, round $round calls the router again"
+    detailed_route -output_drc $results/7_route.drc -verbose 1
+    lassign [count_violations $results/7_route.drc] violations macro_markers
+    continue
+  }
   set faulty {}
   set report [open $results/7_route.drc]
   foreach line [split [read $report] "\n"] {

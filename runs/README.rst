@@ -300,3 +300,13 @@ taps. A dash means the run did not measure it.
      - 0
      - 12,810 (top)
      - ``release.rst``
+   * - the bank's knot rounds tried on routes cut short after 1 and 5 router iterations (``make probe-route-knots``), before and after alternating the rounds
+     - bank
+     - detailed route (probe; the release's rounds left 64 and 35 violations, the alternating rounds none)
+     - -
+     - -
+     - -
+     - 0
+     - 6 register-file markers (after)
+     - -
+     - ``route_knots.rst``
