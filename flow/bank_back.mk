@@ -22,7 +22,7 @@ $(BANK)/6_cts.odb: $(BANK)/6_cts.stamp
 
 # routing
 $(BANK)/7_route.stamp: $(BANK)/6_cts.odb FORCE
-	$(call stamp,$@,$< flow/route.tcl $(BANK_FLOW),$(PNR_ID))
+	$(call stamp,$@,$< flow/route.tcl flow/route_knots.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(BANK)/7_route.odb: $(BANK)/7_route.stamp
 	DESIGN=agg_bank RESULTS=$(BANK) $(PNR_RUN) flow/route.tcl > $(BANK)/7_route.log 2>&1 \
@@ -30,27 +30,34 @@ $(BANK)/7_route.odb: $(BANK)/7_route.stamp
 
 $(BANK)/7_route.def: $(BANK)/7_route.odb ;
 
-# The route step's knot rounds, tried on routes that the router's first call
-# leaves cut short after KNOT_ITERS iterations (runs/route_knots.rst). Not
-# part of any build; KNOT_ROUTE names the route script to try.
+# The route steps' knot rounds (flow/route_knots.tcl), tried on routes that
+# the router's first call leaves cut short after KNOT_ITERS iterations
+# (runs/route_knots.rst). Not part of any build; KNOT_ROUTE names the bank's
+# route script to try, KNOT_TOP_ROUTE the top's. probe_knots takes the
+# folder, the files to copy into it (the clock-tree database first), the
+# script and the environment of the level.
 KNOT_ITERS ?= 1 5
 KNOT_ROUTE ?= flow/route.tcl
-.PHONY: probe-route-knots
-probe-route-knots: override THREADS = $(BANK_THREADS)
-probe-route-knots: $(BANK)/6_cts.odb
+KNOT_TOP_ROUTE ?= flow/top_route.tcl
+define probe_knots
 	@for n in $(KNOT_ITERS); do \
-	  d=build/probe_knots/iter$$n; rm -rf $$d; mkdir -p $$d; cp $(BANK)/6_cts.odb $$d/; \
+	  d=$(1)/iter$$n; rm -rf $$d; mkdir -p $$d; cp $(2) $$d/; \
 	  sed "0,/^detailed_route -output_drc/s//detailed_route -droute_end_iter $$n -output_drc/" \
-	    $(KNOT_ROUTE) > $$d/route.tcl; \
+	    $(3) > $$d/route.tcl; \
 	  grep -q "^detailed_route -droute_end_iter $$n " $$d/route.tcl \
-	    || { echo "probe-route-knots: no first router call in $(KNOT_ROUTE)"; exit 1; }; \
+	    || { echo "probe-route-knots: no first router call in $(3)"; exit 1; }; \
 	  echo "probe-route-knots: first call cut after $$n iterations ($$d)"; \
-	  if DESIGN=agg_bank RESULTS=$$d $(PNR_RUN) $$d/route.tcl > $$d/7_route.log 2>&1; \
+	  if $(4) RESULTS=$$d $(PNR_RUN) $$d/route.tcl > $$d/7_route.log 2>&1; \
 	  then status=closed; else status=open; fi; \
 	  grep '^route:' $$d/7_route.log; \
 	  echo "probe-route-knots: iterations $$n: $$status"; \
 	  [ $$status = closed ] || exit 1; \
 	done
+endef
+.PHONY: probe-route-knots probe-route-knots-top
+probe-route-knots: override THREADS = $(BANK_THREADS)
+probe-route-knots: $(BANK)/6_cts.odb
+	$(call probe_knots,build/probe_knots,$(BANK)/6_cts.odb,$(KNOT_ROUTE),DESIGN=agg_bank)
 
 # fill and final database
 $(BANK)/final.stamp: $(BANK)/7_route.odb FORCE

@@ -57,79 +57,14 @@ check_placement
 # detailed route
 detailed_route -output_drc $results/7_route.drc -verbose 1
 
-# violations
+# violations and knots (flow/route_knots.tcl)
 # A marker whose only sources are two register files is the spacing of their
 # own obstructions, 10 nm apart in a back-to-back pair. No wire takes part,
 # the files have no layout of their own, and abutting them instead moves a
 # pin edge off its tracks and overflows the channel's mouth, so such markers
 # are counted apart and do not stop the step.
-proc count_violations {report_file} {
-  set violations 0
-  set macro_markers 0
-  if {[file exists $report_file]} {
-    set report [open $report_file]
-    set kind ""
-    foreach line [split [read $report] "\n"] {
-      set line [string trim $line]
-      if {[string match "violation type:*" $line]} {
-        # a marker without sources counts as a violation
-        if {$kind ne ""} {
-          incr violations
-        }
-        set kind $line
-      } elseif {[string match "srcs:*" $line] && $kind ne ""} {
-        set sources [lrange [split $line] 1 end]
-        if {[llength $sources] == 2 && [llength [lsearch -all -glob $sources "inst:*.u_macro"]] == 2} {
-          incr macro_markers
-        } else {
-          incr violations
-        }
-        set kind ""
-      }
-    }
-    close $report
-    if {$kind ne ""} {
-      incr violations
-    }
-  }
-  return [list $violations $macro_markers]
-}
-
-# knots
-# Where the router leaves a few knots, the rounds alternate, for up to four:
-# the nets in the knots lose their wires and are routed again from new
-# guides, then the router is called again on the wires as they are. Two
-# plain calls left a three-marker knot over the register files that new
-# guides opened; on routes cut short, two rounds of new guides left 64 and
-# 35 markers, and the alternating rounds closed both (runs/route_knots.rst).
-lassign [count_violations $results/7_route.drc] violations macro_markers
-for {set round 1} {$violations && $round <= 4} {incr round} {
-  if {$round % 2 == 0} {
-    puts "route: $violations violations left, round $round calls the router again"
-    detailed_route -output_drc $results/7_route.drc -verbose 1
-    lassign [count_violations $results/7_route.drc] violations macro_markers
-    continue
-  }
-  set faulty {}
-  set report [open $results/7_route.drc]
-  foreach line [split [read $report] "\n"] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend faulty $name
-    }
-  }
-  close $report
-  puts "route: $violations violations left, round $round routes [llength [lsort -unique $faulty]] nets again"
-  global_route -start_incremental
-  foreach name [lsort -unique $faulty] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $results/7_route.drc -verbose 1
-  lassign [count_violations $results/7_route.drc] violations macro_markers
-}
+source flow/route_knots.tcl
+lassign [route_knots $results/7_route.drc "inst:*.u_macro"] violations macro_markers
 write_db $results/7_route.odb
 write_def $results/7_route.def
 puts "route: $violations violations left by the router, $macro_markers between register-file obstructions"

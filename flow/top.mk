@@ -70,7 +70,7 @@ $(TOP)/6_cts.stamp: $(TOP)/5_place.odb $(BANK_TIMING) FORCE
 	$(call stamp,$@,$< $(BANK_TIMING) flow/top_cts.tcl flow/bank_tree.tcl flow/scan_reorder.tcl flow/spares.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/7_route.stamp: $(TOP)/6_cts.odb $(BANK_TIMING) FORCE
-	$(call stamp,$@,$< $(BANK_TIMING) flow/top_route.tcl $(TOP_FLOW),$(PNR_ID))
+	$(call stamp,$@,$< $(BANK_TIMING) flow/top_route.tcl flow/route_knots.tcl $(TOP_FLOW),$(PNR_ID))
 
 $(TOP)/final.stamp: $(TOP)/7_route.odb $(BANK_TIMING) FORCE
 	$(call stamp,$@,$< $(BANK_TIMING) flow/top_finish.tcl $(TOP_FLOW),$(PNR_ID))
@@ -103,6 +103,11 @@ $(TOP)/6_cts.odb: $(TOP)/6_cts.stamp
 $(TOP)/7_route.odb: $(TOP)/7_route.stamp
 	RESULTS=$(TOP) $(PNR_RUN) flow/top_route.tcl > $(TOP)/7_route.log 2>&1 \
 	  || { tail -20 $(TOP)/7_route.log; exit 1; }
+
+# the knot rounds on the top's routes cut short (flow/bank_back.mk)
+probe-route-knots-top: override THREADS = $(TOP_THREADS)
+probe-route-knots-top: $(TOP)/6_cts.odb $(BANK_TIMING)
+	$(call probe_knots,build/probe_knots/top,$(TOP)/6_cts.odb $(BANK_TIMING),$(KNOT_TOP_ROUTE),)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
 	RESULTS=$(TOP) $(PNR_RUN) flow/top_finish.tcl > $(TOP)/final.log 2>&1 \

@@ -200,20 +200,12 @@ check_placement
 
 # detailed route
 detailed_route -output_drc $results/7_route.drc -verbose 1
+
+# violations and knots (flow/route_knots.tcl): every marker counts
+source flow/route_knots.tcl
+lassign [route_knots $results/7_route.drc] violations
 write_db $results/7_route.odb
 write_def $results/7_route.def
-
-# violations
-set violations 0
-if {[file exists $results/7_route.drc]} {
-  set report [open $results/7_route.drc]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
-}
 puts "route: $violations violations left by the router"
 if {$violations} {
   error "the router left $violations violations, listed in $results/7_route.drc"

@@ -310,3 +310,13 @@ taps. A dash means the run did not measure it.
      - 6 register-file markers (after)
      - -
      - ``route_knots.rst``
+   * - the top's route step with the same rounds (``flow/route_knots.tcl``), tried on routes cut short after 1 and 5 router iterations (``make probe-route-knots-top``)
+     - top
+     - detailed route (probe; without rounds 309 violations after 5 iterations, with them none after 1 or 5)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``route_knots.rst``

@@ -1,5 +1,5 @@
-The bank's knot rounds, tried on routes cut short
-=================================================
+Knot rounds in the route steps, tried on routes cut short
+=========================================================
 
 The bank's route step (``flow/route.tcl``) ends with rounds for knots: if
 the router's first call leaves violations other than the register files'
@@ -83,12 +83,59 @@ route-bank`` rebuilt ``7_route.odb`` and ``7_route.def`` byte for byte
 equal to the release's (sha256 ``822ed51f...`` and ``66f3f625...``). So
 no later stage, view or sign-off run of release 1.2 changes.
 
+The top's route step takes the same rounds
+------------------------------------------
+
+The rounds and the count of the router's markers now stand in
+``flow/route_knots.tcl``, which both route steps source. The bank's step
+sets apart the markers between two register files, as before; the top's
+counts every marker, as its own count did. ``make probe-route-knots-top``
+tries the top's step (``flow/top_route.tcl``) in the same way, on a copy
+of the top's clock-tree database with the bank's timing views beside it,
+at eight threads.
+
+Runs of 2026-12-25 on the databases of release 1.2 (the clone at
+``19bfc14``; the working tree held ``flow/route_knots.tcl`` and the
+changed ``flow/route.tcl``, ``flow/top_route.tcl``, ``flow/bank_back.mk``
+and ``flow/top.mk`` of the commit that adds this section). The top's
+step first, with the route script of ``1039b7b``, which had no rounds,
+then with the new one; the clock-leaf lines of the log are left out:
+
+::
+
+   make probe-route-knots-top KNOT_ITERS=5 KNOT_TOP_ROUTE=<top_route.tcl of 1039b7b>
+   probe-route-knots: first call cut after 5 iterations (build/probe_knots/top/iter5)
+   route: 309 violations left by the router
+   probe-route-knots: iterations 5: open
+
+   make probe-route-knots-top
+   probe-route-knots: first call cut after 1 iterations (build/probe_knots/top/iter1)
+   route: 11665 violations left, round 1 routes 4857 nets again
+   route: 0 violations left by the router
+   probe-route-knots: iterations 1: closed
+   probe-route-knots: first call cut after 5 iterations (build/probe_knots/top/iter5)
+   route: 309 violations left, round 1 routes 298 nets again
+   route: 0 violations left by the router
+   probe-route-knots: iterations 5: closed
+
+At the top one round of new guides closed both routes cut short, the one
+after a single iteration with 11,665 markers on 4,857 nets. The bank's
+probe, run again beside it at four threads with the shared file, printed
+the same lines as above, both closed.
+
+Neither release layout changes. ``make route-bank`` and ``make route-top``
+ran their steps again with the shared file and rebuilt ``7_route.odb`` and
+``7_route.def`` byte for byte equal to the release's: bank sha256
+``822ed51f...`` and ``66f3f625...``, top ``3ef1c05b...`` and
+``accea5a8...``. Both first calls route clean, so no round runs, and no
+later stage, view or sign-off run of release 1.2 changes.
+
 What this does not show
 -----------------------
 
 The knot that the rounds were written for, on an earlier placement with the
-spares, is not reproduced: its database is not kept. The rounds are tried
-only at the bank; the top's route step has none and stops at its first
-call's violations. Routes cut short are not knots left by a finished
-call, which are fewer and denser; the three-marker knot above was of that
-kind.
+spares, is not reproduced: its database is not kept. Routes cut short are
+not knots left by a finished call, which are fewer and denser; the
+three-marker knot above was of that kind. At the top, no finished call of
+the router has left a marker in release 1.2's runs, so the rounds have not
+met a top knot of that kind either.

@@ -113,14 +113,17 @@ derated by 10%, so every figure that includes them is an estimate.
 - **ECO 3 masks**: the 32 count nets are routed again whole, and 20 of them
   end on M6, so M5, M6, V4 and V5 change with M1 to M4; the router cannot
   edit a net in part.
-- **Knot rounds in the bank's route step** were tried after the release,
-  on routes cut short (`make probe-route-knots`, `runs/route_knots.rst`):
-  the release's two rounds of new guides left both open, so the step now
-  alternates new guides with plain router calls for up to four rounds, and
-  both close. The release's bank layouts are unchanged by it (the first
-  call routes clean; `7_route.odb` rebuilt byte for byte). A knot left by a
-  finished router call, the kind the rounds were written for, has not been
-  met again, and the top's route step has no such rounds.
+- **Knot rounds in the route steps** were tried after the release, on
+  routes cut short (`make probe-route-knots`, `make probe-route-knots-top`,
+  `runs/route_knots.rst`): at the bank the release's two rounds of new
+  guides left both open, so the step now alternates new guides with plain
+  router calls for up to four rounds, and both close. The top's route step
+  had no rounds and now takes the same ones (`flow/route_knots.tcl`); its
+  routes cut short after 1 and 5 iterations close in one round (309
+  violations left without it). Neither release layout changes: both first
+  calls route clean, and `7_route.odb` of the bank and the top rebuilt byte
+  for byte. A knot left by a finished router call, the kind the rounds were
+  written for, has not been met again at either level.
 - **`make signoff` with `--release`** cannot record figures in the same run
   (sign-off refuses `--record` with `--release`), so each release has a
   recorded whole run first.
@@ -144,7 +147,7 @@ derated by 10%, so every figure that includes them is an estimate.
 | `make supply-points` | both levels' supply points, from the routed layouts and the supply contract |
 | `make handoff` | the hand-off views of both levels and revisions, with a manifest |
 | `make clock-metrics-bank`, `-top`, `make flat-timing`, `flat-timing-eco`, `flat-timing-eco3` | clock figures against the plan, and timing across the hierarchy of each revision, on sign-off's extraction |
-| `make probe-route-knots` | the bank's route step on routes cut short (`KNOT_ITERS`), to try its knot rounds; not part of any build |
+| `make probe-route-knots`, `make probe-route-knots-top` | the bank's or the top's route step on routes cut short (`KNOT_ITERS`), to try its knot rounds; not part of any build |
 | `make bench-waits`, `make bench-mutant-order` | each set's longest wait under the allocator's two orders, and the fixed-order mutant that the ECO bench must kill |
 | `make bench-skewed-sweep` | the skewed-key test and merge,skewed over seeds 1 to 100 on both revisions (`SKEWED_SEEDS`) |
 | `make bench-wide-sums`, `make bench-mutant-sums`, `make bench-mutant-count` | the wide-sums run on preloaded table entries on all three revisions (sums and counts at their bounds), the two mutants that it must kill (bit 58, the flag's clear) and ECO 3's four (a forwarded count that wraps, a flag without its count term, a bound one low, a flag that no longer clears) |
