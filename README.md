@@ -82,8 +82,9 @@ derated by 10%, so every figure that includes them is an estimate.
   that bank's report; every other check of both ECO 3 designs, the four
   other designs and every own check passed. The release's aim, all six designs
   SIGNOFF PASS with `--release`, is not met. CI passed on clean
-  clones of `19bfc14`, `b297b71` and `390b097` (the route step's knot
-  rounds) with an empty HOME (16 passed, 0 failed, 12, 9 and about 14 min).
+  clones of `19bfc14`, `b297b71`, `390b097` (the bank route step's knot
+  rounds) and `7103bf1` (the same rounds in the top's route step) with an
+  empty HOME (16 passed, 0 failed, 12, 9, about 14 and 10 min).
 - **ECO 3 bank's mutant check** (`signoff/pending`): sign-off's draw catches
   25 of 30 against 26. Survivor 1 holds the forwarded count's saturation off
   and shows only on a count within 16 of 2^32, which sign-off's bench cannot
