@@ -19,3 +19,28 @@ proc register_clock_mean {clock corner} {
 proc repair_after_route {setup_margin hold_margin extract_args} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extract_args
 }
+
+# Checks a routed design against the rules without routing, and writes the
+# violations to a report in the router's form.
+proc check_route_rules {report} {
+  detailed_route -check_only -output_drc $report
+}
+
+# Opens, dead ends, rings and joints by metal alone in the wiring: a list of
+# {kind net} pairs, one for each fault, from the tool's own listing, which is
+# kept in a file.
+proc wiring_faults {file} {
+  set count [tee -quiet -file $file {check_wiring -verbose}]
+  set faults {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\w+) (\S+) (M|V)\d+ \(} $line -> kind net]} {
+      lappend faults [list $kind $net]
+    }
+  }
+  close $handle
+  if {[llength $faults] != $count} {
+    error "wiring_faults: the tool counted $count faults and listed [llength $faults] in $file"
+  }
+  return $faults
+}
