@@ -6,9 +6,16 @@ source eco/cones.tcl
 source flow/spares.tcl
 set results $::env(RESULTS)
 
+source eco/upper_wire.tcl
 read_db $results/start.odb
 set block [ord::get_db_block]
 eco::index_registers $block
+# The start's routing as DEF text, from which a net's wire is read element by
+# element when its upper part is kept.
+write_def $results/start.def
+set handle [open $results/start.def]
+set start_def [read $handle]
+close $handle
 
 # corners
 define_corners ss ff
@@ -31,10 +38,16 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set clock_nets {}
+set start_pins [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     lappend clock_nets $net
   }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [pin_name $iterm]
+  }
+  dict set start_pins [$net getName] $pins
 }
 
 global_route -start_incremental
@@ -388,17 +401,42 @@ proc route_faults {report} {
 }
 
 # routing
-# Only the nets whose pins changed lose their wires and are routed again.
+# Only the nets whose pins changed are routed again, and only on
+# $upper_wire_top and below, so that the masks above it stay as they are.
+# A net whose wire reaches above that layer keeps that wire and its
+# unchanged parts; only its parts whose pins change are routed again
+# (eco/upper_wire.tcl). Every other such net loses its wire.
 set touched [lsort -unique $touched]
+set splits {}
 foreach net $touched {
   if {$net in $clock_nets} {
     error "eco3: clock net [$net getName] would be routed again"
+  }
+  set name [$net getName]
+  if {[$net getWire] ne "NULL" && [dict exists $start_pins $name]} {
+    set elements [def_net_routing $start_def $name]
+    set upper 0
+    foreach element $elements {
+      incr upper [element_is_upper $element]
+    }
+    if {$upper} {
+      lappend splits [split_upper $net $elements [dict get $start_pins $name]]
+      continue
+    }
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco3: [llength $touched] nets routed again"
+set parts {}
+set split_nets {}
+foreach record $splits {
+  lappend split_nets [lindex $record 0]
+  lappend parts {*}[lindex $record 3]
+}
+set touched [concat $touched $parts]
+puts "eco3: [expr {[llength $touched] - [llength $parts] - [llength $splits]}] nets routed again whole, [llength $parts] parts of [llength $splits] nets with wire above $upper_wire_top"
+set_routing_layers -signal [lindex [split $signal_layers -] 0]-$upper_wire_top -clock $clock_layers
 global_route -end_incremental
 
 set others {}
@@ -409,16 +447,19 @@ foreach net [$block getNets] {
 }
 set held [hold_wires $others]
 puts "eco3: [llength $held] wires held"
-detailed_route -output_drc $results/final_route.drc -verbose 1
+detailed_route -output_drc $results/final_route.drc -verbose 1 -top_routing_layer $upper_wire_top
 
 # faults
 # A fault between two routed nets routes both again, one between a new wire
-# and a held one the new net alone, for up to three rounds.
+# and a held one the new net alone, for up to three rounds. Markers above the
+# top layer on a split net or its parts are left out: they stand on the
+# trunk's vias, whose wires are not there while the parts are routed, and the
+# check of the whole bank below sees the joined nets.
 for {set round 1} {$round <= 3} {incr round} {
   set faulty {}
   foreach name [route_faults $results/final_route.drc] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && $net in $touched} {
+    if {$net ne "NULL" && $net in $touched && !(($net in $parts || $net in $split_nets) && [only_upper_markers $results/final_route.drc $name])} {
       lappend faulty $net
     }
   }
@@ -433,13 +474,42 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $results/final_route.drc -verbose 1
+  detailed_route -output_drc $results/final_route.drc -verbose 1 -top_routing_layer $upper_wire_top
 }
 release_wires $held
-set faults [route_faults $results/final_route.drc]
-if {[llength $faults]} {
-  error "eco3: routing faults remain on [llength $faults] nets, see $results/final_route.drc"
+
+# the split nets joined again, from a DEF of the routed parts
+write_def $results/parts.def
+set handle [open $results/parts.def]
+set parts_def [read $handle]
+close $handle
+file delete $results/parts.def
+foreach record $splits {
+  join_upper $record $parts_def
 }
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# checks of the whole routed bank: the rules, where only the markers between
+# two register files may stand, as at the ECO bank's route step; and the
+# wiring, where a net left with fewer than two pins may keep dead ends.
+check_route_rules $results/final_check.drc
+set faults [route_faults $results/final_check.drc]
+if {[llength $faults]} {
+  error "eco3: routing faults remain on [llength $faults] nets, see $results/final_check.drc"
+}
+set dead {}
+foreach fault [wiring_faults $results/final_wiring.txt] {
+  lassign $fault kind name
+  set net [$block findNet $name]
+  if {$kind ne "DeadEnd" || $net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    error "eco3: wiring fault $kind on $name, see $results/final_wiring.txt"
+  }
+  dict incr dead $name
+}
+dict for {name count} $dead {
+  puts "eco3: $name keeps $count dead ends: it has one pin left, and its wire above $upper_wire_top stays"
+}
+puts "eco3: wiring check: [llength [dict keys $dead]] nets with dead ends, no other fault"
 
 # base layers
 set changed 0

@@ -138,7 +138,7 @@ eco3-bank-views: $(ECO3_BANK_VIEWS)/agg_bank.lef $(foreach corner,$(BANK_CORNERS
 eco3-top: $(ECO3_TOP)/final.gds
 
 $(ECO3_BANK)/final.stamp: $(ECO_BANK)/final.odb FORCE
-	$(call stamp,$@,$(ECO_BANK)/final.odb $(ECO_BANK)/final.spef eco/count_eco.tcl eco/cones.tcl $(BANK_FLOW),$(PNR_ID))
+	$(call stamp,$@,$(ECO_BANK)/final.odb $(ECO_BANK)/final.spef eco/count_eco.tcl eco/cones.tcl eco/upper_wire.tcl $(BANK_FLOW),$(PNR_ID))
 
 $(ECO3_BANK)/final.odb: $(ECO3_BANK)/final.stamp
 	cp $(ECO_BANK)/final.odb $(ECO3_BANK)/start.odb
