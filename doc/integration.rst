@@ -348,7 +348,7 @@ so the ECO views drop into the same place on the chip. Each ECO adds at most
 clock leaves and scan chains, and it is proved equal to its patched RTL. The
 ECO 3 revision adds a third change to the ECO revision's banks in metal and
 vias alone, on spare cells (see "Spare cells"), so it needs new masks for
-M1 to M6 and V1 to V5 of the bank and nothing else. The ECO top's layout is
+M1 to M4 and V1 to V3 of the bank and nothing else. The ECO top's layout is
 unchanged in it.
 
 .. list-table::
@@ -408,14 +408,19 @@ unchanged in it.
        of it sets the flag again. The interface's section "ECO 3 revision:
        saturating count" gives every case.
      - No cell added, removed, moved or resized: 60 spares of the bank's
-       count cluster are connected, and 199 nets are routed again. Masks
-       M1 to M6 and V1 to V5 of the bank change, and no clock or supply
-       wire. The bank's clock insertion is that of the ECO bank within
-       0.54 ps (coupling of the new wires). Sign-off of the ECO 3 bank:
-       setup +28.4 ps at SS (ECO bank +29.0 ps), hold +13.4 ps, 67.81 mW, every check but the mutant draw, which the ports cannot serve (listed as open in the release note). Sign-off of the ECO 3 top:
-       setup +46.5 ps, hold +8.5 ps, 565.1 mW, open only on the level check
-       that reads the ECO 3 bank's run. Flat timing: not run yet. After ECO 3 the count cluster keeps 47 gates and its
-       two flops (table in "Spare cells").
+       count cluster are connected, and 199 nets are routed again on M4
+       and below, 20 of them only in the parts whose pins change, below
+       wire on M5 and M6 that stays. Masks M1 to M4 and V1 to V3 of the
+       bank change, and no clock or supply wire; V4, M5, V5 and M6 stay.
+       The bank's clock insertion is that of the ECO bank within 0.09 ps
+       at SS and 0.07 ps at FF. Sign-off of the ECO 3 bank: setup +29.0 ps
+       at SS (ECO bank +29.0 ps), hold +13.3 ps, 67.81 mW, every check but
+       the mutant draw, which the top's bench cannot serve (open, see the
+       README). Sign-off of the ECO 3 top: setup +20.9 ps, hold +10.6 ps,
+       565.2 mW, open only on the level check that reads the ECO 3 bank's
+       run. Flat timing: setup +10.4 ps at SS (inside the banks +31.7 ps),
+       hold +10.6 ps at FF. After ECO 3 the count cluster keeps 47 gates
+       and its two flops (table in "Spare cells").
      - the customer's overflow semantics, and ECO 2
 
 In the ECO revision the overflow flag can never be set in practice. A sum

@@ -42,6 +42,12 @@ the base databases.
        sized the spares (not shipped)
    * - ``count_eco.tcl``
      - ECO 3 on the spares of the routed ECO bank
+   * - ``upper_wire.tcl``
+     - keeps the wire above M4 of a net whose pins ECO 3 changes, and routes
+       only its changed parts below, so that the masks above M4 stay
+   * - ``count_paths.tcl``
+     - ECO 3's count paths at SS in OpenSTA, on a sign-off run's netlist and
+       extraction
    * - ``masks.py``
      - the metal and via masks that a routed ECO changed; it fails if a
        clock or supply net changed
@@ -182,14 +188,22 @@ eleven of its loads (the history register, both count arrays and the eight
 spill entries) back through buffers and inverters, and the script stops if
 they meet more than one output.
 
-Only the nets whose pins changed are routed again. The detailed router
+Only the nets whose pins changed are routed again, and only on M4 and
+below, so that the masks of V4, M5, V5 and M6 stay. The detailed router
 also rips up wires of nets that it was not asked to route, clock nets among
 them, so while it runs every other net's wire is taken off its net and kept,
 and its shapes stand in as special wiring, which the router treats as
-fixed. The kept wires go back unchanged afterwards. A fault between a new
+fixed. The kept wires go back unchanged afterwards. A net whose pins change
+and whose wire reaches above M4 (a count bit's net from the adder to its
+eleven loads, for one) keeps that wire and every part below M4 whose pins
+stay; each part that loses or gains a pin is routed again as a net of its
+own, with a pin where the wire above comes down, and is joined to the kept
+wire again at points afterwards (``upper_wire.tcl``). A fault between a new
 wire and a held one routes the new net again, and a fault left after three
-rounds stops the script. The script then checks that every cell is where
-and what it was. ``masks.py`` compares the start and result DEFs layer by
+rounds stops the script. The script then checks the whole joined bank with
+the router's rule check and the wiring check (opens, dead ends, rings,
+joints by metal alone; only a net left with one pin may keep dead ends),
+and that every cell is where and what it was. ``masks.py`` compares the start and result DEFs layer by
 layer and names the masks that changed, and fails if a clock or supply net
 changed. ``scripts/view_insertion.py`` checks that the ECO 3 bank's views
 publish the ECO bank's clock insertion delays value for value before the top

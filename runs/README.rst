@@ -320,3 +320,13 @@ taps. A dash means the run did not measure it.
      - 0
      - -
      - ``route_knots.rst``
+   * - ECO 3 with the masks above M4 kept (commit ``cd9290b``: routing on M4 and below, 20 nets routed again only in their changed parts), recorded runs and flat timing
+     - bank ECO 3, top ECO 3
+     - sign-off, SIGNOFF OPEN (bank: mutants 25 of 30, pending; top: levels); masks M1 to M4 and V1 to V3 changed
+     - +29.0 (bank), +20.9 (top), flat +10.4
+     - 0
+     - +13.3 (bank), +10.6 (top), flat +10.6
+     - 0
+     - 0
+     - 1,389 (bank)
+     - ``eco3_bank.rst``

@@ -37,13 +37,13 @@ agg_bank-eco3,core_area_um2,4007.05
 agg_bank-eco3,die_area_um2,4290.37
 agg_bank-eco3,excepted_endpoints,0
 agg_bank-eco3,exceptions,2
-agg_bank-eco3,hold_slack_ns,0.013441
+agg_bank-eco3,hold_slack_ns,0.013283
 agg_bank-eco3,period_ns,1.111
-agg_bank-eco3,power_mw,67.8122
-agg_bank-eco3,setup_slack_ns,0.028362
+agg_bank-eco3,power_mw,67.812
+agg_bank-eco3,setup_slack_ns,0.029039
 agg_bank-eco3,synth_cells,5623
 agg_bank-eco3,timed_endpoints,10886
-agg_bank-eco3,wire_length_um,68425
+agg_bank-eco3,wire_length_um,68594.6
 quelea_agg,bench_peak_rows_pct,100
 quelea_agg,bench_skewed_set7_share_pct,4.2
 quelea_agg,bench_sustained_rows_pct,57.9
@@ -87,7 +87,7 @@ quelea_agg-eco3,exceptions,10
 quelea_agg-eco3,hold_slack_ns,0.010647
 quelea_agg-eco3,max_delays_ns,1.111
 quelea_agg-eco3,period_ns,1.111
-quelea_agg-eco3,power_mw,565.183
+quelea_agg-eco3,power_mw,565.182
 quelea_agg-eco3,setup_slack_ns,0.020906
 quelea_agg-eco3,synth_cells,52564
 quelea_agg-eco3,timed_endpoints,71175

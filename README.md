@@ -14,7 +14,8 @@ AXI4-Stream in the 750 MHz NoC clock through an asynchronous FIFO.
 clusters in the bank, thirteen along the top's spine) and a third
 revision, ECO 3: the count saturates at 2^32 - 1 and sets the overflow
 flag, made in metal and vias alone on the spares of the routed ECO bank, so
-it needs new masks for the bank's M1 to M6 and V1 to V5 only. Both levels
+it needs new masks for the bank's M1 to M4 and V1 to V3 only (M1 to M6 and
+V1 to V5 in the release's layout; see "After the release" below). Both levels
 were laid out again from committed files with the spares, and ECO 2 and
 ECO 1 were made again on them. In the recorded whole runs `agg_bank`,
 `agg_bank-eco`, `quelea_agg` and `quelea_agg-eco` end in SIGNOFF PASS, and
@@ -30,6 +31,16 @@ two steps. So the ECO 3 revision is not signed off, and `make signoff`
 does not end clean at this release. `VERSION` reads 1.2 and `RELEASE.rst`
 is its note. Release 1.1 (commit `814efc9`) is rebuilt as `RELEASE.rst`
 says.
+
+**After the release.** ECO 3's layout script now keeps the bank's wire
+above M4 (commit `cd9290b`, `runs/eco3_bank.rst`): every net that it routes
+again stays on M4 and below, and the 20 nets whose wire reaches higher are
+routed again only in their parts whose pins change, below the wire that
+stays. So V4, M5, V5 and M6 no longer change. The netlist is the same; the
+recorded whole runs of `agg_bank-eco3` and `quelea_agg-eco3` on the new
+layout gave the same verdicts (OPEN on the mutant bar and on levels) with
+bank setup +29.0 ps and hold +13.3 ps, and the top's figures unchanged.
+The other four designs' layouts do not change.
 
 ## Targets
 
@@ -67,7 +78,7 @@ and after for the tops), which each release run compared with
 | spare cells | a cluster large enough for ECO 3, room in every cluster; about 1% at the top | bank 197 gates and 8 flops in 4 clusters; top 780 gates and 52 flops in 13 (1.2%) | `make check-spares-routed`, `runs/spares_relay.rst` |
 | ECO 2 (bank) | at most 250 cells added, 500 moved, proved, signed off | 105 added, 1 removed, 0 moved; SBY proof on z3; equivalent; SIGNOFF PASS; no spare used | `runs/eco_bank.rst` |
 | ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved; equivalent; SIGNOFF PASS (recorded); no spare used | `runs/eco_top.rst` |
-| ECO 3 (count) | metal only on spares, same clock insertion, proved, signed off | 0 cells added, removed, moved or resized; 60 spares; masks M1 to M6 and V1 to V5; insertion within 0.54 ps; SBY proof on z3; equivalent; bank SIGNOFF OPEN on mutants (pending), SIGNOFF FAIL on them with `--release`; ECO 3 top OPEN, and FAIL with `--release`, only on its levels check | `runs/eco3_bank.rst`, `runs/release.rst` |
+| ECO 3 (count) | metal only on spares, same clock insertion, proved, signed off | 0 cells added, removed, moved or resized; 60 spares; masks M1 to M4 and V1 to V3 since `cd9290b` (release layout: M1 to M6, V1 to V5); insertion within 0.09 ps (release layout: 0.54 ps); SBY proof on z3; equivalent; bank SIGNOFF OPEN on mutants (pending), SIGNOFF FAIL on them with `--release`; ECO 3 top OPEN, and FAIL with `--release`, only on its levels check | `runs/eco3_bank.rst`, `runs/release.rst` |
 | skewed keys | lowest set's share before and after ECO 1 | set 7: 4.2% base, 16.7% ECO; longest waits per set in `runs/alloc_order_bench.rst` | bench, test=skewed; `make bench-waits` |
 | sign-off | SIGNOFF PASS at every level, every revision | with `--release`: bank, bank ECO, top and top ECO PASS; bank ECO 3 FAIL (mutants, pending) and top ECO 3 FAIL (levels); recorded: the same four PASS, the ECO 3 pair OPEN | release runs at `19bfc14`; recorded runs |
 
@@ -111,9 +122,14 @@ derated by 10%, so every figure that includes them is an estimate.
   `runs/eco_top.rst` and `runs/eco3_bank.rst`. The faults of 19 and 26 are
   killed by the own run `make bench-mutant-sums`, that of 28 by `make
   bench-mutant-count`.
-- **ECO 3 masks**: the 32 count nets are routed again whole, and 20 of them
-  end on M6, so M5, M6, V4 and V5 change with M1 to M4; the router cannot
-  edit a net in part.
+- **ECO 3 masks**: M1 to M4 and V1 to V3 change (commit `cd9290b`; the
+  release's layout at `19bfc14` changed M1 to M6 and V1 to V5). Holding M4
+  as well, with M3 as the top layer, was tried and did not route clean (7
+  rule markers and 29 dead ends after three rounds). The tie net
+  `spare_count_tie46_low` has no spare input left but keeps its wire, M5
+  included, with 10 dead ends. Routing on M4 and below cost 170 um of wire
+  and 2.5 to 13 ps on the count's and the flag's own paths, which keep at
+  least +45.1 ps at SS (`runs/eco3_bank.rst`).
 - **Knot rounds in the route steps** were tried after the release, on
   routes cut short (`make probe-route-knots`, `make probe-route-knots-top`,
   `runs/route_knots.rst`): at the bank the release's two rounds of new
