@@ -45,6 +45,8 @@ the base databases.
    * - ``upper_wire.tcl``
      - keeps the wire above M4 of a net whose pins ECO 3 changes, and routes
        only its changed parts below, so that the masks above M4 stay
+   * - ``eco3_picture.py``
+     - picture of a routed ECO's changed wiring by layer
    * - ``count_paths.tcl``
      - ECO 3's count paths at SS in OpenSTA, on a sign-off run's netlist and
        extraction
@@ -152,6 +154,9 @@ Make targets
        and its views with the insertion check
    * - ``eco3-top``
      - GDS of the ECO top's layout with the ECO 3 banks
+   * - ``eco3-picture``
+     - picture of ECO 3's changed wiring (``eco3_picture.py``), copied to
+       ``doc/images/agg_bank_eco3.png``
    * - ``signoff-eco3-bank``, ``signoff-eco3-top``
      - sign-off of both (``signoff/agg_bank_eco3.toml``,
        ``signoff/quelea_agg_eco3.toml``)

@@ -161,6 +161,16 @@ $(ECO3_BANK)/final.gds: $(ECO3_BANK)/final_gds.stamp
 	$(PIN) $(PYTHON) flow/gds.py agg_bank $(ECO3_BANK)/final.def $@ > $(ECO3_BANK)/final_gds.log 2>&1 \
 	  || { tail -20 $(ECO3_BANK)/final_gds.log; exit 1; }
 
+# picture of ECO 3's wiring: the changed nets' wires on M1 to M4 by layer,
+# their kept wires on M5 and M6 in white, the register files and the count
+# cluster (doc/images/agg_bank_eco3.png is a copy)
+.PHONY: eco3-picture
+eco3-picture: $(ECO3_BANK)/eco3_change.png
+
+$(ECO3_BANK)/eco3_change.png: $(ECO3_BANK)/final.def $(ECO_BANK)/final.def eco/eco3_picture.py eco/masks.py
+	$(PIN) $(PYTHON) eco/eco3_picture.py $(ECO_BANK)/final.def $(ECO3_BANK)/final.def $@ \
+	  --cluster 61.8,20.8,67.9,27.3 --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
 # equivalence of the ECO 3 bank with its patched RTL
 $(ECO3_BANK)/equiv.log: $(ECO3_BANK)/final.v $(ECO3_BANK)/1_synth.v
 	$(ECO_EQUIV) --top agg_bank --clock clk_core --netlist $(ECO3_BANK)/final.v --stages $(ECO3_BANK)/1_synth.stages \

@@ -105,7 +105,16 @@ Since commit cd9290b the script keeps the masks above M4
    masks: PASS
 
 So ECO 3 now needs new masks for M1 to M4 and V1 to V3 of the bank, seven
-in place of eleven. Four forms were tried on a copy of the start before
+in place of eleven.
+
+.. image:: ../doc/images/agg_bank_eco3.png
+   :alt: the 199 changed nets of ECO 3 over the bank: wires on M1 to M4 by layer, kept wires on M5 and M6 in white
+
+The picture (``make eco3-picture``, ``eco/eco3_picture.py``, from the two
+DEFs of the run above) draws the 199 changed nets over the bank: M1 blue,
+M2 green, M3 red and M4 orange, and their wires on M5 and M6, which stay,
+in white; grey boxes are the six register files and the magenta box the
+count cluster. Four forms were tried on a copy of the start before
 this one, and one with a lower top layer after it, each in about 25 s and
 each read from ``eco/masks.py`` and the router's report, not by a sign-off
 run:
