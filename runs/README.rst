@@ -330,3 +330,13 @@ taps. A dash means the run did not measure it.
      - 0
      - 1,389 (bank)
      - ``eco3_bank.rst``
+   * - the release command again, clean checkout at ``3bef97b`` (ECO 3 with the masks above M4 kept): ``make signoff SIGNOFF_FLAGS=--release PHASED=1``
+     - all six designs
+     - sign-off (release): four SIGNOFF PASS; bank ECO 3 FAIL (mutants), top ECO 3 FAIL (levels); own checks pass
+     - +20.9 (top), +80.5 (bank), +29.0 (bank ECO 3)
+     - 0
+     - +10.6 (top), +13.1 (bank), +13.3 (bank ECO 3)
+     - 0
+     - 0
+     - 12,810 (top)
+     - ``release.rst``

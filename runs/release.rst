@@ -1,6 +1,89 @@
 Release 1.2: sign-off from a clean checkout
 ===========================================
 
+The release command again at 3bef97b
+------------------------------------
+
+After the release, ECO 3's layout script was changed to keep the bank's
+masks above M4 (commit ``cd9290b``, record "ECO 3 in metal", section "Masks
+and clock"), and the two ECO 3 designs were recorded again (``3bef97b``).
+A clean clone at ``3bef97b`` with an empty ``build/`` (a link to a new
+folder under ``/var/cache``) then ran, on 2026-12-25 from 18:38 to 20:32,
+
+::
+
+   make signoff SIGNOFF_FLAGS=--release PHASED=1
+
+in 1 h 53 min. ``signoff-layouts`` rebuilt every layout and view from the
+committed files. Every DEF equals the working checkout's byte for byte;
+those of the base and ECO banks and tops also equal the release's at
+``19bfc14``, so only the ECO 3 bank's layout differs from the release's.
+Its GDS holds the same shapes as the working checkout's (KLayout's layout
+comparison); the files differ in their dates. Its mask list reads
+``changed V1 M1 V2 M2 V3 M3 M4; unchanged V4 V5 M5 M6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (ps)
+     - hold (ps)
+     - power (mW)
+     - record
+   * - ``agg_bank --release``
+     - SIGNOFF PASS, 29 passed
+     - +80.5
+     - +13.1
+     - 67.7
+     - 17 of 17
+   * - ``agg_bank-eco --release``
+     - SIGNOFF PASS, 30 passed
+     - +29.0
+     - +13.4
+     - 67.8
+     - 17 of 17
+   * - ``agg_bank-eco3 --release``
+     - SIGNOFF FAIL: mutants; 29 passed
+     - +29.0
+     - +13.3
+     - 67.8
+     - 17 of 17
+   * - ``quelea_agg --release``
+     - SIGNOFF PASS, 30 passed
+     - +20.9
+     - +10.6
+     - 562.8
+     - 18 of 18
+   * - ``quelea_agg-eco --release``
+     - SIGNOFF PASS, 31 passed
+     - +20.9
+     - +10.6
+     - 565.1
+     - 18 of 18
+   * - ``quelea_agg-eco3 --release``
+     - SIGNOFF FAIL: levels; 29 passed
+     - +20.9
+     - +10.6
+     - 565.2
+     - 18 of 18
+
+The verdicts are the release's: ``agg_bank-eco3`` failed its mutant bar
+alone (25 of 30, survivors 1, 5, 11, 13 and 19; control 19 of 20, survivor
+109) and ``quelea_agg-eco3``
+its levels check alone. Every own check passed; flat timing of the ECO 3
+revision read setup +10.4 ps at SS (inside the banks +31.7 ps) and hold
++10.6 ps at FF, and the ECO 3 bank's published insertion was within 0.09 ps
+of the ECO bank's. ``make signoff`` ended as at the release:
+
+::
+
+   signoff: failed: signoff-eco3-bank signoff-eco3-top
+   make: *** [signoff.mk:43: signoff] Error 1
+
+So the ECO 3 revision is still not signed off, and ``make signoff`` still
+does not end clean.
+
 Release runs
 ------------
 

@@ -40,14 +40,21 @@ stays. So V4, M5, V5 and M6 no longer change. The netlist is the same; the
 recorded whole runs of `agg_bank-eco3` and `quelea_agg-eco3` on the new
 layout gave the same verdicts (OPEN on the mutant bar and on levels) with
 bank setup +29.0 ps and hold +13.3 ps, and the top's figures unchanged.
-The other four designs' layouts do not change.
+The other four designs' layouts do not change. `make signoff
+SIGNOFF_FLAGS=--release PHASED=1` from a clean checkout of `3bef97b` ended
+as at the release: four designs SIGNOFF PASS, the ECO 3 pair SIGNOFF FAIL
+on the same two checks, every own check passing (`runs/release.rst`,
+section "The release command again at 3bef97b").
 
 ## Targets
 
-Figures of release 1.2 come from the release runs of `make signoff
-SIGNOFF_FLAGS=--release PHASED=1` at the release commit `19bfc14`, on
-layouts rebuilt there from a clean checkout, with flat timing and the clock
-figures from the same command (`runs/release.rst`). They equal the recorded
+Figures come from the release runs of `make signoff
+SIGNOFF_FLAGS=--release PHASED=1` at `3bef97b`, on layouts rebuilt there
+from a clean checkout, with flat timing and the clock figures from the same
+command (`runs/release.rst`). Those of the base and ECO revisions equal the
+release runs' at the release commit `19bfc14`; the ECO 3 bank's and the
+ECO 3 flat timing come from its layout of `cd9290b` (at `19bfc14`: bank
+setup +28.4 ps, hold +13.4 ps, flat +9.2 ps). They equal the recorded
 whole runs of the preparation (bank levels laid out at commit `de9a916`,
 tops at `ccfc1f8`, runs recorded at `50c5ecd` for the banks and `3959bcc`
 and after for the tops), which each release run compared with
@@ -55,10 +62,10 @@ and after for the tops), which each release run compared with
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +80.5 ps, bank ECO +29.0 ps, bank ECO 3 +28.4 ps; top, top ECO and top ECO 3 +20.9 ps; flat at SS: base +10.4 ps, ECO +10.3 ps, ECO 3 +9.2 ps | sign-off runs; flat timing |
+| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +80.5 ps, bank ECO +29.0 ps, bank ECO 3 +29.0 ps; top, top ECO and top ECO 3 +20.9 ps; flat at SS: base +10.4 ps, ECO +10.3 ps, ECO 3 +10.4 ps | sign-off runs; flat timing |
 | clk_noc | 750 MHz, asynchronous | met in both modes at all three tops | top sign-off runs |
 | scan shift | 100 MHz | met at the bank and the top in every revision | sign-off runs (shift mode) |
-| hold | SS and FF, 8 ps uncertainty | bank +13.1 ps, bank ECO +13.4 ps, bank ECO 3 +13.4 ps; top, top ECO and top ECO 3 +10.6 ps; flat at FF +10.6 ps | sign-off runs; flat timing |
+| hold | SS and FF, 8 ps uncertainty | bank +13.1 ps, bank ECO +13.4 ps, bank ECO 3 +13.3 ps; top, top ECO and top ECO 3 +10.6 ps; flat at FF +10.6 ps | sign-off runs; flat timing |
 | row I/O | 610 ps outside, in and out | within budget (all three tops) | top sign-off runs |
 | result I/O | 535 ps outside on clk_noc | within budget (all three tops) | top sign-off runs |
 | port-register skew | 5% of the period | bank 5.6 ps; top 17.6 ps (clk_core, SS) | sign-off runs (clocks) |
@@ -80,7 +87,7 @@ and after for the tops), which each release run compared with
 | ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved; equivalent; SIGNOFF PASS (recorded); no spare used | `runs/eco_top.rst` |
 | ECO 3 (count) | metal only on spares, same clock insertion, proved, signed off | 0 cells added, removed, moved or resized; 60 spares; masks M1 to M4 and V1 to V3 since `cd9290b` (release layout: M1 to M6, V1 to V5); insertion within 0.09 ps (release layout: 0.54 ps); SBY proof on z3; equivalent; bank SIGNOFF OPEN on mutants (pending), SIGNOFF FAIL on them with `--release`; ECO 3 top OPEN, and FAIL with `--release`, only on its levels check | `runs/eco3_bank.rst`, `runs/release.rst` |
 | skewed keys | lowest set's share before and after ECO 1 | set 7: 4.2% base, 16.7% ECO; longest waits per set in `runs/alloc_order_bench.rst` | bench, test=skewed; `make bench-waits` |
-| sign-off | SIGNOFF PASS at every level, every revision | with `--release`: bank, bank ECO, top and top ECO PASS; bank ECO 3 FAIL (mutants, pending) and top ECO 3 FAIL (levels); recorded: the same four PASS, the ECO 3 pair OPEN | release runs at `19bfc14`; recorded runs |
+| sign-off | SIGNOFF PASS at every level, every revision | with `--release`: bank, bank ECO, top and top ECO PASS; bank ECO 3 FAIL (mutants, pending) and top ECO 3 FAIL (levels); recorded: the same four PASS, the ECO 3 pair OPEN | release runs at `3bef97b` (and `19bfc14`); recorded runs |
 
 Timing through the register files rests on their typical-only Liberty,
 derated by 10%, so every figure that includes them is an estimate.
@@ -88,9 +95,9 @@ derated by 10%, so every figure that includes them is an estimate.
 ## Open items
 
 - **`make signoff` does not end clean at release 1.2.** The release runs
-  at `19bfc14` (`runs/release.rst`) failed `signoff-eco3-bank` on the
-  mutant bar below and `signoff-eco3-top` on its levels check, which reads
-  that bank's report; every other check of both ECO 3 designs, the four
+  at `19bfc14` and again at `3bef97b` (`runs/release.rst`) failed
+  `signoff-eco3-bank` on the mutant bar below and `signoff-eco3-top` on its
+  levels check, which reads that bank's report; every other check of both ECO 3 designs, the four
   other designs and every own check passed. The release's aim, all six designs
   SIGNOFF PASS with `--release`, is not met. CI passed on clean
   clones of `19bfc14`, `b297b71`, `390b097` (the bank route step's knot
