@@ -101,8 +101,10 @@ derated by 10%, so every figure that includes them is an estimate.
   other designs and every own check passed. The release's aim, all six designs
   SIGNOFF PASS with `--release`, is not met. CI passed on clean
   clones of `19bfc14`, `b297b71`, `390b097` (the bank route step's knot
-  rounds) and `7103bf1` (the same rounds in the top's route step) with an
-  empty HOME (16 passed, 0 failed, 12, 9, about 14 and 10 min).
+  rounds), `7103bf1` (the same rounds in the top's route step) and
+  `1636219` (ECO 3 with the masks above M4 kept; later commits change only
+  documents) with an empty HOME (16 passed, 0 failed, 12, 9, about 14, 10
+  and 8 min).
 - **ECO 3 bank's mutant check** (`signoff/pending`): sign-off's draw catches
   25 of 30 against 26. Survivor 1 holds the forwarded count's saturation off
   and shows only on a count within 16 of 2^32, which sign-off's bench cannot
