@@ -84,6 +84,11 @@ of the ECO bank's. ``make signoff`` ended as at the release:
 So the ECO 3 revision is still not signed off, and ``make signoff`` still
 does not end clean.
 
+``make handoff CPUS=0-13`` then ran in the same clone: 53 files in
+``build/handoff`` with their manifest, the ECO 3 bank's netlist, GDS, LEF
+and timing views among them, each naming ``3bef97b``. The pin orders and
+port budgets that it wrote equal ``doc/pins`` below their first line.
+
 Release runs
 ------------
 
