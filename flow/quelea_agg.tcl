@@ -124,5 +124,8 @@ set cts_setup_margin 20
 set cts_hold_margin 10
 
 # global routing
-set route_setup_margin 10
+# Repair keeps 30 ps in hand on the global routes, which read the row input
+# paths about 10 ps slower than the extracted wires. With 10 ps those paths
+# came out at +34 ps at SS, with 30 ps at +66 ps and slightly less cell area.
+set route_setup_margin 30
 set route_hold_margin 10

@@ -47,6 +47,18 @@ write_verilog $results/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef
+
+# constraints again
+# Port budgets count from the register nearest the mean clock arrival, which
+# is only known on the extracted wires.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+set_mode shift
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+set_mode func
+
 report_worst_slack -max -digits 1 > $results/final.timing
 report_tns -max -digits 1 >> $results/final.timing
 report_worst_slack -min -digits 1 >> $results/final.timing

@@ -19,6 +19,20 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
+# Port budgets take the register nearest the mean clock arrival as the
+# constraints are read, so they are read again whenever the tree or its
+# wires change.
+proc read_constraints_again {} {
+  set ::clock_tree_built 1
+  set_mode func
+  read_sdc $::flow_sdc
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  read_sdc $::shift_sdc
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 # spine buses
 # Repair and the tree leave many short nets behind buffers that took over
 # their driver's layers. Each net is given back the design's layers, and the
@@ -189,7 +203,16 @@ foreach leaf $largest_leaves {
   incr split
 }
 puts "route: $split clock leaves split"
+
+# The split leaves' new nets have no global route until the incremental
+# session ends, and repair would time them without wire. They are routed
+# first, and the budgets are taken again on the finished tree.
+global_route -end_incremental
 estimate_parasitics -global_routing
+read_constraints_again
+
+# repair
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
@@ -212,7 +235,11 @@ if {$violations} {
 }
 
 # timing on extracted wires
+# The timer takes the extraction from a parasitics file only.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/7_route.spef
+read_spef $results/7_route.spef
+read_constraints_again
 report_worst_slack -max -digits 1 > $results/7_route.timing
 report_tns -max -digits 1 >> $results/7_route.timing
 report_worst_slack -min -digits 1 >> $results/7_route.timing
