@@ -12,7 +12,7 @@ include tools/bench.mk
 BENCH_OUT ?= build/bench
 BENCH_SEEDS ?= 1 2 3
 
-.PHONY: bench-waits bench-mutant-order bench-skewed-sweep
+.PHONY: bench-waits bench-mutant-order bench-skewed-sweep bench-bank-load
 
 # sources
 # The RTL's clock gate is the kit's cell, so its model is read too. It goes
@@ -41,6 +41,25 @@ bench-waits: $(ECO)/rtl/patched
 	  done; \
 	done; \
 	exit $$status
+
+# load at the bank ports in the workload run
+# The monitor binds into quelea_tb and prints its bank_load lines when the
+# run ends. The target fails without them, without the run's BENCH PASS, and
+# when the monitor's model of the ways disagrees with the partials or the
+# flushed entries.
+BANK_LOAD = $(BENCH_OUT)/bank_load
+
+bench-bank-load:
+	@mkdir -p $(BANK_LOAD)
+	@printf '%s\n' $(BENCH_BASE_RTL) tb/quelea_tb_pkg.sv tb/quelea_tb.sv tests/bank_load_monitor.sv $(BENCH_CELL_MODEL) \
+	  > $(BANK_LOAD)/files.f
+	@$(call bench_run,$(BANK_LOAD)/files.f,quelea_tb,1) +test=workload +seed=1 > $(BANK_LOAD)/run.log 2>&1 \
+	  && grep -q "^BENCH PASS" $(BANK_LOAD)/run.log \
+	  || { echo "workload run failed, see $(BANK_LOAD)/run.log"; exit 1; }
+	@grep "^bank_load" $(BANK_LOAD)/run.log > $(BANK_LOAD)/load.txt \
+	  || { echo "the monitor printed nothing, see $(BANK_LOAD)/run.log"; exit 1; }
+	@cat $(BANK_LOAD)/load.txt
+	@! grep -q "^bank_load model" $(BANK_LOAD)/load.txt
 
 # fixed-order mutant of the ECO allocator
 # lane_beats ignores descending, so both orders are ascending. The ECO bench's
