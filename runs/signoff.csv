@@ -47,35 +47,35 @@ agg_bank-eco3,wire_length_um,68594.6
 quelea_agg,bench_peak_rows_pct,100
 quelea_agg,bench_skewed_set7_share_pct,4.2
 quelea_agg,bench_sustained_rows_pct,57.9
-quelea_agg,cell_area_um2,12810.5
+quelea_agg,cell_area_um2,12873.5
 quelea_agg,core_area_um2,70574.3
 quelea_agg,die_area_um2,71787.7
 quelea_agg,excepted_endpoints,1128
 quelea_agg,exceptions,10
-quelea_agg,hold_slack_ns,0.010647
+quelea_agg,hold_slack_ns,0.011098
 quelea_agg,max_delays_ns,1.111
 quelea_agg,period_ns,1.111
-quelea_agg,power_mw,562.788
-quelea_agg,setup_slack_ns,0.020892
+quelea_agg,power_mw,563.024
+quelea_agg,setup_slack_ns,0.065908
 quelea_agg,synth_cells,52633
 quelea_agg,timed_endpoints,71173
-quelea_agg,wire_length_um,740325
+quelea_agg,wire_length_um,741615
 quelea_agg-eco,bench_peak_rows_pct,100
 quelea_agg-eco,bench_skewed_set7_share_pct,16.7
 quelea_agg-eco,bench_sustained_rows_pct,62.4
-quelea_agg-eco,cell_area_um2,12810.6
+quelea_agg-eco,cell_area_um2,12873.6
 quelea_agg-eco,core_area_um2,70574.3
 quelea_agg-eco,die_area_um2,71787.7
 quelea_agg-eco,excepted_endpoints,1130
 quelea_agg-eco,exceptions,10
-quelea_agg-eco,hold_slack_ns,0.010647
+quelea_agg-eco,hold_slack_ns,0.011098
 quelea_agg-eco,max_delays_ns,1.111
 quelea_agg-eco,period_ns,1.111
-quelea_agg-eco,power_mw,565.143
-quelea_agg-eco,setup_slack_ns,0.020906
+quelea_agg-eco,power_mw,565.396
+quelea_agg-eco,setup_slack_ns,0.065908
 quelea_agg-eco,synth_cells,52564
 quelea_agg-eco,timed_endpoints,71175
-quelea_agg-eco,wire_length_um,740312
+quelea_agg-eco,wire_length_um,741603
 quelea_agg-eco3,bench_peak_rows_pct,100
 quelea_agg-eco3,bench_skewed_set7_share_pct,16.7
 quelea_agg-eco3,bench_sustained_rows_pct,62.4
