@@ -24,6 +24,12 @@ planned grid. The fixes of these ten findings are proposed and not yet made.
 DR-33 came with the specification of ECO 3 in release 1.2. It lists the
 cases that the new change must settle, each with its proof or test.
 
+DR-34 to DR-40 came with the bank's contract at its own ports in release
+1.3 (the interface, section "Bank interface"). Until then every bank design
+was tested through the top's bench, so the bank's inputs only ever saw what
+the top's logic sends. Each row names the run of the bank's own bench
+(``agg_bank_tb``) that holds the bank to that part of the contract.
+
 Bench runs are named by their ``test`` plusarg. Own scripts are the project's
 checks beside the sign-off command, and sign-off checks are named as the
 command names them.
@@ -471,6 +477,81 @@ command names them.
        faults in the RTL, and on a flag that no longer clears at a
        trailer (since release 1.2's ECO 3 top run). A saturation inside a flush or in a trailer's own
        cycle cannot be reached at the ports and rests on the proof.
+   * - DR-34
+     - serious
+     - The bank's reset is registered, so it ends one edge after ``rst_n``
+       rises. A spill credit sampled at that edge, left over from a chain
+       stage that is reset in the same cycle, would give the bank a fifth
+       credit if the port register took it, and a fifth beat could then
+       overrun the chain stage's four-entry buffer.
+     - The interface gives the window in which every input is ignored
+       (edge 1 after ``rst_n`` falls up to edge 1 after it rises), the
+       window in which the top sends no update or flush (until
+       ``ctl_idle`` first rises), and that a later spill credit answers
+       only a beat sent after the reset.
+     - Bench runs ``test=reset`` (``rst_n`` alone in mid-traffic, with
+       updates, spill credits and flushes offered in the window up to its
+       last edge, the first update in the cycle after ``ctl_idle`` rises,
+       and at most four beats sent with credits held back) and
+       ``test=reset_min``.
+   * - DR-35
+     - moderate
+     - The minimum length of ``rst_n`` at the bank was given only at the
+       top's ports (16 cycles of each clock).
+     - The bank needs one edge at which ``rst_n`` is sampled low, and its
+       outputs are low from edge 2 after ``rst_n`` falls, from any start
+       state.
+     - Bench run ``test=reset_min``, and gate-level simulation of every run
+       from random starts (sign-off's gatesim check).
+   * - DR-36
+     - moderate
+     - The edges of ``upd_credit`` were given only as a loop of eight
+       cycles, so a top that counts credits could not be checked against
+       them.
+     - An update placed in a way returns its credit at *t* + 2, a partial
+       at the edge at which it is sent, and credits that fall due together
+       are paid one a cycle.
+     - Every run checks ``upd_credit`` at every edge against a count of
+       what is owed; ``test=spill`` and ``test=forward`` make two fall due
+       together.
+   * - DR-37
+     - serious
+     - The top's drain counts on ``ctl_idle``, but the interface did not
+       give the edge at which it rises after the last update, after the
+       last spill credit or after a flush.
+     - The interface gives the exact condition for ``ctl_idle`` at every
+       edge and a table of its edges.
+     - Every run checks ``ctl_idle`` at every edge from edge 2 after
+       ``rst_n`` falls.
+   * - DR-38
+     - moderate
+     - What the bank does with an input in each state (valid clear, idle,
+       updates in flight, flush sweep, trailer waiting for room) was not
+       written down, nor what the top must not send then.
+     - A table of inputs by state, and the rules for the top as conditions
+       on the edge at which an input is sampled.
+     - The bench sends only what the rules allow and checks every output.
+       Runs ``test=flush`` (a flush after partials have left and while
+       their spill credits are out, one with none, and one of an empty
+       table) and ``test=random``.
+   * - DR-39
+     - moderate
+     - The order and timing of the flush beats and the trailer's fields
+       were not given at the bank's ports.
+     - The sweep sends positions 0 to 255 (way 0 before way 1 of each
+       index), one a cycle while the queue has room, and the trailer
+       carries the number of entries sent and the flag.
+     - Runs ``test=flush``, ``test=workload`` and ``test=random``
+       compare every beat with the bench's reference table.
+   * - DR-40
+     - moderate
+     - The sums and counts cannot reach their bounds from the bank's ports
+       in a run of the bench's length.
+     - The bank's bench checks in every revision that nothing saturates
+       and that no trailer's flag is set below the bounds. The bounds
+       themselves stay with the preloaded runs.
+     - Every run of the bank's bench; ``make bench-wide-sums`` and
+       ``make bench-mutant-count`` for the bounds (DR-33).
 
 Status of DR-23 to DR-32 after the closure pass:
 

@@ -423,6 +423,256 @@ stage. Only then is ``ctl_flush`` sent.
 Valid clear. After ``rst_n`` rises the bank writes invalid keys into all
 128 indexes of both ways; ``ctl_idle`` is low until it has finished.
 
+Edges at the bank's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the rest of this section every edge is a rising edge of ``clk_core``. An
+input is sampled at an edge when it is high in the cycle just before that edge.
+An output rises, or is high, at an edge when it is high in the cycle just
+after that edge, so the top sees it at the next edge. Edges after ``rst_n`` falls or rises are counted
+as in the recovery tables under "Resets": edge 1 is the first edge that samples
+the new level. Within one reset period we name the reference edges as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - edge
+   * - *t*
+     - ``upd_valid`` is sampled high
+   * - *f*
+     - ``ctl_flush`` is sampled high
+   * - *c*
+     - ``spl_credit`` is sampled high
+   * - *s*
+     - ``spl_valid`` rises with a beat
+
+Bank reset
+~~~~~~~~~~
+
+``rst_n`` passes through the port register like every other input, so the
+bank's own reset follows the pin by one edge. One edge at which ``rst_n`` is
+sampled low resets every control register of the bank, which makes one edge
+the bank's minimum reset length. The key arrays need no longer reset because
+the valid clear rewrites them afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - at the bank's ports
+   * - 1 after ``rst_n`` falls
+     - The outputs still follow the traffic from before the reset. Inputs
+       sampled here are dropped.
+   * - 2 after ``rst_n`` falls
+     - ``upd_credit``, ``spl_valid`` and ``ctl_idle`` are low, from any start
+       state. They stay low while ``rst_n`` is low.
+   * - 1 after ``rst_n`` rises
+     - The bank is reset once more and inputs sampled here are ignored. After a
+       reset of one edge this is also edge 2 after the fall.
+   * - 2 after ``rst_n`` rises
+     - First edge at which an input is taken. The valid clear runs up to
+       edge 128.
+   * - 129 after ``rst_n`` rises
+     - ``ctl_idle`` rises.
+   * - 130 after ``rst_n`` rises
+     - Earliest edge for the first update or ``ctl_flush``.
+
+The bank ignores every input sampled from edge 1 after ``rst_n`` falls up to
+and including edge 1 after it rises. The top may drive ``upd_valid``,
+``spl_credit`` and ``ctl_flush`` in that window, and nothing is taken or
+counted. Whatever was in flight when ``rst_n`` fell is lost. The bank then
+holds four spill credits again, and the top holds eight update credits again.
+
+From edge 2 after the rise the bank takes its inputs, but the top must not send
+an update or ``ctl_flush`` until it has seen ``ctl_idle`` high. A spill credit
+sampled after the reset may only answer a beat sent after the reset. The chain
+stage in front of the bank is reset with it, so it never returns a credit for
+an older beat.
+
+``upd_credit``, ``spl_valid`` and ``ctl_idle`` are defined at every edge from
+edge 2 after ``rst_n`` falls, also in a netlist that starts from random register
+values. After the rise ``ctl_idle`` is low until edge 129, and ``upd_credit``
+and ``spl_valid`` stay low until the top sends traffic.
+
+Rules for the top
+~~~~~~~~~~~~~~~~~
+
+A flush is open from the edge *f* at which its ``ctl_flush`` is sampled up to
+and including the edge *s* at which ``spl_valid`` rises with its trailer. An
+input may be sampled high at edge *e* only under the condition in this table.
+All counts start after the reset window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - may be sampled high at edge *e* when
+   * - ``upd_valid``
+     - ``ctl_idle`` has risen since the reset at an edge before *e*, no flush
+       is open at *e*, and the top holds a credit. That is, the updates
+       sampled up to and including *e* are at most eight more than the
+       ``upd_credit`` pulses up to *e* - 1.
+   * - ``ctl_flush``
+     - ``ctl_idle`` has risen since the reset at an edge before *e*, no flush
+       is open at *e*, no update is sampled at *e*, and all eight credits are
+       home. That is, every update sampled before *e* has had its
+       ``upd_credit`` pulse at *e* - 1 or earlier.
+   * - ``spl_credit``
+     - The ``spl_credit`` pulses sampled after the reset, up to and including
+       *e*, are no more than the beats sent after the reset up to *e* - 1. So
+       at most four credits are outstanding, and each answers a beat already
+       sent.
+
+The first update after a reset can therefore be sampled at edge 130 after the
+rise, and the first update after a flush at *s* + 1, where *s* is the edge
+of its trailer. An update
+placed at *t* lets ``ctl_flush`` follow at *t* + 3. The bank does not need
+``ctl_idle`` before a flush, and spill credits may still be outstanding. The
+flush's beats then queue behind the beats already waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state of the bank
+     - ``upd_valid``
+     - ``ctl_flush``
+     - ``spl_credit``
+   * - valid clear
+     - must not be sent
+     - must not be sent
+     - must not be sent
+   * - idle (``ctl_idle`` high)
+     - taken
+     - starts the sweep
+     - must not be sent
+   * - updates in flight
+     - taken while the top holds a credit
+     - only with all credits home
+     - returns one spill credit
+   * - flush sweep
+     - must not be sent
+     - must not be sent
+     - returns one spill credit
+   * - trailer waiting for queue room
+     - must not be sent
+     - must not be sent
+     - returns one spill credit
+
+Updates
+~~~~~~~
+
+The bank takes an update at every edge at which ``upd_valid`` is sampled high,
+and applies the updates in that order by the rules under "Table and
+aggregation". Every update sees the result of every update sampled before it,
+also the one sampled at the previous edge, because the pipeline forwards its
+writes. An update that is placed in a way returns its credit at *t* + 2. An
+update that finds both ways of its index taken by other keys enters the spill
+queue at *t* + 3 as a partial, and its credit falls due at the edge *s* at
+which that partial is sent. A partial carries kind 0, ``upd_key[50:48]`` as
+set, ``upd_key[47:0]`` as key, ``upd_sum`` extended with zeros to 64 bits,
+``upd_count`` and ``upd_max``.
+
+The bank counts the credits it owes. At every edge it adds the credits that
+fall due there (one for each placed update sampled two edges before, and one if
+``spl_valid`` rises with a partial), raises ``upd_credit`` when the total is
+not zero, and keeps the total less one. For example, a partial of an update
+sampled at *t* and an update placed at *t* + 2 both fall due at *t* + 4, and
+``upd_credit`` is high after *t* + 4 and after *t* + 5.
+
+Spill queue
+~~~~~~~~~~~
+
+Beats leave the queue in the order in which they entered it. ``spl_valid``
+rises at edge *e* with the oldest beat when the queue held a beat after edge
+*e* - 1 and the bank held a spill credit after edge *e* - 1. The bank holds
+four spill credits after the reset, spends one at each edge at which
+``spl_valid`` rises, and gains one at the edge after each edge at which
+``spl_credit`` is sampled. With a credit in hand a beat that enters the queue
+at edge *x* is sent at *x* + 1, and beats can be sent at consecutive edges.
+
+Flush sweep
+~~~~~~~~~~~
+
+The sweep reads the 256 positions *p* = 2\ *i* + *w* (way *w* of index *i*) in
+the order *p* = 0 to 255, so way 0 of an index comes before way 1. It sends
+every valid entry as a beat of kind 1 with its set, key, sum, count and
+maximum, and clears the entry. A second flush without updates in between
+therefore sends only a trailer with an entry count of 0. After position 255
+the bank sends the trailer. It has kind 2, set 0, the number of entries sent in
+this flush (0 to 256) in ``spl_data[13:5]``, the flag in ``spl_data[53]``
+(always 0 in the base revision) and 0 in every other bit.
+
+The sweep takes one position per cycle while the spill queue has room. The
+step for position 0 issues after edge *f* + 1, and each further step issues one
+edge after the previous one. A step issues after edge *x* only while the beats
+in the queue after *x*, plus one for a step or trailer that issued after
+*x* - 1, plus one for a valid entry or trailer that issued after *x* - 2, are
+fewer than eight. The trailer issues after the first edge following the step
+for position 255 at which the same holds. A valid entry or the trailer that
+issues after *x* enters the spill queue at *x* + 3. While spill credits come
+back in time the sweep therefore sends position *p* at *f* + 5 + *p* and the
+trailer at *f* + 261. A top that returns the credit of every beat at *s* + 2
+or earlier is fast enough for that.
+
+Idle flag
+~~~~~~~~~
+
+``ctl_idle`` is high after edge *e* exactly when all of these hold:
+
+* *e* is edge 129 or later after ``rst_n`` rose.
+* No update was sampled at *e* - 3, *e* - 2 or *e* - 1.
+* No flush was open at *e* - 1.
+* Every beat sent up to *e* - 1 had its spill credit sampled at *e* - 2 or
+  earlier, and ``spl_valid`` is low after *e*.
+* ``upd_credit`` is low after *e*.
+
+Edge counts
+~~~~~~~~~~~
+
+The counts below hold when nothing else is in flight, and a fall assumes
+that ``ctl_idle`` was high. A partial assumes an
+empty spill queue and a spill credit in hand, and the flush assumes that spill
+credits come back in time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - ``ctl_idle`` falls after an update
+     - *t* + 1
+   * - ``upd_credit`` is high for an update placed in a way
+     - *t* + 2
+   * - ``spl_valid`` is high with the partial of an update that finds both
+       ways taken
+     - *t* + 4
+   * - ``upd_credit`` is high for that partial
+     - *s* of the partial, here *t* + 4
+   * - ``ctl_idle`` rises after the last update, placed in a way
+     - *t* + 4
+   * - ``ctl_idle`` rises after the spill credit of the last beat (a
+       partial, or the trailer at the end of a flush)
+     - *c* + 2
+   * - ``ctl_idle`` falls after ``ctl_flush``
+     - *f* + 1
+   * - ``spl_valid`` is high with the entry at position *p*
+     - *f* + 5 + *p*
+   * - ``spl_valid`` is high with the trailer
+     - *f* + 261
+   * - ``ctl_idle`` rises after the reset
+     - 129 after ``rst_n`` rises
+
+Output validity
+~~~~~~~~~~~~~~~
+
+``upd_credit``, ``spl_valid`` and ``ctl_idle`` are meaningful at every edge
+from the one given under "Bank reset". Each cycle in which ``upd_credit`` is high
+returns one credit, and each cycle in which ``spl_valid`` is high carries one
+beat. ``spl_data`` is meaningful only in cycles in which ``spl_valid`` is high.
+In other cycles it may hold an old beat, or be unknown before the first beat
+after power-up.
+
 Resets
 ------
 
