@@ -1,9 +1,9 @@
 # Landing checks, run by .ci/run as `make ci`
 
-CI_STEPS = ci-model ci-function-top ci-skewed-bench ci-function-bank ci-place-bank ci-sdc-match ci-equiv-bank reset-x \
+CI_STEPS = ci-model ci-function ci-skewed-bench ci-place-bank ci-sdc-match ci-equiv-bank reset-x \
   ci-early-bank ci-early-top ci-floorplan-bank check-chains-bank check-spares-bank check-spares-bad check-vt scan-shift-bank
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(CI_STEPS) ci-function-top ci-function-bank
 
 # Each step runs even when an earlier one failed, and the closing line counts them.
 ci:
@@ -20,6 +20,12 @@ ci:
 ci-model:
 	python3 -m pytest -q model
 
+# The top's and the bank's benches run side by side, each on half the threads.
+CI_HALF = $(shell expr \( $(THREADS) + 1 \) / 2)
+
+ci-function:
+	@$(MAKE) --no-print-directory -j 2 ci-function-top ci-function-bank THREADS=$(CI_HALF)
+
 ci-function-top:
 	signoff run signoff/quelea_agg.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_quelea_agg
 
@@ -30,7 +36,7 @@ ci-skewed-bench:
 	$(MAKE) --no-print-directory bench-skewed-sweep SKEWED_SEEDS="13 19 34 61" SKEWED_OUT=build/bench/ci_skewed
 
 ci-function-bank:
-	signoff run signoff/agg_bank.toml --only lock,design --out build/signoff/ci_agg_bank
+	signoff run signoff/agg_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_agg_bank
 
 ci-place-bank: $(BANK)/5_place.odb
 

@@ -27,25 +27,9 @@
     "sync": true
   },
   "bench": {
-    "top": "quelea_tb",
+    "top": "agg_bank_tb",
     "files": [
-      "rtl/quelea_sync.sv",
-      "rtl/quelea_reset_sync.sv",
-      "rtl/quelea_intake.sv",
-      "rtl/quelea_control.sv",
-      "rtl/quelea_hash_lane.sv",
-      "rtl/quelea_lane_fifo.sv",
-  "rtl/quelea_allocator.sv",
-      "rtl/quelea_merge_slice.sv",
-      "rtl/quelea_crossbar.sv",
-      "rtl/quelea_spine_stage.sv",
-      "rtl/quelea_spill_stage.sv",
-      "rtl/quelea_collector.sv",
-      "rtl/quelea_async_fifo.sv",
-      "rtl/quelea_output_register.sv",
-      "rtl/quelea_agg.sv",
-      "tb/quelea_tb_pkg.sv",
-      "tb/quelea_tb.sv"
+      "tb/agg_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -53,19 +37,18 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=peak +seed=2",
-      "+test=config +seed=3",
-      "+test=spill +seed=4",
-      "+test=backpressure +seed=5",
-      "+test=reset_core +seed=6",
-      "+test=reset_noc +seed=7",
-      "+test=reset_min +seed=8",
-      "+test=reset_sweep +seed=9",
-      "+test=latency,merge +seed=10",
-      "+test=drain +seed=12",
-      "+test=skewed +seed=13"
-    ],
-    "instance": "dut.g_bank[0].u_bank"
+      "+test=forward +seed=2",
+      "+test=spill +seed=3",
+      "+test=flush +seed=4",
+      "+test=reset +seed=5",
+      "+test=reset_min +seed=6",
+      "+test=random +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=accumulate +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/agg_model.py",

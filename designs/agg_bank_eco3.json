@@ -27,25 +27,9 @@
     "sync": true
   },
   "bench": {
-    "top": "quelea_tb",
+    "top": "agg_bank_tb",
     "files": [
-      "build/eco3/rtl/quelea_sync.sv",
-      "build/eco3/rtl/quelea_reset_sync.sv",
-      "build/eco3/rtl/quelea_intake.sv",
-      "build/eco3/rtl/quelea_control.sv",
-      "build/eco3/rtl/quelea_hash_lane.sv",
-      "build/eco3/rtl/quelea_lane_fifo.sv",
-      "build/eco3/rtl/quelea_allocator.sv",
-      "build/eco3/rtl/quelea_merge_slice.sv",
-      "build/eco3/rtl/quelea_crossbar.sv",
-      "build/eco3/rtl/quelea_spine_stage.sv",
-      "build/eco3/rtl/quelea_spill_stage.sv",
-      "build/eco3/rtl/quelea_collector.sv",
-      "build/eco3/rtl/quelea_async_fifo.sv",
-      "build/eco3/rtl/quelea_output_register.sv",
-      "build/eco3/rtl/quelea_agg.sv",
-      "build/eco3/tb/quelea_tb_pkg.sv",
-      "build/eco3/tb/quelea_tb.sv"
+      "build/eco3/tb/agg_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -53,19 +37,18 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=peak +seed=2",
-      "+test=config +seed=3",
-      "+test=spill +seed=4",
-      "+test=backpressure +seed=5",
-      "+test=reset_core +seed=6",
-      "+test=reset_noc +seed=7",
-      "+test=reset_min +seed=8",
-      "+test=reset_sweep +seed=9",
-      "+test=latency,merge +seed=10",
-      "+test=drain +seed=12",
-      "+test=skewed +seed=13"
-    ],
-    "instance": "dut.g_bank[0].u_bank"
+      "+test=forward +seed=2",
+      "+test=spill +seed=3",
+      "+test=flush +seed=4",
+      "+test=reset +seed=5",
+      "+test=reset_min +seed=6",
+      "+test=random +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=accumulate +seed=12"
+    ]
   },
   "spec": "build/eco3/doc/interface.rst",
   "model": "model/agg_model.py",

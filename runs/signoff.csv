@@ -1,7 +1,5 @@
 name,figure,value
-agg_bank,bench_peak_rows_pct,100
-agg_bank,bench_skewed_set7_share_pct,4.2
-agg_bank,bench_sustained_rows_pct,57.9
+agg_bank,bench_cycles,20000
 agg_bank,cell_area_um2,1378.1
 agg_bank,core_area_um2,4007.05
 agg_bank,die_area_um2,4290.37
@@ -9,14 +7,12 @@ agg_bank,excepted_endpoints,0
 agg_bank,exceptions,2
 agg_bank,hold_slack_ns,0.013069
 agg_bank,period_ns,1.111
-agg_bank,power_mw,67.6886
+agg_bank,power_mw,67.9458
 agg_bank,setup_slack_ns,0.080452
 agg_bank,synth_cells,5496
 agg_bank,timed_endpoints,10882
 agg_bank,wire_length_um,66801.7
-agg_bank-eco,bench_peak_rows_pct,100
-agg_bank-eco,bench_skewed_set7_share_pct,16.7
-agg_bank-eco,bench_sustained_rows_pct,62.4
+agg_bank-eco,bench_cycles,20000
 agg_bank-eco,cell_area_um2,1389.04
 agg_bank-eco,core_area_um2,4007.05
 agg_bank-eco,die_area_um2,4290.37
@@ -24,14 +20,12 @@ agg_bank-eco,excepted_endpoints,0
 agg_bank-eco,exceptions,2
 agg_bank-eco,hold_slack_ns,0.013413
 agg_bank-eco,period_ns,1.111
-agg_bank-eco,power_mw,67.8072
+agg_bank-eco,power_mw,67.9626
 agg_bank-eco,setup_slack_ns,0.029043
 agg_bank-eco,synth_cells,5439
 agg_bank-eco,timed_endpoints,10886
 agg_bank-eco,wire_length_um,67643.2
-agg_bank-eco3,bench_peak_rows_pct,100
-agg_bank-eco3,bench_skewed_set7_share_pct,16.7
-agg_bank-eco3,bench_sustained_rows_pct,62.4
+agg_bank-eco3,bench_cycles,20000
 agg_bank-eco3,cell_area_um2,1389.04
 agg_bank-eco3,core_area_um2,4007.05
 agg_bank-eco3,die_area_um2,4290.37
@@ -39,7 +33,7 @@ agg_bank-eco3,excepted_endpoints,0
 agg_bank-eco3,exceptions,2
 agg_bank-eco3,hold_slack_ns,0.013283
 agg_bank-eco3,period_ns,1.111
-agg_bank-eco3,power_mw,67.812
+agg_bank-eco3,power_mw,67.9687
 agg_bank-eco3,setup_slack_ns,0.029039
 agg_bank-eco3,synth_cells,5623
 agg_bank-eco3,timed_endpoints,10886
