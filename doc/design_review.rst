@@ -511,9 +511,10 @@ command names them.
      - An update placed in a way returns its credit at *t* + 2, a partial
        at the edge at which it is sent, and credits that fall due together
        are paid one a cycle.
-     - Every run checks ``upd_credit`` at every edge against a count of
-       what is owed; ``test=spill`` and ``test=forward`` make two fall due
-       together.
+     - Every run checks ``upd_credit`` at every edge against the bench's
+       count of what the bank owes, which takes one credit for each update
+       placed and one for each partial sent, so two falling due together
+       are checked wherever a run makes them.
    * - DR-37
      - serious
      - The top's drain counts on ``ctl_idle``, but the interface did not

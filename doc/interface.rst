@@ -529,7 +529,7 @@ rise, and the first update after a flush at *s* + 1, where *s* is the edge
 of its trailer. An update
 placed at *t* lets ``ctl_flush`` follow at *t* + 3. The bank does not need
 ``ctl_idle`` before a flush, and spill credits may still be outstanding. The
-flush's beats then queue behind the beats already waiting.
+flush's beats then wait for those credits to come home.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +566,10 @@ The bank takes an update at every edge at which ``upd_valid`` is sampled high,
 and applies the updates in that order by the rules under "Table and
 aggregation". Every update sees the result of every update sampled before it,
 also the one sampled at the previous edge, because the pipeline forwards its
-writes. An update that is placed in a way returns its credit at *t* + 2. An
+writes. At the bank's ports an update adds ``upd_count`` to the count of
+the entry it hits, and a new key takes way 0 whenever it is free, so of two
+new keys on one empty index the one sampled first takes way 0. An update
+that is placed in a way returns its credit at *t* + 2. An
 update that finds both ways of its index taken by other keys enters the spill
 queue at *t* + 3 as a partial, and its credit falls due at the edge *s* at
 which that partial is sent. A partial carries kind 0, ``upd_key[50:48]`` as

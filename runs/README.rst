@@ -340,3 +340,33 @@ taps. A dash means the run did not measure it.
      - 0
      - 12,810 (top)
      - ``release.rst``
+   * - top port budgets read on the routed tree and after extraction, split leaves routed before repair (attempt 1)
+     - top
+     - sign-off ``--only slack,clocks``, PASS
+     - +33.9 (flow +34.2)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 12,905 (top)
+     - ``top_budgets.rst``
+   * - the same with 30 ps of setup margin in the route step (attempt 2, kept), top and top ECO recorded, ECO 1 made again
+     - top, top ECO
+     - sign-off, SIGNOFF PASS (recorded)
+     - +65.9 (flow +66.5), flat +57.7 (ECO +31.7)
+     - 0
+     - +11.1, flat +11.1
+     - 0
+     - 0
+     - 12,873 (top)
+     - ``top_budgets.rst``
+   * - the bank's own bench as the bench of all three bank designs, recorded
+     - bank, bank ECO, bank ECO 3
+     - sign-off, SIGNOFF PASS (all three; mutants 28, 28 and 27 of 30)
+     - +80.5, +29.0, +29.0
+     - 0
+     - +13.1, +13.4, +13.3
+     - 0
+     - 0
+     - 1,378 (bank)
+     - ``bank_bench.rst``

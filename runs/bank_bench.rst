@@ -33,9 +33,10 @@ Runs
        cycle over 62 keys, two of which find both ways taken, one row an
        update; a flush at the end
    * - ``test=forward``
-     - updates of one entry in consecutive cycles with merged counts up to
-       8, two entries of one index in turn, and three new keys on one empty
-       index in consecutive cycles
+     - the edge counts of one update on an idle bank and of one flush,
+       then updates of one entry in consecutive cycles with merged counts up
+       to 8, two entries of one index in turn, and three new keys on one
+       empty index in consecutive cycles
    * - ``test=spill``
      - both ways of an index taken, further keys spill while the spill
        credits are held back and returned late; the eight-beat queue fills
@@ -43,7 +44,7 @@ Runs
    * - ``test=flush``
      - a flush after partials have left the bank with their spill credits
        still out, one with no partials, one of an empty table and one of a
-       full table; the edge counts of one update and one flush
+       full table
    * - ``test=reset``, ``test=reset_min``
      - ``rst_n`` alone in mid-traffic, with updates, spill credits and
        flushes offered in the reset window up to its last edge, the first
@@ -147,7 +148,14 @@ Runs
 
 Recorded whole runs at commit ``a478353`` with the bench in the working
 tree (``make signoff-bank``, ``signoff-eco-bank``, ``signoff-eco3-bank``
-with ``RECORD``, 5 jobs each, side by side, about 18 minutes)::
+with ``RECORD``, 5 jobs each, side by side, about 18 minutes). The bench
+changed in two places while these runs went on, before it was committed in
+``00e7b92``: the random key is drawn in two statements instead of one
+concatenation (whose order of evaluation the two simulators may take
+differently), and the closing line prints the update credits seen. So the
+later parts of these runs (gate-level runs and mutants) may have built the
+committed file and the earlier ones the version before. The release run
+(``runs/release.rst``) runs the committed file alone::
 
    SIGNOFF PASS agg_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS agg_bank-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

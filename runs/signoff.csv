@@ -73,16 +73,16 @@ quelea_agg-eco,wire_length_um,741603
 quelea_agg-eco3,bench_peak_rows_pct,100
 quelea_agg-eco3,bench_skewed_set7_share_pct,16.7
 quelea_agg-eco3,bench_sustained_rows_pct,62.4
-quelea_agg-eco3,cell_area_um2,12810.6
+quelea_agg-eco3,cell_area_um2,12873.6
 quelea_agg-eco3,core_area_um2,70574.3
 quelea_agg-eco3,die_area_um2,71787.7
 quelea_agg-eco3,excepted_endpoints,1130
 quelea_agg-eco3,exceptions,10
-quelea_agg-eco3,hold_slack_ns,0.010647
+quelea_agg-eco3,hold_slack_ns,0.011098
 quelea_agg-eco3,max_delays_ns,1.111
 quelea_agg-eco3,period_ns,1.111
-quelea_agg-eco3,power_mw,565.182
-quelea_agg-eco3,setup_slack_ns,0.020906
+quelea_agg-eco3,power_mw,566.688
+quelea_agg-eco3,setup_slack_ns,0.065908
 quelea_agg-eco3,synth_cells,52564
 quelea_agg-eco3,timed_endpoints,71175
-quelea_agg-eco3,wire_length_um,740312
+quelea_agg-eco3,wire_length_um,741603

@@ -215,9 +215,29 @@ Open points
   each corner alone.
 * The chosen layout has 2,112 more LVT cells than the first fix (19,762 of
   81,734 placed cells without taps and fill), so its leakage is higher.
-  Power, IR drop, electrical limits, DRC, LVS, antennas, equivalence and the
-  rest of sign-off were not run on it, and neither were the ECO layouts
-  built on this top.
-* Flat timing was not run. Its script reads the bank's parasitics from a
-  sign-off run of the bank, and no such run of the present bank was at
-  hand.
+
+The rest of the layout
+----------------------
+
+ECO 1 was made again on the new routed top with ``make eco-top``: one cell
+added, none moved, no spare used, and its routed netlist equivalent to the
+patched RTL (``make eco-top-equiv``, exit 0). The ECO 3 top's GDS was built
+on it with ``make eco3-top``. The recorded whole runs of all three tops
+(``make signoff-top``, ``signoff-eco-top`` and ``signoff-eco3-top`` with
+``RECORD``) ended SIGNOFF PASS with setup +65.9 ps and hold +11.1 ps, IR
+drop 0.54% on VDD and 0.41% on VSS, port-register skew 17.9 ps, and power
+563.0, 565.4 and 566.7 mW (the first two count the banks at 67.7 and 67.8
+mW, from bank runs on the top's bench; the third at 68.0 mW, from the
+bank's own bench, record "The bank's own bench").
+
+Flat timing on both levels' sign-off extraction (``make flat-timing``,
+``-eco``, ``-eco3``)::
+
+   base  SS func: setup 57.7 ps (top to bank 482.1, bank to top 170.3, inside banks 83.1), hold 38.5 ps  PASS
+   ECO   SS func: setup 31.7 ps (top to bank 485.6, bank to top 169.9, inside banks 31.7), hold 38.5 ps  PASS
+   ECO 3 SS func: setup 31.7 ps (top to bank 485.6, bank to top 169.9, inside banks 31.7), hold 38.5 ps  PASS
+   FF func hold 11.1 ps in all three (inside banks 13.1, 13.4 and 13.3 ps)
+
+Before the re-lay flat timing read +10.4 ps at SS in every revision, on the
+row input paths. Now the base is limited inside its banks and the ECO
+revisions by the ECO bank's own paths (its sign-off setup is +29.0 ps).
