@@ -10,127 +10,96 @@ AXI4-Stream in the 750 MHz NoC clock through an asynchronous FIFO.
 
 ![Routed top level: eight banks in two mirrored rows around the spine](doc/images/quelea_agg.png)
 
-**Release 1.2.** Release 1.2 adds spare cells to both levels (four
-clusters in the bank, thirteen along the top's spine) and a third
-revision, ECO 3: the count saturates at 2^32 - 1 and sets the overflow
-flag, made in metal and vias alone on the spares of the routed ECO bank, so
-it needs new masks for the bank's M1 to M4 and V1 to V3 only (M1 to M6 and
-V1 to V5 in the release's layout; see "After the release" below). Both levels
-were laid out again from committed files with the spares, and ECO 2 and
-ECO 1 were made again on them. In the recorded whole runs `agg_bank`,
-`agg_bank-eco`, `quelea_agg` and `quelea_agg-eco` end in SIGNOFF PASS, and
-`agg_bank-eco3` and `quelea_agg-eco3` in SIGNOFF OPEN: the ECO 3 bank on
-its mutant bar (pending, below) and the ECO 3 top only on its levels
-check, which reads that bank's run. The release runs (`make signoff
-SIGNOFF_FLAGS=--release PHASED=1` on a clean checkout of the release
-commit `19bfc14`, `runs/release.rst`) ended the same way: the base and ECO
-revisions SIGNOFF PASS at both levels with `--release`, `agg_bank-eco3`
-SIGNOFF FAIL on its mutant bar alone and `quelea_agg-eco3` on its levels
-check alone, every own check passing, and `make signoff` failing on those
-two steps. So the ECO 3 revision is not signed off, and `make signoff`
-does not end clean at this release. `VERSION` reads 1.2 and `RELEASE.rst`
-is its note. Release 1.1 (commit `814efc9`) is rebuilt as `RELEASE.rst`
-says.
-
-**After the release.** ECO 3's layout script now keeps the bank's wire
-above M4 (commit `cd9290b`, `runs/eco3_bank.rst`): every net that it routes
-again stays on M4 and below, and the 20 nets whose wire reaches higher are
-routed again only in their parts whose pins change, below the wire that
-stays. So V4, M5, V5 and M6 no longer change. The netlist is the same; the
-recorded whole runs of `agg_bank-eco3` and `quelea_agg-eco3` on the new
-layout gave the same verdicts (OPEN on the mutant bar and on levels) with
-bank setup +29.0 ps and hold +13.3 ps, and the top's figures unchanged.
-The other four designs' layouts do not change. `make signoff
-SIGNOFF_FLAGS=--release PHASED=1` from a clean checkout of `3bef97b` ended
-as at the release: four designs SIGNOFF PASS, the ECO 3 pair SIGNOFF FAIL
-on the same two checks, every own check passing (`runs/release.rst`,
-section "The release command again at 3bef97b").
+**Release 1.3.** Release 1.3 gives the bank partition a contract at its own
+ports and a bench of its own, and mends the top's port budgets. The
+interface now says what the bank does with every input in each of its
+states, what the top must not send and when, and the exact edges of
+`upd_credit` and `ctl_idle` (section "Bank interface"). The bank's bench
+(`tb/agg_bank_tb.sv`), written from that contract, replaces the top's bench
+as the bench of all three bank designs: it loses none of the top bench's
+mutant kills and catches two more in each, so `agg_bank-eco3` passes its
+mutant bar (27 of 30) and is signed off (`runs/bank_bench.rst`). At the
+top, the flow picked the port budgets' reference pin on a clock tree
+without wire and timed the split clock leaves without routes; both are
+mended, and the re-laid top reads +65.9 ps of setup at SS in sign-off,
+up from +20.9 ps (`runs/top_budgets.rst`). ECO 1 was made again on the new
+top. The RTL and the banks' layouts did not change. In the recorded whole
+runs all six designs end in SIGNOFF PASS. The release run from a clean
+checkout of the release commit is recorded in `runs/release.rst`.
+`VERSION` reads 1.3 and `RELEASE.rst` is its note. Release 1.2 (commit
+`19bfc14`, its release command run again at `3bef97b`) is rebuilt from a
+checkout of that commit with `make signoff`, as its `RELEASE.rst` says.
 
 ## Targets
 
-Figures come from the release runs of `make signoff
-SIGNOFF_FLAGS=--release PHASED=1` at `3bef97b`, on layouts rebuilt there
-from a clean checkout, with flat timing and the clock figures from the same
-command (`runs/release.rst`). Those of the base and ECO revisions equal the
-release runs' at the release commit `19bfc14`; the ECO 3 bank's and the
-ECO 3 flat timing come from its layout of `cd9290b` (at `19bfc14`: bank
-setup +28.4 ps, hold +13.4 ps, flat +9.2 ps). They equal the recorded
-whole runs of the preparation (bank levels laid out at commit `de9a916`,
-tops at `ccfc1f8`, runs recorded at `50c5ecd` for the banks and `3959bcc`
-and after for the tops), which each release run compared with
-`runs/signoff.csv`. Release 1.1's are in its own `RELEASE.rst` at `814efc9`.
+Figures come from the recorded whole runs of release 1.3 (the banks with
+their own bench as committed in `00e7b92`, the base and ECO tops on the
+layout of `643d43e`, the ECO 3 top at `00e7b92`; `runs/signoff.csv`), flat timing and the clock
+figures from `make flat-timing`, `-eco`, `-eco3` and `make
+clock-metrics-top` on the same layouts (`runs/top_budgets.rst`,
+`runs/release.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +80.5 ps, bank ECO +29.0 ps, bank ECO 3 +29.0 ps; top, top ECO and top ECO 3 +20.9 ps; flat at SS: base +10.4 ps, ECO +10.3 ps, ECO 3 +10.4 ps | sign-off runs; flat timing |
+| clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +80.5 ps, bank ECO +29.0 ps, bank ECO 3 +29.0 ps; top, top ECO and top ECO 3 +65.9 ps; flat at SS: base +57.7 ps, ECO +31.7 ps, ECO 3 +31.7 ps (inside the ECO banks) | sign-off runs; flat timing |
 | clk_noc | 750 MHz, asynchronous | met in both modes at all three tops | top sign-off runs |
 | scan shift | 100 MHz | met at the bank and the top in every revision | sign-off runs (shift mode) |
-| hold | SS and FF, 8 ps uncertainty | bank +13.1 ps, bank ECO +13.4 ps, bank ECO 3 +13.3 ps; top, top ECO and top ECO 3 +10.6 ps; flat at FF +10.6 ps | sign-off runs; flat timing |
+| hold | SS and FF, 8 ps uncertainty | bank +13.1 ps, bank ECO +13.4 ps, bank ECO 3 +13.3 ps; top, top ECO and top ECO 3 +11.1 ps; flat at FF +11.1 ps | sign-off runs; flat timing |
 | row I/O | 610 ps outside, in and out | within budget (all three tops) | top sign-off runs |
 | result I/O | 535 ps outside on clk_noc | within budget (all three tops) | top sign-off runs |
-| port-register skew | 5% of the period | bank 5.6 ps; top 17.6 ps (clk_core, SS) | sign-off runs (clocks) |
+| port-register skew | 5% of the period | bank 5.6 ps; top 17.9 ps (clk_core, SS) | sign-off runs (clocks) |
 | static IR drop | 2% a rail: bank 1.2%, top 0.8%, at the supply contract's points | bank 0.74%; top 0.54% VDD, 0.41% VSS (ECO and ECO 3 tops the same) | sign-off runs |
-| power | reported | bank 67.7 mW (ECO and ECO 3 67.8 mW); top 562.8 mW, ECO top 565.1 mW, ECO 3 top 565.2 mW | sign-off runs |
-| hold buffers | top under 3,000 | top 1,679; bank 290 | flow logs, `runs/spares_relay.rst` |
-| clock insertion, mean at SS / FF | plan: top at most 490 / 255 ps, bank 220 / 110 ps | top 364.5 / 231.5 ps; bank 170.1 / 102.6 ps | `make clock-metrics-top`, `-bank` |
-| clock skew at SS | plan: top 75 ps with the banks' leaves, bank 25 ps | top 66.7 ps (52.1 at FF); bank 19.2 ps | as above |
-| clock slew at SS | plan 50 ps | bank 48.3 ps; top 43.5 ps (42.0 at the flops), after the third attempt | as above; `runs/spares_relay.rst` |
+| power | reported | bank 67.9 mW from its own workload run (ECO and ECO 3 68.0 mW; release 1.2: 67.7 mW from the top's workload); top 563.0 mW and ECO top 565.4 mW, with the banks counted at the 67.7 and 67.8 mW of their runs on the top's bench; ECO 3 top 566.7 mW, with the banks at the 68.0 mW of their own bench | sign-off runs; `runs/bank_bench.rst` |
+| hold buffers | top under 3,000 | top 1,530; bank 290 | flow logs, `runs/top_budgets.rst` |
+| clock insertion, mean at SS / FF | plan: top at most 490 / 255 ps, bank 220 / 110 ps | top 366.0 / 232.8 ps; bank 170.1 / 102.6 ps | `make clock-metrics-top`, `-bank` |
+| clock skew at SS | plan: top 75 ps with the banks' leaves, bank 25 ps | top 67.6 ps (52.7 at FF); bank 19.2 ps | as above |
+| clock slew at SS | plan 50 ps | bank 48.3 ps; top 43.2 ps | as above |
 | SLVT share | at most 28% of cells per level | 0% at both levels | own check `check-vt` |
 | bank outline | 1.5:1 at 45% starting utilization, 4,100 to 4,400 um2 | 79.06 x 54.27 um, 4,290 um2 | `check-floorplan-bank`, goals |
 | M6 band | a third of the bank's M6 tracks left to the top | 283 of 848 tracks (22.13 um) | `check-floorplan-bank` |
 | top outline | two mirrored rows of four, channels at most 12 um, at most 75,000 um2 | 369.79 x 194.13 um (71,788 um2), channels 10.8 um | `check-floorplan-top`; goals |
-| peak throughput | one row a cycle at eight sets | 100% | bench, test=peak |
-| sustained throughput | at least half of peak | 57.9% base, 62.4% ECO and ECO 3 | bench, test=workload |
+| peak throughput | one row a cycle at eight sets | 100% | top bench, test=peak |
+| sustained throughput | at least half of peak | 57.9% base, 62.4% ECO and ECO 3 | top bench, test=workload |
 | cells | planned 5,500 (bank) and 52,500 (top), limits 11,000 and 105,000 | 5,496 and 52,633 at synthesis (ECO 5,439 and 52,564; ECO 3 bank 5,623) | size check |
 | spare cells | a cluster large enough for ECO 3, room in every cluster; about 1% at the top | bank 197 gates and 8 flops in 4 clusters; top 780 gates and 52 flops in 13 (1.2%) | `make check-spares-routed`, `runs/spares_relay.rst` |
 | ECO 2 (bank) | at most 250 cells added, 500 moved, proved, signed off | 105 added, 1 removed, 0 moved; SBY proof on z3; equivalent; SIGNOFF PASS; no spare used | `runs/eco_bank.rst` |
-| ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | 1 added, 0 moved; equivalent; SIGNOFF PASS (recorded); no spare used | `runs/eco_top.rst` |
-| ECO 3 (count) | metal only on spares, same clock insertion, proved, signed off | 0 cells added, removed, moved or resized; 60 spares; masks M1 to M4 and V1 to V3 since `cd9290b` (release layout: M1 to M6, V1 to V5); insertion within 0.09 ps (release layout: 0.54 ps); SBY proof on z3; equivalent; bank SIGNOFF OPEN on mutants (pending), SIGNOFF FAIL on them with `--release`; ECO 3 top OPEN, and FAIL with `--release`, only on its levels check | `runs/eco3_bank.rst`, `runs/release.rst` |
-| skewed keys | lowest set's share before and after ECO 1 | set 7: 4.2% base, 16.7% ECO; longest waits per set in `runs/alloc_order_bench.rst` | bench, test=skewed; `make bench-waits` |
-| sign-off | SIGNOFF PASS at every level, every revision | with `--release`: bank, bank ECO, top and top ECO PASS; bank ECO 3 FAIL (mutants, pending) and top ECO 3 FAIL (levels); recorded: the same four PASS, the ECO 3 pair OPEN | release runs at `3bef97b` (and `19bfc14`); recorded runs |
+| ECO 1 (allocator) | at most 250 cells added, 500 moved, proved, signed off | made again on the re-laid top: 1 added, 0 moved; equivalent; SIGNOFF PASS; no spare used | `runs/eco_top.rst`, `runs/top_budgets.rst` |
+| ECO 3 (count) | metal only on spares, same clock insertion, proved, signed off | 0 cells added, removed, moved or resized; 60 spares; masks M1 to M4 and V1 to V3; insertion within 0.09 ps; SBY proof on z3; equivalent; bank SIGNOFF PASS (27 of 30 mutants); ECO 3 top SIGNOFF PASS | `runs/eco3_bank.rst`, `runs/bank_bench.rst` |
+| skewed keys | lowest set's share before and after ECO 1 | set 7: 4.2% base, 16.7% ECO; longest waits per set in `runs/alloc_order_bench.rst` | top bench, test=skewed; `make bench-waits` |
+| bank bench | the bank held to its contract at its own ports | 12 runs, 0.4 s together; lines and branches 100% (ECO banks 99.0% and 98.8%); mutants 28, 28 and 27 of 30 | `runs/bank_bench.rst` |
+| sign-off | SIGNOFF PASS at every level, every revision | recorded: all six designs SIGNOFF PASS; with `--release`: see `runs/release.rst` | recorded whole runs; release run |
 
 Timing through the register files rests on their typical-only Liberty,
 derated by 10%, so every figure that includes them is an estimate.
 
 ## Open items
 
-- **`make signoff` does not end clean at release 1.2.** The release runs
-  at `19bfc14` and again at `3bef97b` (`runs/release.rst`) failed
-  `signoff-eco3-bank` on the mutant bar below and `signoff-eco3-top` on its
-  levels check, which reads that bank's report; every other check of both ECO 3 designs, the four
-  other designs and every own check passed. The release's aim, all six designs
-  SIGNOFF PASS with `--release`, is not met. CI passed on clean
-  clones of `19bfc14`, `b297b71`, `390b097` (the bank route step's knot
-  rounds), `7103bf1` (the same rounds in the top's route step) and
-  `1636219` (ECO 3 with the masks above M4 kept; later commits change only
-  documents) with an empty HOME (16 passed, 0 failed, 12, 9, about 14, 10
-  and 8 min).
-- **ECO 3 bank's mutant check** (`signoff/pending`): sign-off's draw catches
-  25 of 30 against 26. Survivor 1 holds the forwarded count's saturation off
-  and shows only on a count within 16 of 2^32, which sign-off's bench cannot
-  reach in its 40 s or preload; `make bench-mutant-count` kills the same
-  fault on preloaded counts. Survivors 5, 11, 13 and 19 are the ECO bank's,
-  masked at the top by the credit handshake (`runs/eco3_bank.rst`). Read
-  against the bank's own ports too, none of the four breaks the interface:
-  11 raises `ctl_idle` a cycle earlier, but only once the last write is
-  made, so a bench of the bank alone would not close the bar either. So
-  `agg_bank-eco3` ends in SIGNOFF OPEN, not PASS, and in SIGNOFF FAIL in a
-  release run, where the pending row does not serve.
-- **Setup margin at the top** fell from +46.5 to +20.9 ps with the split
-  clock leaves that closed the plan's clock slew (third attempt, in
-  `runs/spares_relay.rst`): the worst path is a row input into the intake,
-  whose budget counts from a port register behind a split leaf. It is
-  met; the earlier margin is not restored. The split is made inside the
-  incremental global route, so the repair after it timed the twelve new
-  clock nets without wire (flow +36.2 ps against sign-off's +20.9 ps); this
-  is listed, not mended.
-- **Mutant survivors** of sign-off's draw at the tops: 19 (bit 58 of a
-  register file model's read data), 26 (the clear of the overflow flag,
-  ECO top) and 28 (the same clear, ECO 3 top), with 24 and 29 of the base
-  top, are listed with reasons in `runs/bench_mutants.rst`,
-  `runs/eco_top.rst` and `runs/eco3_bank.rst`. The faults of 19 and 26 are
-  killed by the own run `make bench-mutant-sums`, that of 28 by `make
-  bench-mutant-count`.
+- **The flow's final setup at the top is 0.6 ps kinder than sign-off's**
+  (+66.5 against +65.9 ps at SS) on the same routed wire. With the port
+  budgets read on the extracted wires, what is left is the two
+  extractions, and the flow ranking the budgets' reference pin over both
+  corners together where sign-off ranks it one corner at a time
+  (`runs/top_budgets.rst`). Before the mend the flow read 15 ps more than
+  sign-off; the aim of a flow no kinder than sign-off is not met exactly.
+- **Bank mutant survivors** of the bank's bench: 12 and 18 (ECO 3: 13 and
+  19) change an output only under inputs that the contract forbids or
+  cannot occur (eight credits owed with the last spill credit home, or a
+  fifth spill credit); ECO 3's survivor 1 is the long counter that the bar
+  allows for, killed by `make bench-mutant-count` on preloaded counts; ECO
+  3's control survivor 109 (the history register's clock gate held on) was
+  not proved within sign-off's minute and no run shows it
+  (`runs/bank_bench.rst`).
+- **Top mutant survivors** of sign-off's draw: 19 (bit 58 of a register
+  file model's read data), 24 and 29 of the base top, and 26 (the clear of
+  the overflow flag, ECO top) and 28 (the same clear, ECO 3 top), listed
+  with reasons in `runs/bench_mutants.rst`, `runs/eco_top.rst` and
+  `runs/eco3_bank.rst`. The faults of 19 and 26 are killed by the own run
+  `make bench-mutant-sums`, that of 28 by `make bench-mutant-count`.
+- **The bank's sum and count bounds** cannot be reached from its ports
+  within sign-off's 40 s. The bank's bench checks that nothing saturates
+  and no trailer's flag is set below them; the bounds rest on the own
+  preloaded runs `make bench-wide-sums` and `make bench-mutant-count` and
+  on the proofs (DR-33, DR-40).
 - **ECO 3 masks**: M1 to M4 and V1 to V3 change (commit `cd9290b`; the
   release's layout at `19bfc14` changed M1 to M6 and V1 to V5). Holding M4
   as well, with M3 as the top layer, was tried and did not route clean (7
@@ -139,14 +108,14 @@ derated by 10%, so every figure that includes them is an estimate.
   included, with 10 dead ends. Routing on M4 and below cost 170 um of wire
   and 2.5 to 13 ps on the count's and the flag's own paths, which keep at
   least +45.1 ps at SS (`runs/eco3_bank.rst`).
-- **Knot rounds in the route steps** were tried after the release, on
+- **Knot rounds in the route steps** were tried after release 1.2, on
   routes cut short (`make probe-route-knots`, `make probe-route-knots-top`,
   `runs/route_knots.rst`): at the bank the release's two rounds of new
   guides left both open, so the step now alternates new guides with plain
   router calls for up to four rounds, and both close. The top's route step
   had no rounds and now takes the same ones (`flow/route_knots.tcl`); its
   routes cut short after 1 and 5 iterations close in one round (309
-  violations left without it). Neither release layout changes: both first
+  violations left without it). Neither layout of release 1.2 changed: both first
   calls route clean, and `7_route.odb` of the bank and the top rebuilt byte
   for byte. A knot left by a finished router call, the kind the rounds were
   written for, has not been met again at either level.
@@ -163,7 +132,7 @@ derated by 10%, so every figure that includes them is an estimate.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model tests, sign-off's lock, design, bench, coverage and mutant groups, a short skewed-key sweep, the bank's flow through placement, equivalence of the placed bank, early sign-off of both levels and the own floorplan, chain, spare, Vt, scan-shift and reset checks |
+| `make ci` | the landing checks that `.ci/run` calls: model tests, sign-off's lock, design, bench, coverage and mutant groups of the top and of the bank side by side, a short skewed-key sweep, the bank's flow through placement, equivalence of the placed bank, early sign-off of both levels and the own floorplan, chain, spare, Vt, scan-shift and reset checks |
 | `make place-bank`, `make place-top` | a level through placement; later stages are `cts-`, `route-`, `finish-`, `gds-` and, for the bank, `views-bank` |
 | `make signoff` | every layout and view of both levels and all three revisions built first, a whole sign-off run of each of the six designs, then the own checks (outside CI); `SIGNOFF_FLAGS=--release` for release runs, `RECORD=NAME` to record a run's figures, `ECO_CPUS` and `ECO3_CPUS` to run the ECO revisions beside the base, or `PHASED=1` to run the three banks side by side, then two tops, then the third |
 | `make signoff-bank`, `make signoff-top` | a whole sign-off run of one level |
