@@ -414,12 +414,12 @@ unchanged in it.
        bank change, and no clock or supply wire; V4, M5, V5 and M6 stay.
        The bank's clock insertion is that of the ECO bank within 0.09 ps
        at SS and 0.07 ps at FF. Sign-off of the ECO 3 bank: setup +29.0 ps
-       at SS (ECO bank +29.0 ps), hold +13.3 ps, 67.81 mW, every check but
-       the mutant draw, which the top's bench cannot serve (open, see the
-       README). Sign-off of the ECO 3 top: setup +20.9 ps, hold +10.6 ps,
-       565.2 mW, open only on the level check that reads the ECO 3 bank's
-       run. Flat timing: setup +10.4 ps at SS (inside the banks +31.7 ps),
-       hold +10.6 ps at FF. After ECO 3 the count cluster keeps 47 gates
+       at SS (ECO bank +29.0 ps), hold +13.3 ps, 68.0 mW from the bank's
+       own bench, SIGNOFF PASS with 27 of 30 mutants caught. Sign-off of the
+       ECO 3 top on the re-laid top of release 1.3: setup +65.9 ps, hold
+       +11.1 ps, 566.7 mW, SIGNOFF PASS. Flat timing: setup +31.7 ps at SS
+       (inside the banks), hold +11.1 ps at FF. After ECO 3 the count
+       cluster keeps 47 gates
        and its two flops (table in "Spare cells").
      - the customer's overflow semantics, and ECO 2
 

@@ -190,6 +190,22 @@ clock-metrics-top``.
      - 34.0
      - 33.8
      - 31.5
+   * - flat timing at SS, setup (base)
+     - +10.4
+     - -
+     - +57.7
+   * - flat timing at FF, hold (base)
+     - +10.6
+     - -
+     - +11.1
+   * - static IR drop, VDD / VSS (whole run)
+     - 0.54% / 0.41%
+     - -
+     - 0.54% / 0.41%
+   * - power, base top (whole run)
+     - 562.8 mW
+     - -
+     - 563.0 mW
 
 The worst setup path is still a row input into the intake in both fixed
 layouts (``row_tvalid`` to ``u_intake.need_now[0]``, then to
