@@ -25,7 +25,9 @@ mended, and the re-laid top reads +65.9 ps of setup at SS in sign-off,
 up from +20.9 ps (`runs/top_budgets.rst`). ECO 1 was made again on the new
 top. The RTL and the banks' layouts did not change. In the recorded whole
 runs all six designs end in SIGNOFF PASS. The release run from a clean
-checkout of the release commit is recorded in `runs/release.rst`.
+checkout of the release commit `b316eac` is recorded in `runs/release.rst`.
+CI passed on a clean clone of `b316eac` with an empty HOME (15 passed, 0
+failed, 14 min, beside the release run).
 `VERSION` reads 1.3 and `RELEASE.rst` is its note. Release 1.2 (commit
 `19bfc14`, its release command run again at `3bef97b`) is rebuilt from a
 checkout of that commit with `make signoff`, as its `RELEASE.rst` says.
