@@ -228,7 +228,10 @@ Open points
   layout (setup +66.5 against +65.9, hold +11.6 against +11.1). The budgets
   now agree; what is left is the two extractions, and the flow also ranks
   the reference pin over both corners at once where sign-off ranks it at
-  each corner alone.
+  each corner alone. A scratch session that loaded only the SS corner, read
+  ``final.spef`` of the chosen layout and read the SDC again on it reported
+  +66.1 ps: ranking at one corner accounts for 0.4 ps, and the last 0.2 ps
+  lies in the extraction. The finish step was not changed for it.
 * The chosen layout has 2,112 more LVT cells than the first fix (19,762 of
   81,734 placed cells without taps and fill), so its leakage is higher.
 

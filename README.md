@@ -81,8 +81,10 @@ derated by 10%, so every figure that includes them is an estimate.
   budgets read on the extracted wires, what is left is the two
   extractions, and the flow ranking the budgets' reference pin over both
   corners together where sign-off ranks it one corner at a time
-  (`runs/top_budgets.rst`). Before the mend the flow read 15 ps more than
-  sign-off; the aim of a flow no kinder than sign-off is not met exactly.
+  (`runs/top_budgets.rst`). Timed at SS alone, the flow reads +66.1 ps, so
+  0.4 ps comes from the corners and 0.2 ps from the extraction. Before the
+  mend the flow read 15 ps more than sign-off; the aim of a flow no kinder
+  than sign-off is not met exactly.
 - **Bank mutant survivors** of the bank's bench: 12 and 18 (ECO 3: 13 and
   19) change an output only under inputs that the contract forbids or
   cannot occur (eight credits owed with the last spill credit home, or a
