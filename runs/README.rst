@@ -370,3 +370,13 @@ taps. A dash means the run did not measure it.
      - 0
      - 1,378 (bank)
      - ``bank_bench.rst``
+   * - release 1.3, clean checkout at ``b316eac``: ``make signoff SIGNOFF_FLAGS=--release PHASED=1``
+     - all six designs
+     - sign-off (release): all six SIGNOFF PASS; own checks pass; no failed step
+     - +65.9 (tops), +80.5 (bank), +29.0 (bank ECO and ECO 3)
+     - 0
+     - +11.1 (tops), +13.1 (bank)
+     - 0
+     - 0
+     - 12,873 (top)
+     - ``release.rst``

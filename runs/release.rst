@@ -1,5 +1,96 @@
-Release 1.2: sign-off from a clean checkout
-===========================================
+Releases: sign-off from a clean checkout
+========================================
+
+Release 1.3 at b316eac
+----------------------
+
+A clean clone of the release commit ``b316eac`` with an empty ``build/``
+ran, on 2026-12-26 from 01:59 to 03:57,
+
+::
+
+   make signoff SIGNOFF_FLAGS=--release PHASED=1
+
+in 1 h 58 min, beside CI on another clean clone for its first 14 min.
+``signoff-layouts`` rebuilt every layout and view from the
+committed files, and the DEF files of all five layouts, the synthesized
+netlists and the top's final netlist equal the working checkout's byte for
+byte (the recorded runs' layouts). The clone lies outside the folder that
+holds the specification's lock, so the lock check reads N/A in these runs;
+``make ci`` and the recorded runs compared it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (ps)
+     - hold (ps)
+     - power (mW)
+     - mutants
+   * - ``agg_bank``
+     - SIGNOFF PASS, 28 passed
+     - +80.5
+     - +13.1
+     - 67.9
+     - 28 of 30, control 20 of 20
+   * - ``agg_bank-eco``
+     - SIGNOFF PASS, 29 passed
+     - +29.0
+     - +13.4
+     - 68.0
+     - 28 of 30, control 20 of 20
+   * - ``agg_bank-eco3``
+     - SIGNOFF PASS, 29 passed
+     - +29.0
+     - +13.3
+     - 68.0
+     - 27 of 30, control 19 of 20
+   * - ``quelea_agg``
+     - SIGNOFF PASS, 29 passed
+     - +65.9
+     - +11.1
+     - 565.1
+     - 27 of 30
+   * - ``quelea_agg-eco``
+     - SIGNOFF PASS, 30 passed
+     - +65.9
+     - +11.1
+     - 566.6
+     - 27 of 30
+   * - ``quelea_agg-eco3``
+     - SIGNOFF PASS, 29 passed
+     - +65.9
+     - +11.1
+     - 566.7
+     - 27 of 30
+
+::
+
+   SIGNOFF PASS agg_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS agg_bank-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS agg_bank-eco3: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS quelea_agg: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS quelea_agg-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF PASS quelea_agg-eco3: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every own check passed (``check-floorplan-bank``, ``-top``,
+``check-chains-bank``, ``-top``, ``check-vt``, ``scan-shift-bank``,
+``reset-x``, ``flat-timing``, ``-eco``, ``-eco3``, ``clock-metrics-bank``,
+``-top``, ``check-spares-routed`` and ``check-spares-eco3``), with no line in
+``build/signoff/failed``, so ``make signoff`` ended with no failed step::
+
+   flat timing (ECO 3): SS func setup 31.7 ps, FF func hold 11.1 ps, 4 sessions, 0 failed: PASS
+   clock plan quelea_agg: 0 figures outside the plan, 0 missing, 0 other faults: PASS
+   spare check: PASS
+
+The tops' power here counts every bank with the power of its own bench's
+workload run (67.9 to 68.0 mW), so the base and ECO tops read 2.1 and 1.2 mW
+more than in their recorded runs, which counted the banks at the 67.7 and
+67.8 mW of their earlier runs on the top's bench.
+
+Release 1.2 at 19bfc14 and 3bef97b
+----------------------------------
 
 The release command again at 3bef97b
 ------------------------------------

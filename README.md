@@ -24,8 +24,11 @@ without wire and timed the split clock leaves without routes; both are
 mended, and the re-laid top reads +65.9 ps of setup at SS in sign-off,
 up from +20.9 ps (`runs/top_budgets.rst`). ECO 1 was made again on the new
 top. The RTL and the banks' layouts did not change. In the recorded whole
-runs all six designs end in SIGNOFF PASS. The release run from a clean
-checkout of the release commit `b316eac` is recorded in `runs/release.rst`.
+runs all six designs end in SIGNOFF PASS, and so they did in the release
+run: `make signoff SIGNOFF_FLAGS=--release PHASED=1` on a clean checkout of
+the release commit `b316eac` ended with all six designs SIGNOFF PASS with
+`--release`, every own check passing and no failed step (`runs/release.rst`).
+Release 1.3 is signed off in all three revisions at both levels.
 CI passed on a clean clone of `b316eac` with an empty HOME (15 passed, 0
 failed, 14 min, beside the release run).
 `VERSION` reads 1.3 and `RELEASE.rst` is its note. Release 1.2 (commit
@@ -51,7 +54,7 @@ clock-metrics-top` on the same layouts (`runs/top_budgets.rst`,
 | result I/O | 535 ps outside on clk_noc | within budget (all three tops) | top sign-off runs |
 | port-register skew | 5% of the period | bank 5.6 ps; top 17.9 ps (clk_core, SS) | sign-off runs (clocks) |
 | static IR drop | 2% a rail: bank 1.2%, top 0.8%, at the supply contract's points | bank 0.74%; top 0.54% VDD, 0.41% VSS (ECO and ECO 3 tops the same) | sign-off runs |
-| power | reported | bank 67.9 mW from its own workload run (ECO and ECO 3 68.0 mW; release 1.2: 67.7 mW from the top's workload); top 563.0 mW and ECO top 565.4 mW, with the banks counted at the 67.7 and 67.8 mW of their runs on the top's bench; ECO 3 top 566.7 mW, with the banks at the 68.0 mW of their own bench | sign-off runs; `runs/bank_bench.rst` |
+| power | reported | bank 67.9 mW from its own workload run (ECO and ECO 3 68.0 mW; release 1.2: 67.7 mW from the top's workload); top 565.1 mW, ECO top 566.6 mW, ECO 3 top 566.7 mW in the release run, every bank counted at the power of its own bench (the recorded runs of the base and ECO tops, which counted the banks at their earlier 67.7 and 67.8 mW, read 563.0 and 565.4 mW) | sign-off runs; `runs/bank_bench.rst` |
 | hold buffers | top under 3,000 | top 1,530; bank 290 | flow logs, `runs/top_budgets.rst` |
 | clock insertion, mean at SS / FF | plan: top at most 490 / 255 ps, bank 220 / 110 ps | top 366.0 / 232.8 ps; bank 170.1 / 102.6 ps | `make clock-metrics-top`, `-bank` |
 | clock skew at SS | plan: top 75 ps with the banks' leaves, bank 25 ps | top 67.6 ps (52.7 at FF); bank 19.2 ps | as above |
@@ -69,7 +72,7 @@ clock-metrics-top` on the same layouts (`runs/top_budgets.rst`,
 | ECO 3 (count) | metal only on spares, same clock insertion, proved, signed off | 0 cells added, removed, moved or resized; 60 spares; masks M1 to M4 and V1 to V3; insertion within 0.09 ps; SBY proof on z3; equivalent; bank SIGNOFF PASS (27 of 30 mutants); ECO 3 top SIGNOFF PASS | `runs/eco3_bank.rst`, `runs/bank_bench.rst` |
 | skewed keys | lowest set's share before and after ECO 1 | set 7: 4.2% base, 16.7% ECO; longest waits per set in `runs/alloc_order_bench.rst` | top bench, test=skewed; `make bench-waits` |
 | bank bench | the bank held to its contract at its own ports | 12 runs, 0.4 s together; lines and branches 100% (ECO banks 99.0% and 98.8%); mutants 28, 28 and 27 of 30 | `runs/bank_bench.rst` |
-| sign-off | SIGNOFF PASS at every level, every revision | recorded: all six designs SIGNOFF PASS; with `--release`: see `runs/release.rst` | recorded whole runs; release run |
+| sign-off | SIGNOFF PASS at every level, every revision | all six designs SIGNOFF PASS, recorded and with `--release`; `make signoff` with no failed step | recorded whole runs; release run at `b316eac` |
 
 Timing through the register files rests on their typical-only Liberty,
 derated by 10%, so every figure that includes them is an estimate.
