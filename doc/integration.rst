@@ -194,6 +194,9 @@ Clocks
 The two clocks are asynchronous and may come from unrelated sources. They
 meet only in the output FIFO and in the reset handshake, through two-flop
 synchronizers. In shift mode both clocks still enter on their own ports.
+The unit works at any ratio of the two clocks. Figures in cycles hold at
+every ratio, and those in ns and the drain rate at the rated clocks. Either
+clock may stop outside a reset; traffic waits and nothing is lost.
 
 ``clk_core`` reaches every top register of the core domain (the intake, the
 lanes, the allocator, the crossbar, the spine, the spill chains, the
@@ -277,8 +280,9 @@ For the chip the following matter.
   beats wait in the spill chains and back up to ``row_tready``, so a NoC
   reset alone can stall the row input for its duration.
 - A beat lost to a NoC reset may be a trailer, so a flush cut by a NoC reset
-  can end without ``res_tlast``. The chip should then start a new flush
-  before it relies on the totals.
+  can end without ``res_tlast``. Lost beats are not sent again, so the
+  totals of that period are incomplete, and the ``res_tlast`` of a new flush
+  follows every remaining beat of the cut one (interface, "What is lost").
 
 Scan
 ----

@@ -30,7 +30,8 @@ Ports
    * - ``clk_noc``
      - in
      -
-     - NoC clock, 750 MHz, asynchronous to ``clk_core``
+     - NoC clock, 750 MHz, asynchronous to ``clk_core`` at any ratio
+       (integration notes, "Clocks")
    * - ``rst_noc_n``
      - in
      - async
@@ -149,8 +150,9 @@ A configuration beat is taken like a row. The unit then accepts nothing more
 until every row taken before it has been written into the table, every
 partial of those rows has been written into the output FIFO, and the beat has
 taken effect. The beat flushes the table when its flush bit is set, or when
-its load bit is set and its masks or S differ from the ones in use (a table
-never holds entries made under two configurations). The flush runs under the
+its load bit is set and S or any of the eight masks, active or not, differs
+from the one in use (a table never holds entries made under two
+configurations). The flush runs under the
 old configuration. Then, with load set, the new masks and S take effect.
 A configuration beat with neither bit set only waits for the pipeline to
 drain.
@@ -316,9 +318,11 @@ Throughput and latency
 
 With eight active sets and eight hash lanes the unit takes one row per cycle
 while the rows' updates go to eight different banks (peak). With rows whose
-keys are uniformly hashed and resident in the table (eight sets of 64 keys,
-512 entries in 2,048) it sustains at least half of peak. With S active sets
-and L lanes, peak is min(1, L/S) rows per cycle.
+keys are uniformly hashed and resident in the table (eight sets with eight
+different masks, 64 keys each, 512 entries in 2,048; with equal masks a row's
+eight keys fall on four banks, two each) it sustains at least half of peak.
+With S active sets and L lanes, peak is min(1, L/S) rows per cycle when each
+active set sends its updates to a bank of its own.
 
 A row taken at core cycle t whose updates meet no conflict and no full FIFO
 is written into the accumulators by core cycle t + 10. A partial of such a
@@ -790,9 +794,9 @@ edge after the eighth ``clk_noc`` edge (the seventh with a zero pointer).
 The read pointer is zero when the number of words that the read side has taken
 from the FIFO since the FIFO was last emptied is a multiple of 16. Every beat
 that has appeared on ``res_`` counts, including one on offer when the reset
-begins. If the FIFO holds a word as ``rst_noc_n`` falls, the read side can take
-it at the first ``clk_noc`` edge of the reset, and then it counts too and is
-lost.
+begins. If the FIFO holds a word as ``rst_noc_n`` falls, the read side takes it
+at the first ``clk_noc`` edge of the reset when the output register is empty
+or ``res_tready`` is high at that edge, and then it counts too and is lost.
 
 While the NoC side is in reset, the write side reports full from the second
 ``clk_core`` edge after the first ``clk_noc`` edge after ``rst_noc_n`` falls
@@ -806,10 +810,13 @@ What is lost
 
 A core reset loses every row taken and not yet in the FIFO, the table, and
 the FIFO's words. A NoC reset loses the beat in the output register and the
-FIFO's words (at most eight beats). Every beat that the collector has not yet
+FIFO's words (at most nine beats: the output register's and the FIFO's
+eight words). Every beat that the collector has not yet
 written into the FIFO is kept and sent after the reset. A beat lost this way
 may be a trailer, so a flush cut by a NoC reset may end without a
-``res_tlast``.
+``res_tlast``. Lost beats are not sent again, so the totals of that period are
+incomplete. The ``res_tlast`` of a new flush follows every remaining beat of
+the cut one.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -819,7 +826,8 @@ cycles of ``clk_noc``, with both clocks running. This covers the two
 synchronizers, the spine's reset pipeline and the FIFO's handshake in both
 directions. Both resets may be asserted together, in any order and overlap.
 The first beat may be offered in the first cycle after a reset ends, and it
-is taken once ``row_tready`` rises.
+is taken once ``row_tready`` rises. A beat may also be on offer during the
+reset; it is taken in the same way.
 
 Scan
 ----
@@ -853,7 +861,7 @@ last lane, so with eight active sets and eight lanes each set keeps one
 lane: set *s* travels in lane (*s* + *k*) mod 8, where *k* is the lane that
 follows the last one used by the rows before the eight-set configuration. A
 configuration beat does not move the lane pointer, so *k* depends on what
-came before. The bounds below are for the sets in lanes 0 and 7, which are
+came before, and *k* is 0 after a core reset. The bounds below are for the sets in lanes 0 and 7, which are
 sets 0 and 7 when *k* is 0, with the conditions given in each row.
 
 .. list-table::
@@ -864,7 +872,9 @@ sets 0 and 7 when *k* is 0, with the conditions given in each row.
      - base
      - ECO
    * - the sets in lanes 0 and 7 send every update to one bank, which has
-       a credit in every cycle
+       a credit in every cycle (it lacks one only after some of its updates
+       spill, because a spilled update holds its credit until its partial
+       has left)
      - an update of either set is overtaken by at most one update of the
        other set from a later row
      - no (set 7 by up to five)
