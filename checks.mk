@@ -64,6 +64,79 @@ check-spares-routed:
 scan-shift-bank:
 	SIM_NETLIST_RUN='$(SCAN_SHIFT_RUN)' $(PYTHON) scripts/scan_shift.py $(BANK_PLACED).v --out $(CHECKS)/scan_shift_bank
 
+# scan chains of the delivered layouts
+# Each level and revision as it ships: the final DEF traced against the
+# integration notes' table of chain lengths, and the final netlist shifted
+# through every chain. A top is traced and simulated with the final bank of
+# its own revision; the ECO 3 top is the ECO top with the ECO 3 banks.
+NOTES = doc/integration.rst
+FINAL_CHAIN_CHECKS = bank eco-bank eco3-bank top eco-top eco3-top
+final_db.bank = $(BANK)/final
+final_db.eco-bank = $(ECO_BANK)/final
+final_db.eco3-bank = $(ECO3_BANK)/final
+final_db.top = $(TOP)/final
+final_db.eco-top = $(ECO_TOP)/final
+final_db.eco3-top = $(ECO_TOP)/final
+final_bank.top = $(BANK)/final
+final_bank.eco-top = $(ECO_BANK)/final
+final_bank.eco3-top = $(ECO3_BANK)/final
+final_revision = $(if $(findstring eco3,$(1)),eco3,$(if $(findstring eco,$(1)),eco,base))
+final_lef.top = $(BANK_VIEWS_DIR)/agg_bank.lef
+final_lef.eco-top = $(ECO_BANK_VIEWS)/agg_bank.lef
+final_lef.eco3-top = $(ECO3_BANK_VIEWS)/agg_bank.lef
+final_bank_flags = $(if $(final_bank.$(1)),--lef $(final_lef.$(1)) --bank-def $(final_bank.$(1)).def)
+
+.PHONY: check-chains-final scan-shift-final $(addprefix check-chains-final-,$(FINAL_CHAIN_CHECKS)) \
+  $(addprefix scan-shift-final-,$(FINAL_CHAIN_CHECKS))
+
+check-chains-final: $(addprefix check-chains-final-,$(FINAL_CHAIN_CHECKS))
+scan-shift-final: $(addprefix scan-shift-final-,$(FINAL_CHAIN_CHECKS))
+
+$(addprefix check-chains-final-,$(FINAL_CHAIN_CHECKS)): check-chains-final-%:
+	$(PYTHON) scripts/check_chains.py $(final_db.$*).def $(call final_bank_flags,$*) \
+	  --notes $(NOTES) --revision $(call final_revision,$*)
+
+# The same checks must fail on copies of the base's final layout with one
+# chain broken (tests/cases/make_bad_inputs.py): the top's chain 20 cut in
+# its DEF and netlist, the bank's chain 1 cut in its DEF and netlist (chains
+# 1 to 15, odd, of the top), and notes that give chain 31 one flop less.
+SCAN_BAD = $(CHECKS)/scan_bad
+.PHONY: check-scan-bad
+check-scan-bad:
+	@mkdir -p $(SCAN_BAD)
+	$(PYTHON) tests/cases/make_bad_inputs.py --final-top $(TOP)/final --final-bank $(BANK)/final --out $(SCAN_BAD)
+	@! $(PYTHON) scripts/check_chains.py $(SCAN_BAD)/top_chain_cut.def --lef $(TOP)/agg_bank.lef \
+	  --bank-def $(BANK)/final.def --notes $(NOTES) > $(SCAN_BAD)/top_chain_cut.log 2>&1
+	@grep -v "^chain [0-9]" $(SCAN_BAD)/top_chain_cut.log
+	@grep -q "^count .*31 of 32 scan inputs.*FAIL" $(SCAN_BAD)/top_chain_cut.log
+	@grep -q "chain from scan_in\[20\]: 0 scan links" $(SCAN_BAD)/top_chain_cut.log
+	@! $(PYTHON) scripts/check_chains.py $(TOP)/final.def --bank-def $(SCAN_BAD)/bank_chain_cut.def \
+	  --notes $(NOTES) > $(SCAN_BAD)/bank_chain_cut.log 2>&1
+	@grep -v "^chain [0-9]" $(SCAN_BAD)/bank_chain_cut.log
+	@grep -q "^inside .*8 chains through a hardened block.*FAIL" $(SCAN_BAD)/bank_chain_cut.log
+	@grep -q "^notes .*24 of 32 chains.*FAIL" $(SCAN_BAD)/bank_chain_cut.log
+	@! $(PYTHON) scripts/check_chains.py $(TOP)/final.def --bank-def $(BANK)/final.def \
+	  --notes $(SCAN_BAD)/notes_chain31_short.rst > $(SCAN_BAD)/notes_short.log 2>&1
+	@grep -v "^chain [0-9]" $(SCAN_BAD)/notes_short.log
+	@grep -q "^notes .*31 of 32 chains.*FAIL" $(SCAN_BAD)/notes_short.log
+	@grep -q "chain 31: 212 flops on clk_noc, the notes give 211 on clk_noc" $(SCAN_BAD)/notes_short.log
+	@! SIM_NETLIST_RUN='$(SCAN_SHIFT_RUN)' $(PYTHON) scripts/scan_shift.py $(SCAN_BAD)/top_shift_cut.v \
+	  --def $(TOP)/final.def --bank-netlist $(BANK)/final.v --out $(SCAN_BAD)/top_shift > $(SCAN_BAD)/top_shift.log 2>&1
+	@grep "^chain 2[01]:\|^SCAN SHIFT\|^scan shift" $(SCAN_BAD)/top_shift.log
+	@grep -q "^chain 20: .* [1-9][0-9]* wrong" $(SCAN_BAD)/top_shift.log
+	@grep -q "SCAN SHIFT FAIL: 1 of 32 chains" $(SCAN_BAD)/top_shift.log
+	@! SIM_NETLIST_RUN='$(SCAN_SHIFT_RUN)' $(PYTHON) scripts/scan_shift.py $(TOP)/final.v \
+	  --bank-netlist $(SCAN_BAD)/bank_shift_cut.v --bank-def $(BANK)/final.def --out $(SCAN_BAD)/bank_shift \
+	  > $(SCAN_BAD)/bank_shift.log 2>&1
+	@grep "^chain [0-3]:\|^SCAN SHIFT\|^scan shift" $(SCAN_BAD)/bank_shift.log
+	@grep -q "^chain 15: .* [1-9][0-9]* wrong" $(SCAN_BAD)/bank_shift.log
+	@grep -q "SCAN SHIFT FAIL: 8 of 32 chains" $(SCAN_BAD)/bank_shift.log
+	@echo "check-scan-bad: every bad input failed as it should"
+
+$(addprefix scan-shift-final-,$(FINAL_CHAIN_CHECKS)): scan-shift-final-%:
+	SIM_NETLIST_RUN='$(SCAN_SHIFT_RUN)' $(PYTHON) scripts/scan_shift.py $(final_db.$*).v \
+	  $(if $(final_bank.$*),--lef $(final_lef.$*) --bank-netlist $(final_bank.$*).v) --out $(CHECKS)/scan_shift_final/$*
+
 # four-state reset of the RTL
 # The RTL's clock gates are the kit's cell, so its model is read too.
 RESET_X_RTL ?= rtl/quelea_pkg.sv $(filter-out rtl/quelea_pkg.sv,$(TOP_RTL))

@@ -1,7 +1,8 @@
 # The whole sign-off: both levels and both ECOs to GDS, the command on each, then the own checks
 
-OWN_CHECKS = check-floorplan-bank check-floorplan-top check-chains-bank check-chains-top check-vt \
-  scan-shift-bank reset-x flat-timing flat-timing-eco flat-timing-eco3 clock-metrics-bank clock-metrics-top \
+OWN_CHECKS = check-floorplan-bank check-floorplan-top check-vt \
+  $(addprefix check-chains-final-,$(FINAL_CHAIN_CHECKS)) $(addprefix scan-shift-final-,$(FINAL_CHAIN_CHECKS)) \
+  check-scan-bad reset-x flat-timing flat-timing-eco flat-timing-eco3 clock-metrics-bank clock-metrics-top \
   check-spares-routed check-spares-eco3
 
 .PHONY: signoff signoff-layouts

@@ -132,8 +132,11 @@ command names them.
        ``scan_mode`` and stay out of the chains. Every other flop has a
        synchronous reset. ``row_tready`` and ``res_tvalid`` are gated low by
        their reset as it asserts.
-     - Own scan shift simulation (the synchronizers are the only flops
-       outside the chains). Bench runs ``test=reset_core`` and
+     - Own chain check of the final layout of each level and revision (the
+       synchronizers are the only flops outside the chains, and no chain
+       ends on a first stage) and own scan shift simulation of each final
+       netlist, the top with its banks (``make check-chains-final``,
+       ``make scan-shift-final``). Bench runs ``test=reset_core`` and
        ``test=reset_noc``. Own four-state reset simulation.
    * - DR-10
      - serious

@@ -297,25 +297,57 @@ flops (below) are links of the chains like any other flop.
 
    * - chains
      - ports
-     - clock
-     - flops per chain
      - pins
    * - 0 to 15, bank *b* chain *c* is chain 2\ *b* + *c*
      - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - ``clk_core``
-     - 1,199 (chain 0 of a bank, 1,200 in the ECO revisions) and 1,198
-       (chain 1)
      - north and south edges, beside each bank
    * - 16 to 30
      - ``scan_in[30:16]``, ``scan_out[30:16]``
-     - ``clk_core``
-     - 1,118 to 1,132
      - west edge
    * - 31
      - ``scan_in[31]``, ``scan_out[31]``
+     - east edge
+
+Every chain of the delivered netlists has the clock and the number of flops
+below, and the project's chain check compares each chain of the final
+layouts of both levels with this table. The ECO 3 top is the ECO top with
+the ECO 3 banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops, base
+     - flops, ECO and ECO 3
+   * - 0, 2, 4, 6, 8, 10, 12, 14 (chain 0 of each bank)
+     - ``clk_core``
+     - 1,199
+     - 1,200
+   * - 1, 3, 5, 7, 9, 11, 13, 15 (chain 1 of each bank)
+     - ``clk_core``
+     - 1,198
+     - 1,198
+   * - 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 29
+     - ``clk_core``
+     - 1,128
+     - 1,128
+   * - 27
+     - ``clk_core``
+     - 1,130
+     - 1,130
+   * - 28
+     - ``clk_core``
+     - 1,132
+     - 1,132
+   * - 30
+     - ``clk_core``
+     - 1,118
+     - 1,118
+   * - 31
      - ``clk_noc``
      - 212
-     - east edge
+     - 212
 
 ``scan_mode`` must be high for the whole test. It bypasses the reset
 synchronizers, so the reset ports drive the registers' resets directly, and

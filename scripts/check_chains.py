@@ -6,9 +6,10 @@ import re
 import sys
 from pathlib import Path
 
-from check_readers import CheckError, kit_lefs, read_def, read_lefs, read_settings
+from check_readers import CheckError, kit_lefs, read_def, read_lefs, read_settings, read_text
 
 MAX_LENGTH = 2000
+REVISIONS = {"base": "base", "eco": "ECO", "eco3": "ECO 3"}
 RESET_PINS = {"RESET", "RESETN", "SET", "SETN"}
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 
@@ -122,8 +123,8 @@ class Netlist:
         return links
 
 
-def clock_domain(netlist, instance, cache):
-    net = netlist.pin_net.get((instance, "CLK"))
+def clock_domain(netlist, instance, cache, pin="CLK"):
+    net = netlist.pin_net.get((instance, pin))
     path = []
     while net is not None:
         if net in cache:
@@ -218,10 +219,102 @@ def index_of(name):
     return int(match.group(1)) if match else -1
 
 
+def block_pins(netlist, block):
+    return netlist.master(block).pins
+
+
+def block_chains(def_path):
+    """Each chain of a hardened block's own DEF: flops, inversions, clock port and fault, by chain number"""
+    design = read_def(def_path)
+    settings = read_settings(design.name)
+    netlist = Netlist(design, read_lefs(kit_lefs(settings)))
+    chains = {}
+    cache = {}
+    for port in (name for name in design.pins if name.startswith("scan_in")):
+        chain = trace_chain(netlist, port)
+        chain["clocks"] = sorted({clock_domain(netlist, flop, cache) for flop in chain["flops"]})
+        chains[index_of(port)] = chain
+    return design.name, chains
+
+
+def plain(text):
+    """A table cell without its reStructuredText markup"""
+    return re.sub(r"\s+", " ", text.replace("``", "").replace("\\ ", "").replace("*", "")).strip()
+
+
+def list_tables(lines):
+    """The rows of each list-table in a run of reStructuredText lines, as lists of raw cells"""
+    tables = []
+    rows = None
+    for text in lines:
+        stripped = text.strip()
+        if stripped.startswith(".. list-table::"):
+            rows = []
+            tables.append(rows)
+        elif rows is None or not stripped or stripped.startswith(":"):
+            continue
+        elif stripped.startswith("* - "):
+            rows.append([stripped[4:]])
+        elif stripped.startswith("- ") and rows:
+            rows[-1].append(stripped[2:])
+        elif rows and text.startswith("       "):
+            rows[-1][-1] += " " + stripped
+        else:
+            rows = None
+    return tables
+
+
+def notes_table(path, revision):
+    """Length and clock of every chain from the integration notes' table of chain lengths
+
+    The table is the list-table in the section "Scan" whose header reads
+    chain, clock, and one column of flops for each revision, named
+    "flops, REVISION" or "flops, REVISION and ..."."""
+    lines = read_text(path).splitlines()
+    headings = [number for number in range(len(lines) - 1)
+                if lines[number].strip() and lines[number + 1].startswith("---")
+                and len(lines[number + 1].strip()) == len(lines[number].strip()) and set(lines[number + 1].strip()) == {"-"}]
+    start = next((number for number in headings if lines[number].strip() == "Scan"), None)
+    if start is None:
+        raise CheckError(f"{path} has no section Scan")
+    end = next((number for number in headings if number > start), len(lines))
+    tables = [rows for rows in list_tables(lines[start + 2:end])
+              if rows and [plain(cell) for cell in rows[0][:2]] == ["chain", "clock"]]
+    if len(tables) != 1:
+        raise CheckError(f"{path}: {len(tables)} tables of chain lengths (header chain, clock, flops by revision) "
+                         "in section Scan, one wanted")
+    rows = tables[0]
+    header = [plain(cell) for cell in rows[0]]
+    label = REVISIONS[revision]
+    column = next((number for number, cell in enumerate(header)
+                   if number > 1 and cell.startswith("flops, ") and label in cell[7:].split(" and ")), None)
+    if column is None:
+        raise CheckError(f"{path}: the table of chain lengths has no column for the revision {revision}: {header}")
+    table = {}
+    for row in rows[1:]:
+        if len(row) != len(header):
+            raise CheckError(f"{path}: a row of the table of chain lengths has {len(row)} cells: {row}")
+        key = plain(row[0]).split("(")[0]
+        if not re.fullmatch(r"\d+(, \d+)*", key.strip()):
+            raise CheckError(f"{path}: cannot read the chains of a row of the table of chain lengths: {plain(row[0])}")
+        length = plain(row[column]).replace(",", "")
+        if not length.isdigit():
+            raise CheckError(f"{path}: cannot read the length {plain(row[column])} of chains {key.strip()}")
+        for chain in (int(number) for number in key.split(",")):
+            if chain in table:
+                raise CheckError(f"{path}: chain {chain} has two rows in the table of chain lengths")
+            table[chain] = (int(length), plain(row[1]))
+    return table
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF of the level")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block, in addition to the kit's")
+    parser.add_argument("--bank-def", help="for a top: the DEF of its hardened block, whose chains are counted into "
+                        "the top's chains that pass through it")
+    parser.add_argument("--notes", help="integration notes whose table of chain lengths each chain must match")
+    parser.add_argument("--revision", choices=sorted(REVISIONS), default="base", help="the table's column (default base)")
     parser.add_argument("--list", help="write each chain's length, inversions and clock to this file")
     arguments = parser.parse_args()
 
@@ -234,6 +327,8 @@ def main():
             lefs.append(str(def_path.parent / f"{settings['bank_cell']}.lef"))
         netlist = Netlist(design, read_lefs(lefs))
         kinds = {instance: netlist.kind(instance) for instance in design.components}
+        block_name, inner = block_chains(arguments.bank_def) if arguments.bank_def else (None, {})
+        table = notes_table(arguments.notes, arguments.revision) if arguments.notes else None
     except CheckError as error:
         print(f"{'chains':<12} cannot run: {error}  FAIL")
         print(f"chains {def_path}: FAIL")
@@ -259,12 +354,36 @@ def main():
     for instance, kind in kinds.items():
         if kind in ("scan", "flop", "async"):
             domains[instance] = clock_domain(netlist, instance, cache)
+    # A chain that passes a hardened block counts the block's own chain,
+    # traced in the block's DEF, whose clock is the top's clock at the
+    # block's pin of the same name.
+    inner_faults = []
     for chain in chains:
-        clocks = sorted({domains[flop] for flop in chain["flops"]})
-        chain["clocks"] = clocks
+        clocks = {domains[flop] for flop in chain["flops"]}
+        chain["length"] = len(chain["flops"])
+        chain["known"] = not chain["blocks"]
+        for block, pin in chain["blocks"]:
+            if not arguments.bank_def:
+                continue
+            own = inner.get(index_of(pin))
+            if design.components[block].master != block_name or own is None:
+                inner_faults.append(f"{block} {pin}: no such chain in {arguments.bank_def} ({block_name})")
+                continue
+            if own["fault"] or own["out"] is None or index_of(own["out"]) != index_of(pin):
+                inner_faults.append(f"{block} {pin}: its own chain {index_of(pin)} "
+                                    f"{own['fault'] or 'ends at ' + str(own['out'])}")
+                continue
+            chain["length"] += len(own["flops"])
+            chain["inversions"] += own["inversions"]
+            chain["known"] = True
+            for port in own["clocks"]:
+                clocks.add(clock_domain(netlist, block, cache, port) if port in block_pins(netlist, block)
+                           else f"unknown ({block} {port})")
+        chain["clocks"] = sorted(clocks)
         through = " through " + ", ".join(f"{block} {pin}" for block, pin in chain["blocks"]) if chain["blocks"] else ""
         ending = chain["fault"] or f"to {chain['out']}"
-        print(f"chain {index_of(chain['in']):<6} {len(chain['flops'])} flops, {' '.join(clocks) or 'no clock'}, "
+        counted = f"{chain['length']} flops" if chain["known"] else f"{chain['length']} flops of its own"
+        print(f"chain {index_of(chain['in']):<6} {counted}, {' '.join(chain['clocks']) or 'no clock'}, "
               f"from {chain['in']} {ending}{through}")
 
     # count
@@ -287,12 +406,40 @@ def main():
         line("blocks", f"{sum(len(chain['blocks']) for chain in chains)} chains pass straight through a hardened "
              "block, numbered 2 x bank + chain", not blocks, blocks)
 
+    if arguments.bank_def:
+        line("inside", f"{sum(len(chain['blocks']) for chain in chains) - len(inner_faults)} chains through a "
+             f"hardened block traced in {arguments.bank_def}", not inner_faults, inner_faults)
+
     # length
-    longest = max(chains, key=lambda chain: len(chain["flops"]))
-    long_chains = [f"chain {index_of(chain['in'])}: {len(chain['flops'])} flops" for chain in chains
-                   if len(chain["flops"]) > MAX_LENGTH]
-    line("length", f"longest {len(longest['flops'])} flops (chain {index_of(longest['in'])}), at most {MAX_LENGTH}",
+    longest = max(chains, key=lambda chain: chain["length"])
+    long_chains = [f"chain {index_of(chain['in'])}: {chain['length']} flops" for chain in chains
+                   if chain["length"] > MAX_LENGTH]
+    line("length", f"longest {longest['length']} flops (chain {index_of(longest['in'])}), at most {MAX_LENGTH}",
          not long_chains, long_chains)
+
+    # the integration notes' table
+    # A block's own chain c is chain c of the table, as bank 0's chains are.
+    if table is not None:
+        differ = []
+        for chain in chains:
+            number = index_of(chain["in"])
+            if number not in table:
+                differ.append(f"chain {number} has no row")
+                continue
+            length, clock = table[number]
+            if not chain["known"]:
+                differ.append(f"chain {number}: length unknown, "
+                              f"{'its block chain is not traced' if arguments.bank_def else 'no DEF of its block given'}")
+            elif chain["length"] != length or chain["clocks"] != [clock]:
+                differ.append(f"chain {number}: {chain['length']} flops on {' '.join(chain['clocks']) or 'no clock'}, "
+                              f"the notes give {length} on {clock}")
+        matched = len(chains) - len(differ)
+        # A top has every chain of the table; a block has only its own.
+        if "bank_cell" in settings:
+            differ += [f"the table's chain {number} is not in the level"
+                       for number in sorted(set(table) - {index_of(chain["in"]) for chain in chains})]
+        line("notes", f"{matched} of {len(chains)} chains as the table of chain lengths in {arguments.notes} gives "
+             f"for {REVISIONS[arguments.revision]}", not differ, differ)
 
     # clock domains
     mixed = [f"chain {index_of(chain['in'])}: {', '.join(chain['clocks'])}" for chain in chains
@@ -360,10 +507,10 @@ def main():
     if arguments.list:
         with open(arguments.list, "w") as listing:
             for chain in chains:
-                if chain["fault"] or chain["blocks"]:
+                if chain["fault"] or not chain["known"]:
                     continue
                 clock = chain["clocks"][0] if chain["clocks"] else "none"
-                listing.write(f"{index_of(chain['in'])} {len(chain['flops'])} {chain['inversions'] % 2} {clock}\n")
+                listing.write(f"{index_of(chain['in'])} {chain['length']} {chain['inversions'] % 2} {clock}\n")
 
     print(f"chains {design.name} ({def_path}): {len(chains)} chains, {len(failed)} checks failed: "
           f"{'FAIL' if failed else 'PASS'}")

@@ -25,6 +25,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="scan-stitched netlist of the level")
     parser.add_argument("--def", dest="def_file", help="its DEF, for the chains (default: beside the netlist)")
+    parser.add_argument("--bank-netlist", help="for a top: the netlist of its hardened block, simulated in each instance")
+    parser.add_argument("--bank-def", help="for a top: the block's DEF, for the chains that pass through it "
+                        "(default: beside the block's netlist)")
+    parser.add_argument("--lef", help="for a top: the block's LEF, for the chain trace (default: beside the DEF)")
     parser.add_argument("--out", required=True, help="folder for the run")
     arguments = parser.parse_args()
 
@@ -39,28 +43,44 @@ def main():
     # chains from the layout
     listing = out / "chains.txt"
     listing.unlink(missing_ok=True)
-    traced = subprocess.run([sys.executable, str(ROOT / "scripts/check_chains.py"), str(def_file), "--list", str(listing)],
-                            capture_output=True, text=True)
+    bank_netlist = Path(arguments.bank_netlist) if arguments.bank_netlist else None
+    trace = [sys.executable, str(ROOT / "scripts/check_chains.py"), str(def_file), "--list", str(listing)]
+    if bank_netlist:
+        bank_def = Path(arguments.bank_def) if arguments.bank_def else bank_netlist.with_suffix(".def")
+        trace += ["--bank-def", str(bank_def)]
+    if arguments.lef:
+        trace += ["--lef", arguments.lef]
+    traced = subprocess.run(trace, capture_output=True, text=True)
     (out / "chains.log").write_text(traced.stdout + traced.stderr)
     if not listing.is_file():
         return fail(f"the chains of {def_file} can't be traced (see {out / 'chains.log'})")
     chains = [line.split() for line in listing.read_text().splitlines() if line.strip()]
 
-    # netlist copy
+    # netlist copies
     # The kit ships behavioural models for its RVT cells only. Every other
-    # threshold takes the RVT model, which has the same function.
-    try:
-        text = netlist.read_text()
-    except OSError as error:
-        return fail(f"cannot read {netlist}: {error.strerror}")
-    modules = DESIGN.findall(text)
-    if not modules:
-        return fail(f"{netlist} holds no module")
+    # threshold takes the RVT model, which has the same function. A top's
+    # block comes from its own netlist, which must define it.
+    copies = []
+    for source in ([bank_netlist] if bank_netlist else []) + [netlist]:
+        try:
+            text = source.read_text()
+        except OSError as error:
+            return fail(f"cannot read {source}: {error.strerror}")
+        modules = DESIGN.findall(text)
+        if not modules:
+            return fail(f"{source} holds no module")
+        copy = out / f"{modules[-1]}.v"
+        copy.write_text(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", text))
+        copies.append(copy)
     design = modules[-1]
-    copy = out / "netlist.v"
-    copy.write_text(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", text))
-    inputs = re.search(r"input\s+\[(\d+):0\]\s+scan_in\s*;", text)
-    width = int(inputs.group(1)) + 1 if inputs else 0
+    if bank_netlist:
+        block = DESIGN.findall(copies[0].read_text())[-1]
+        if block in modules:
+            return fail(f"{netlist} defines {block} itself, so {bank_netlist} would not be the one simulated")
+        if not re.search(rf"^\s*{block}\s", text, re.MULTILINE):
+            return fail(f"{netlist} has no instance of {block}, the module of {bank_netlist}")
+    ports = re.search(r"input\s+\[(\d+):0\]\s+scan_in\s*;", text)
+    width = int(ports.group(1)) + 1 if ports else 0
     if width != len(chains):
         return fail(f"{design} has {width} scan inputs and {len(chains)} chains of its own")
 
@@ -74,7 +94,7 @@ def main():
     lines += [str(stdcell / f"asap7sc7p5t_{name}.v") for name in CELL_MODELS]
     lines.append(str(stdcell / "empty.v"))
     lines += [str(ROOT / model) for model in MACRO_MODELS]
-    lines += [str(copy), str(ROOT / "tb/scan_shift_tb.sv")]
+    lines += [str(copy) for copy in copies] + [str(ROOT / "tb/scan_shift_tb.sv")]
     files = out / "scan_shift.f"
     files.write_text("\n".join(lines) + "\n")
 
@@ -87,7 +107,8 @@ def main():
         if line.startswith(("chain ", "SCAN SHIFT")) or "error" in line.lower():
             print(line)
     passed = result.returncode == 0 and "SCAN SHIFT PASS" in report
-    print(f"scan shift {design} ({netlist}): {len(chains)} chains: {'PASS' if passed else 'FAIL'}")
+    inputs = f"{netlist} with {bank_netlist}" if bank_netlist else str(netlist)
+    print(f"scan shift {design} ({inputs}): {len(chains)} chains: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
 

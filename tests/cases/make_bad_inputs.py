@@ -54,14 +54,68 @@ def verilog_name(def_name):
     return plain if re.fullmatch(r"[A-Za-z_]\w*", plain) else f"\\{plain} "
 
 
+def cut_scan_input(def_text, flop):
+    return edit(def_text, f" ( {flop} SI )", "", f"scan input of {flop}")
+
+
+def retie_scan_input(verilog, flop, net):
+    start = verilog.index(f" {verilog_name(flop)}")
+    pin = re.compile(r"\.SI\(([^)]*)\)").search(verilog, start)
+    return verilog[:pin.start()] + f".SI({net})" + verilog[pin.end():]
+
+
+def chain_flop(prefix, port, position):
+    design = read_def(f"{prefix}.def")
+    lefs = kit_lefs(read_settings(design.name))
+    if design.name != "agg_bank":
+        lefs.append(str(Path(prefix).parent / "agg_bank.lef"))
+    netlist = Netlist(design, read_lefs(lefs))
+    return trace_chain(netlist, port)["flops"][position]
+
+
+def final_cases(arguments, out):
+    """A broken chain in each final-layout input that the chain check and the scan shift read"""
+    top_def = Path(f"{arguments.final_top}.def").read_text()
+    bank_def = Path(f"{arguments.final_bank}.def").read_text()
+
+    # the top's chain 20 cut after its 500th flop, in the DEF and in the netlist
+    top_flop = chain_flop(arguments.final_top, "scan_in[20]", 500)
+    (out / "top_chain_cut.def").write_text(cut_scan_input(top_def, top_flop))
+    top_verilog = Path(f"{arguments.final_top}.v").read_text()
+    (out / "top_shift_cut.v").write_text(retie_scan_input(top_verilog, top_flop, "scan_in[21]"))
+
+    # the bank's chain 1 cut after its 300th flop, which breaks chains 1 to 15
+    # (odd) of the top
+    bank_flop = chain_flop(arguments.final_bank, "scan_in[1]", 300)
+    (out / "bank_chain_cut.def").write_text(cut_scan_input(bank_def, bank_flop))
+    bank_verilog = Path(f"{arguments.final_bank}.v").read_text()
+    (out / "bank_shift_cut.v").write_text(retie_scan_input(bank_verilog, bank_flop, "scan_in[0]"))
+
+    # integration notes that give chain 31 one flop less
+    notes = (ROOT / "doc/integration.rst").read_text()
+    row = re.search(r"^   \* - 31\n     - ``clk_noc``\n     - (\S+)\n     - (\S+)\n", notes, re.MULTILINE)
+    if row is None:
+        sys.exit("integration notes: no row for chain 31 in the table of chain lengths")
+    shorter = f"{int(row.group(1).replace(',', '')) - 1:,}"
+    (out / "notes_chain31_short.rst").write_text(
+        edit(notes, row.group(0), row.group(0).replace(f"- {row.group(1)}\n", f"- {shorter}\n", 1), "chain 31 row"))
+    print(f"bad final inputs in {out}: the SI of {top_flop} (top chain 20) and of {bank_flop} (bank chain 1) "
+          f"are cut, and chain 31 reads {shorter} flops")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bank", default="build/agg_bank/5_place", help="placed bank, without suffix")
     parser.add_argument("--top", default="build/quelea_agg/5_place", help="placed top, without suffix")
+    parser.add_argument("--final-top", help="final top, without suffix: write only the final-layout scan cases")
+    parser.add_argument("--final-bank", default="build/agg_bank/final", help="final bank of the same revision")
     parser.add_argument("--out", required=True, help="folder for the bad inputs")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    if arguments.final_top:
+        return final_cases(arguments, out)
     bank_def = Path(f"{arguments.bank}.def").read_text()
 
     # floorplan
@@ -81,9 +135,7 @@ def main():
     cut = re.sub(rf" \( {re.escape(flop)} SI \)", "", bank_def, count=1)
     (out / "bank_chain_cut.def").write_text(cut)
     verilog = Path(f"{arguments.bank}.v").read_text()
-    start = verilog.index(f" {verilog_name(flop)}")
-    pin = re.compile(r"\.SI\(([^)]*)\)").search(verilog, start)
-    (out / "bank_shift_cut.v").write_text(verilog[:pin.start()] + ".SI(scan_in[1])" + verilog[pin.end():])
+    (out / "bank_shift_cut.v").write_text(retie_scan_input(verilog, flop, "scan_in[1]"))
 
     # RTL whose res_tlast has no reset
     rtl = out / "rtl"
