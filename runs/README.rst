@@ -380,3 +380,13 @@ taps. A dash means the run did not measure it.
      - 0
      - 12,873 (top)
      - ``release.rst``
+   * - scan checks on the delivered layouts: layouts rebuilt on an empty ``build/``, chain check against the integration notes and scan shift of every final netlist, then ``make signoff PHASED=1`` at ``dac324a``
+     - all six designs
+     - sign-off: all six SIGNOFF PASS; own checks (the thirteen scan targets among them) pass; no failed step
+     - +65.9 (tops), +80.5 (bank), +29.0 (bank ECO and ECO 3)
+     - 0
+     - +11.1 (tops), +13.1 (bank)
+     - 0
+     - 0
+     - 12,873 (top)
+     - ``scan_final.rst``

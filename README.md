@@ -31,7 +31,17 @@ the release commit `b316eac` ended with all six designs SIGNOFF PASS with
 Release 1.3 is signed off in all three revisions at both levels.
 CI passed on a clean clone of `b316eac` with an empty HOME (15 passed, 0
 failed, 14 min, beside the release run).
-`VERSION` reads 1.3 and `RELEASE.rst` is its note. Release 1.2 (commit
+`VERSION` reads 1.3 and `RELEASE.rst` is its note.
+
+**Since release 1.3.** The scan chains are now checked as they ship: the
+chain check traces the final DEF of each level in all three revisions, the
+top with its banks' own chains, against the integration notes' table of
+chain lengths, and the scan shift simulation shifts every chain of each
+final netlist, the top's 32 with the eight banks' netlists of its
+revision. All six designs pass both (`runs/scan_final.rst`), and both are
+own checks of `make signoff`, beside a run that requires each to fail on
+a copy with one chain broken. The interface and integration notes state
+eleven rules more exactly; no RTL, constraint or layout changed. Release 1.2 (commit
 `19bfc14`, its release command run again at `3bef97b`) is rebuilt from a
 checkout of that commit with `make signoff`, as its `RELEASE.rst` says.
 
@@ -49,6 +59,7 @@ clock-metrics-top` on the same layouts (`runs/top_budgets.rst`,
 | clk_core | 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV | bank +80.5 ps, bank ECO +29.0 ps, bank ECO 3 +29.0 ps; top, top ECO and top ECO 3 +65.9 ps; flat at SS: base +57.7 ps, ECO +31.7 ps, ECO 3 +31.7 ps (inside the ECO banks) | sign-off runs; flat timing |
 | clk_noc | 750 MHz, asynchronous | met in both modes at all three tops | top sign-off runs |
 | scan shift | 100 MHz | met at the bank and the top in every revision | sign-off runs (shift mode) |
+| scan chains | 32 chains with the lengths and clocks of the integration notes' table, each shifted | all six final layouts and netlists match the table and shift clean, the tops through their banks | own checks `check-chains-final-*`, `scan-shift-final-*` (`runs/scan_final.rst`) |
 | hold | SS and FF, 8 ps uncertainty | bank +13.1 ps, bank ECO +13.4 ps, bank ECO 3 +13.3 ps; top, top ECO and top ECO 3 +11.1 ps; flat at FF +11.1 ps | sign-off runs; flat timing |
 | row I/O | 610 ps outside, in and out | within budget (all three tops) | top sign-off runs |
 | result I/O | 535 ps outside on clk_noc | within budget (all three tops) | top sign-off runs |
@@ -145,6 +156,7 @@ derated by 10%, so every figure that includes them is an estimate.
 | `make signoff-bank`, `make signoff-top` | a whole sign-off run of one level |
 | `make eco-bank`, `make eco-top`, `make eco-top-trial` | the two ECOs on copies of the routed databases, and ECO 1 on the placed top |
 | `make eco3-bank`, `eco3-bank-views`, `eco3-top`, `eco3-bank-equiv`, `eco3-bank-proof` | ECO 3 on the spares of the routed ECO bank with its masks and insertion checks, its views, the top's GDS with its banks, its equivalence and its proof |
+| `make check-chains-final`, `make scan-shift-final`, `make check-scan-bad` | the chain check against the integration notes' table and the scan shift simulation on the final layout and netlist of each level and revision (`-bank`, `-eco-bank`, `-eco3-bank`, `-top`, `-eco-top`, `-eco3-top` for one), and both on copies with one chain broken |
 | `make check-spares-bank`, `check-spares-routed`, `check-spares-eco3`, `check-spares-bad` | the spare cells of the placed bank, of the routed layouts and of the ECO 3 bank, and the check on a faulty copy |
 | `make supply-points` | both levels' supply points, from the routed layouts and the supply contract |
 | `make handoff` | the hand-off views of both levels and revisions, with a manifest |
