@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -235,9 +235,9 @@
+@@ -237,9 +237,9 @@
  
  Each bank holds 128 indexes of two ways, 256 entries, and the unit 2,048. An
  entry holds a tagged key, a 64-bit sum, a 32-bit count and a 32-bit maximum.
@@ -13,7 +13,7 @@
  of its index if that way is free, else way 1, and starts with sum, count and
  maximum of that update. An update that finds both ways of its index taken by
  other keys is not stored: it leaves at once as a partial aggregate.
-@@ -256,8 +256,17 @@
+@@ -258,8 +258,17 @@
  
  The count wraps after 2\ :sup:`32` updates of one key, about 4.8 s of a single
  key at one row per cycle. A flush at least every 4 s (3.6 x 10\ :sup:`9`
@@ -33,7 +33,7 @@
  
  Result beats
  ------------
-@@ -282,7 +291,7 @@
+@@ -284,7 +293,7 @@
       - ``[16:8]``: entries this bank sent in the flush (0 to 256); rest 0
     * - ``[119:56]``
       - sum
@@ -42,7 +42,7 @@
     * - ``[151:120]``
       - count
       - 0
-@@ -306,8 +315,8 @@
+@@ -308,8 +317,8 @@
  
  For one configuration period (from a reset or a flush to the next flush),
  the totals per tagged key over all partials and entries equal the totals of
@@ -53,9 +53,9 @@
  before a configuration beat leaves before the first beat of the flush that
  the beat causes.
  
-@@ -320,6 +329,12 @@
- 512 entries in 2,048) it sustains at least half of peak. With S active sets
- and L lanes, peak is min(1, L/S) rows per cycle.
+@@ -324,6 +333,12 @@
+ With S active sets and L lanes, peak is min(1, L/S) rows per cycle when each
+ active set sends its updates to a bank of its own.
  
 +Updates of different keys that aim at one bank in the same cycle go by lane
 +order, the lowest lane first in one cycle and the highest lane first in the

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -236,8 +236,9 @@
+@@ -238,8 +238,9 @@
  Each bank holds 128 indexes of two ways, 256 entries, and the unit 2,048. An
  entry holds a tagged key, a 64-bit sum, a 32-bit count and a 32-bit maximum.
  An update of a key that is in the table adds its measure to the sum, which
@@ -12,7 +12,7 @@
  of its index if that way is free, else way 1, and starts with sum, count and
  maximum of that update. An update that finds both ways of its index taken by
  other keys is not stored: it leaves at once as a partial aggregate.
-@@ -254,14 +255,15 @@
+@@ -256,14 +257,15 @@
  sum, count and maximum are order-independent. Which of two new keys on one
  index is placed in way 0 is likewise free.
  
@@ -34,7 +34,7 @@
  the flag is cleared in the cycle in which that trailer is formed and enters
  the bank's spill queue, so each trailer reports the saturations since the
  bank's previous trailer or since the core reset, which clears the flag too. A
-@@ -316,7 +318,8 @@
+@@ -318,7 +320,8 @@
  For one configuration period (from a reset or a flush to the next flush),
  the totals per tagged key over all partials and entries equal the totals of
  the rows taken in that period: the sums add up (up to 2\ :sup:`64` - 1 in an
