@@ -41,7 +41,11 @@ final netlist, the top's 32 with the eight banks' netlists of its
 revision. All six designs pass both (`runs/scan_final.rst`), and both are
 own checks of `make signoff`, beside a run that requires each to fail on
 a copy with one chain broken. The interface and integration notes state
-eleven rules more exactly; no RTL, constraint or layout changed. Release 1.2 (commit
+eleven rules more exactly; no RTL, constraint or layout changed. `make
+signoff PHASED=1` at `dac324a`, on layouts rebuilt on an empty `build/`,
+ended with all six designs SIGNOFF PASS at release 1.3's figures and no
+failed step, and CI passed on a clean clone of `9925dab` with an empty HOME
+(15 passed, 0 failed, 13 min). Release 1.2 (commit
 `19bfc14`, its release command run again at `3bef97b`) is rebuilt from a
 checkout of that commit with `make signoff`, as its `RELEASE.rst` says.
 
